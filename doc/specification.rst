@@ -106,7 +106,9 @@ A line of more than 768 bits is stored raw, as its 1024 bits unchanged in four b
 A line of exactly 768 bits is compressed in three bursts.
 
 The kept lengths, base and prefixes take at most 123 bits, so the first controller beat carries every field that the decoder needs to compute all index and nibble offsets.
-The longest header is 359 bits (sixteen literals), so the mantissas of values 0 to 3 end at bit 566 at the latest, in beat 4.
+Value 0 always codes as same, because its previous exponent is the base, and the first four distinct candidates become dictionary hits.
+The longest header the encoder makes is therefore 310 bits (value 0 same, four dictionary hits and eleven literals), and the mantissas of values 0 to 3 end at bit 517 at the latest, in beat 4.
+The decoder accepts any header up to the format's 359 bits (sixteen literal codes), whose first group ends at bit 566, also in beat 4.
 
 Burst codes
 ~~~~~~~~~~~
@@ -689,7 +691,7 @@ The TAP follows IEEE 1149.1 with a 4-bit IR, which captures ``0101`` and selects
      - 0
 
 Data registers shift least significant bit first.
-``BIST_CTRL`` is updated in Update-DR and reset by ``trst_n``.
+``BIST_CTRL`` is updated in Update-DR and cleared by ``trst_n`` and in Test-Logic-Reset, so a reset through TMS alone also returns the block to normal operation.
 ``BIST_STATUS`` is captured in Capture-DR.
 
 BIST runs in this order: software stops traffic and flushes every channel, the tester writes ``BIST_CTRL = 01``, then ``11``, polls ``BIST_STATUS`` until every done bit is 1, reads the fail bits, and writes ``00``.
