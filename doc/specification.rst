@@ -598,6 +598,7 @@ Settings, status and counters live in the ``clk`` domain and are reset by ``rst_
 An access to them holds ``hreadyout`` low while a handshake crosses to ``clk`` and back.
 An access while the core is in reset ends with ERROR and changes nothing.
 ``hresetn`` resets only the AHB-Lite side.
+A write that ``hresetn`` cuts while its handshake is in flight may or may not take effect, and software must read the register back.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +631,7 @@ An access while the core is in reset ends with ERROR and changes nothing.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000ff00
      - ``[7:0]`` channel busy, ``[15:8]`` channel clock running
    * - 0x040 + 4c
      - ``META_BASE[c]``
