@@ -197,16 +197,16 @@ Scan
    * - chains
      - level
      - ports at the top
-   * - 0 to 79
-     - partitions, 10 each
-     - channel ``c`` owns ``scan_in[10*c +: 10]`` and ``scan_out[10*c +: 10]``
-   * - 80 to 99
+   * - 0 to 191
+     - partitions, 24 each
+     - channel ``c`` owns ``scan_in[24*c +: 24]`` and ``scan_out[24*c +: 24]``
+   * - 192 to 215
      - top
-     - ``scan_in[99:80]``, ``scan_out[99:80]``
+     - ``scan_in[215:192]``, ``scan_out[215:192]``
 
-The chain counts are the port widths in the RTL as it stands, ``scan_in`` and ``scan_out`` of 10 bits in ``mce_channel`` and of 100 bits in ``mce_top``, and the flow's ``SCAN_CHAINS`` (10 for the partition, 20 for the top, ``flow/mce_channel.mk`` and ``flow/mce_top.mk``) with ``SCAN_FIRST_CHAIN`` (80) must agree with them.
-They are being set again from the first synthesis's flop count, so the chip's tester pattern must take the counts from the released netlist.
-Chain 80 begins with the TAP's ten flops, which stand on it in the RTL.
+The chain counts were set from the first synthesis, which gave 16,792 flops in a partition and 15,981 in the top, so 24 chains at each level keep every chain near 700 flops, under the 800 limit.
+They are the port widths of ``scan_in`` and ``scan_out`` in the RTL (24 bits in ``mce_channel``, 216 in ``mce_top``), and the flow's ``SCAN_CHAINS`` (24 at each level, in ``flow/mce_channel.mk`` and ``flow/mce_top.mk``) with ``SCAN_FIRST_CHAIN`` (192) agrees with them.
+Chain 192 begins with the TAP's ten flops, which stand on it in the RTL.
 Every chain ends in a lockup latch, and a chain that passes between clock branches has one at each crossing.
 
 Shift runs at 100 MHz on ``test_clk`` with ``test_mode`` and ``scan_en`` at 1.

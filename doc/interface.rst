@@ -151,7 +151,7 @@ Partition ports
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10, 10
+     - 24, 24
      - scan chains
 
 The partition's settings, ``rst_n`` and ``bist_mode`` pass a register at the partition's pins, and the functional units see ``rst_n`` and ``bist_mode`` two edges after the pins.
@@ -192,8 +192,8 @@ Each link port of the top is the partition's port packed by channel, so channel 
      - test clock and controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 100, 100
-     - chains 0 to 79 are the partitions' (channel ``c`` owns ``[10*c +: 10]``), chains 80 to 99 the top's
+     - 216, 216
+     - chains 0 to 191 are the partitions' (channel ``c`` owns ``[24*c +: 24]``), chains 192 to 215 the top's
    * - ``fab_req_*``, ``fab_rsp_*``, ``pc_req_*``, ``pc_rsp_*``
      - as the partition
      - 8 times the partition's

@@ -276,6 +276,290 @@ Decoder interface
 ``in_ready`` falls only between lines, so a line whose first beat is taken is taken whole, at one beat a cycle if the source has one.
 A raw line passes unchanged.
 
+Request queue
+-------------
+
+The request queue takes fabric requests in order, keeps the metadata cache and issues every controller command.
+Its lookup pipeline reads the tag array and both way macros for a request and writes them five cycles later, so requests to one set overlap in it.
+
+Acceptance
+~~~~~~~~~~
+
+Fabric beats enter a two-entry buffer behind a registered ``fab_req_ready``.
+A request is a bypass request when ``cfg_compress`` is 0 or its line lies in the metadata region, decided when its first beat leaves the buffer.
+Every request takes a sequence number.
+A read waits in a read queue of eight entries.
+A write takes an entry of an eight-entry write queue with its first beat, and its beats go to the encoder, or for a bypass write straight into write staging.
+A bypass write waits until the encoder holds no line, so that write staging stays in request order.
+A write entry is sized when the encoder returns its burst count, and a bypass write is sized as raw at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordering rule
+     - how it is kept
+   * - a read enters the pipeline only after every older write of its line
+     - a wait mask in each read entry, set from the write queue when the read is accepted
+   * - a write enters the pipeline only after every older read of its line
+     - a wait mask in each write entry, set from the read queue when the write is accepted
+   * - when both queue heads may enter, the older enters first
+     - sequence numbers
+   * - requests commit in pipeline order and commands leave in commit order
+     - one decision a cycle in D, at most one command a decision
+
+A read therefore never returns data of a write accepted after it, also when it waits for read staging or a fill while a younger write of its line is sized.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - issue
+     - ``t``
+     - choose the request; read the tag array and both ways at its set (a bypass request reads nothing)
+   * - P
+     - ``t+1``
+     - read at the macro pins
+   * - R
+     - ``t+2``
+     - read data into the capture registers
+   * - C
+     - ``t+3``
+     - forward from the write history
+   * - D
+     - ``t+4``
+     - fix up from the write register, compare tags, decide
+   * - W
+     - ``t+5``
+     - write register at the wrapper inputs; the macros are written at the end of ``t+6``
+
+Requests are issued in this priority: a flush step, a next-group prefetch, then the older of the read and write queue heads.
+The macros are single-port, so nothing is issued in a cycle in which the write register holds a write, nor during the tag clear.
+
+A lookup misses every write decided from its own issue cycle to the cycle before its D stage.
+The write history holds the last four writes, each with its set, the tag word and the way word it wrote and which macros it wrote.
+In C the newest history entry of the lookup's set replaces the captured word of each macro it wrote, and in D the write register, which holds the write decided one cycle earlier, does the same.
+History entries are only cleared by reset, because the newest entry of a set always holds that set's newest words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request and state in D
+     - outcome
+     - macro write
+     - command
+   * - read hit, way not waiting for a fill
+     - commit when a command slot, a line slot and ``code + 1`` read staging words are free, else replay
+     - tag word when the hit way is the LRU way, else none
+     - read of ``code + 1`` bursts
+   * - write hit, way not waiting for a fill
+     - commit when a command slot is free, else replay
+     - way word with the new code, tag word with dirty and LRU
+     - write of ``code + 1`` bursts
+   * - hit on a way waiting for its fill
+     - replay (a prefetch commits)
+     - none
+     - none
+   * - miss, LRU way valid and dirty
+     - replay
+     - tag word with that way invalid
+     - write-back of its way word
+   * - miss, LRU way clean or invalid, a fill slot free
+     - replay (a prefetch commits)
+     - tag word with the new tag, clean and valid, LRU to the other way
+     - fill
+   * - miss, both fill slots in use or the LRU way waiting for a fill
+     - replay (a prefetch is dropped)
+     - none
+     - none
+   * - bypass read or write
+     - commit when resources are free, else replay
+     - none
+     - read or write of four bursts
+   * - flush step
+     - replay after writing back one dirty way, commit once none is left
+     - tag word without that dirty bit, then zero
+     - write-back
+
+A replay clears the stages from issue to D and moves each queue's issue pointer back to its oldest uncommitted entry, so the request is issued again behind every older one that has committed.
+A read is issued only when a line slot is free for it and for the reads already in the pipeline, so line slots rarely cause a replay.
+A returned way word is written in the first cycle in which D writes nothing.
+
+Fills and prefetch
+~~~~~~~~~~~~~~~~~~
+
+Two fill slots hold the set and way of each outstanding fill in command order, and a returning way word belongs to the older slot.
+A read miss, and the first read hit to a group that a prefetch has filled, request the way word of the next group (``g + 1``).
+Two entries remember prefetched groups that no read has touched yet.
+A prefetch is dropped when it hits, or when no fill slot or victim is free.
+A write-back is a separate decision ahead of the fill, so the dirty victim's command always leaves first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - size
+     - held from
+     - to
+   * - command slot
+     - 4
+     - commit in D
+     - the command's last beat queued for ``pc_req``
+   * - read staging word
+     - 64
+     - commit in D
+     - the decoder takes the line's last beat
+   * - line slot
+     - 32
+     - commit in D
+     - the line's last beat on ``fab_rsp``
+   * - fill slot
+     - 2
+     - fill decided
+     - way word written
+
+Flush
+~~~~~
+
+While ``cfg_flush`` is high, ``fab_req_ready`` is low from the next request boundary on; a write whose first beat was taken is taken whole.
+The flush waits until every accepted request has committed, every fill has returned and no prefetch waits, then steps through the 256 sets.
+It writes back each dirty way word and writes the tag word to zero, waits until every command has left on ``pc_req``, and raises ``sts_flush_done``.
+Done stays high, and the port stays closed, until ``cfg_flush`` falls; done falls one cycle later.
+``busy`` is low while done is high.
+
+Reset, BIST and events
+~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` rises, and when ``bist_mode`` falls, the tag array is written with zeros for 256 cycles and ``fab_req_ready`` rises in the cycle after.
+Dirty way words are lost at a reset or BIST, so software flushes first where compressed lines must stay readable.
+Because the fabric and the controller link logic are reset with ``rst_n``, no response from before a reset arrives after it, and the queue keeps no state across a reset.
+Clearing ``cfg_compress`` makes later requests raw, and a line written compressed before then reads back wrong; software clears it only once such lines are no longer read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - pulses or is high
+   * - ``sts_read_line``
+     - a read, bypass reads included, commits in D
+   * - ``sts_write_line``
+     - a write commits in D
+   * - ``sts_raw_line``
+     - a write of four bursts commits (raw or bypass)
+   * - ``sts_meta_miss``
+     - a read or write miss requests a fill (prefetches are not counted)
+   * - ``busy``
+     - a request is buffered, queued or in the pipeline, a fill, prefetch, command or read is outstanding, a response is in staging or the decoder, or a flush runs
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the queue's protocol and its pipeline (``make model``, outside CI, Rumur with its C compiled at ``-O2 -mcx16``).
+Both use one metadata set, so every request meets every other, with two ways and three groups, so the ways are always contended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - scope
+     - size
+     - states, rules fired, time
+     - left out
+   * - ``mce_rq_message``
+     - fabric, request queue with cache, prefetch, flush, region set-up and region reads, controller in command order; an unexpected response is an error
+     - five requests, one line a group, queue 2, command channel 3, response channel 3
+     - 2,176,765 states, 5,261,488 rules, 33 s with the liveness proof
+     - the pipeline (a lookup is atomic and takes requests in acceptance order), staging and the encoder
+   * - ``mce_rq_pipeline``
+     - the cycle-by-cycle pipeline of this section with its queues, masks, history, write register, fill slots, prefetch, read staging reservation and region reads, encoder sizing and controller timing chosen freely
+     - three requests, lines 0 and 1 in group 0 and line 2 in group 1, queues 2, commands 3, read staging 4 words
+     - 8,350,397 states, 83,914,618 rules, 222 s
+     - four or more requests (four ran past five minutes), the set and depth of the history (with one set its newest entry always applies), flush, region writes and the staging rings beyond a word count
+
+Both models check ownership (one way per group, a cached way word and a returning fill hold the last committed code of their group), data (a read returns the last write accepted before it, and its burst count is the stored one), order (responses in request order) and deadlock (in the message model by a liveness property that every state can drain; in the pipeline model, once the fabric stops and the controller, encoder and fabric cooperate, every request must drain within 120 cycles).
+``make model-bug`` plants each fault below and expects a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model, fault
+     - found as
+   * - message 1: a dirty victim is dropped
+     - a fill returns a stale way word
+   * - message 2: a fill is matched to the newer slot
+     - a fill arrives for a way that does not wait
+   * - message 3: a flush skips a dirty way
+     - the region after a flush misses a code
+   * - pipeline 1: no fix-up in D
+     - a read uses the wrong burst count
+   * - pipeline 2: no forwarding
+     - a read uses the wrong burst count
+   * - pipeline 3: writes win the issue and do not wait for older reads
+     - a read returns a younger write's data
+   * - pipeline 4: a read without staging space is skipped
+     - responses leave request order
+
+Decisions
+~~~~~~~~~
+
+These rules were fixed while the models were written or by what they found.
+
+1. A flush starts only after every request accepted before it has committed (the message model found a flush that finished while an earlier region write still waited, so the region lacked it).
+2. Lookups continue while a flush waits (the model found a deadlock when the flush also held them back).
+3. The port stays closed until ``cfg_flush`` falls (the model found a lookup that refilled the cache while done was high).
+4. A dirty victim is written back and invalidated by one decision and filled by the next, so a decision issues at most one command.
+5. Oldest-first issue with in-order commit already keeps a read ahead of a younger write of its line; the write wait mask keeps it too where a read cannot enter (pipeline fault 3 shows the failure without both).
+6. A prefetch may evict the group that a queued request needs, which costs a refill (the pipeline model found a drain of more than 40 cycles for a write, a read of the next group and a second write of the first line); the drain bound was set to 120 cycles.
+7. A fill is written only when D leaves the write port free, and a lookup in D sees it through the fix-up.
+8. ``pc_rsp_ready`` falls while a returned way word waits for the write port.
+
+Cases for the bench
+~~~~~~~~~~~~~~~~~~~
+
+1. With ``fab_rsp_ready`` low and read staging full, a read of X waits in the queue, then a write of X is accepted and sized; the read returns the old data.
+2. A cold read miss on X, then a write of X while the fill is outstanding; the read returns the old data.
+3. A write of line A followed in the next cycle by a read of another line of A's set; a later eviction writes A's code back.
+4. Two writes of lines of one group back to back, then reads of both (same way word).
+5. Two reads of different groups in one set in consecutive cycles, both cold; both fills go to different ways.
+6. A raw read that reserves all 64 read staging words, then a read and a region read behind it; they return in order.
+7. A write, a read of the next group and a second write of the first line, where the prefetch evicts the first line's group; all drain.
+8. ``cfg_flush`` raised while a write is half received and requests are queued; the write completes, the flush covers every accepted request, and the region then holds every code.
+9. ``cfg_flush`` held high after done; no request is accepted and the cache stays empty.
+10. Two fills outstanding while line reads return between them; each way word lands in its own way.
+
+Line staging
+------------
+
+Write staging is a ring of 64 words filled in line order by the encoder's stored words and by bypass beats, and a word is freed when the controller link reads it.
+The link reads a write's words three cycles ahead of its beats and only when both beats fit into a queue of six request beats, whose head drives ``pc_req`` from registers.
+Each read command becomes one beat a burst, a fill one beat, a write-back two beats with the way word at beat ``(g / 2) mod 2`` and half ``g mod 2``, and a line write two beats a word.
+
+Responses enter a register at the ``pc_rsp`` port, and a queue of outstanding read commands says whether each is a line or a fill.
+Read staging is a ring of 64 words reserved in commit order, and the two beats of each burst are packed into one word.
+Reading staged words has the port first, and an arriving word then waits one cycle in a holding register.
+
+Beat 0 of a line goes straight to the decoder when it is the next line the decoder expects, no staged word is waiting and ``in_ready`` is high.
+The rest of that line follows straight on as it arrives.
+Any other line is decoded from read staging: its words are read back in line order, lines that went straight to the decoder are skipped, and the capture register and one held word absorb the decoder's pauses.
+A line's staging words are released when the decoder takes its last beat, and ``fab_rsp_id`` is a register loaded with the id of the next line to leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - first ``pc_rsp`` beat to first ``fab_rsp`` beat, no contention, ``LANES = 4``
+     - 9 cycles (1 input register, 2 to 8 in the decoder, 9 its output register)
+   * - ``read_line_cycles`` in the partition's own check: 512 cold lines of one and two bursts, controller first beat 64 cycles after each command
+     - 4.01 (the decoder's output takes 4 cycles a line; the excess is the cold start)
+   * - partition outputs
+     - every output leaves a register, and ``pc_req_valid`` a compare of one
+
+
 Memories
 --------
 
@@ -541,7 +825,7 @@ Partition ports
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10, 10
+     - 24, 24
      - scan chains
 
 Top ports
@@ -574,8 +858,8 @@ Each link port of the top is the partition's port packed by channel, so channel 
      - test clock and controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 100, 100
-     - chains 0 to 79 are the partitions' (channel ``c`` owns ``[10*c +: 10]``), chains 80 to 99 the top's
+     - 216, 216
+     - chains 0 to 191 are the partitions' (channel ``c`` owns ``[24*c +: 24]``), chains 192 to 215 the top's
    * - ``fab_req_*``, ``fab_rsp_*``, ``pc_req_*``, ``pc_rsp_*``
      - as the partition
      - 8 times the partition's
