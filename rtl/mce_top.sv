@@ -11,8 +11,8 @@ module mce_top (
   input  logic          test_clk,
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [99:0]   scan_in,
-  output logic [99:0]   scan_out,
+  input  logic [215:0]  scan_in,
+  output logic [215:0]  scan_out,
 
   input  logic [7:0]    fab_req_valid,
   output logic [7:0]    fab_req_ready,
@@ -274,7 +274,7 @@ module mce_top (
     .tdo         (tdo),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[80]),
+    .scan_in     (scan_in[192]),
     .scan_out    (tap_scan_out),
     .bist_ctrl   (bist_ctrl),
     .bist_status (bist_status)
@@ -291,13 +291,13 @@ module mce_top (
   );
 
   // The top's own chains are stitched after placement. Only the tap's asynchronous flops, which carry
-  // their own scan multiplexer, stand on a chain (80) in rtl.
-  assign scan_out[80] = tap_scan_out;
-  assign scan_out[99:81] = '0;
+  // their own scan multiplexer, stand on a chain (192) in rtl.
+  assign scan_out[192] = tap_scan_out;
+  assign scan_out[215:193] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{haddr[31:12], haddr[1:0], hburst, hprot, scan_in[99:81]};
+  assign unused_inputs = ^{haddr[31:12], haddr[1:0], hburst, hprot, scan_in[215:193]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // link slices, fabric pair on the north gate and controller pair on the south gate
@@ -412,8 +412,8 @@ module mce_top (
     .bist_fail      (bist_fail[0 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[0 +: 10]),
-    .scan_out       (scan_out[0 +: 10])
+    .scan_in        (scan_in[0 +: 24]),
+    .scan_out       (scan_out[0 +: 24])
   );
 
   mce_channel u_channel1 (
@@ -457,8 +457,8 @@ module mce_top (
     .bist_fail      (bist_fail[5 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[10 +: 10]),
-    .scan_out       (scan_out[10 +: 10])
+    .scan_in        (scan_in[24 +: 24]),
+    .scan_out       (scan_out[24 +: 24])
   );
 
   mce_channel u_channel2 (
@@ -502,8 +502,8 @@ module mce_top (
     .bist_fail      (bist_fail[10 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[20 +: 10]),
-    .scan_out       (scan_out[20 +: 10])
+    .scan_in        (scan_in[48 +: 24]),
+    .scan_out       (scan_out[48 +: 24])
   );
 
   mce_channel u_channel3 (
@@ -547,8 +547,8 @@ module mce_top (
     .bist_fail      (bist_fail[15 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[30 +: 10]),
-    .scan_out       (scan_out[30 +: 10])
+    .scan_in        (scan_in[72 +: 24]),
+    .scan_out       (scan_out[72 +: 24])
   );
 
   mce_channel u_channel4 (
@@ -592,8 +592,8 @@ module mce_top (
     .bist_fail      (bist_fail[20 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[40 +: 10]),
-    .scan_out       (scan_out[40 +: 10])
+    .scan_in        (scan_in[96 +: 24]),
+    .scan_out       (scan_out[96 +: 24])
   );
 
   mce_channel u_channel5 (
@@ -637,8 +637,8 @@ module mce_top (
     .bist_fail      (bist_fail[25 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[50 +: 10]),
-    .scan_out       (scan_out[50 +: 10])
+    .scan_in        (scan_in[120 +: 24]),
+    .scan_out       (scan_out[120 +: 24])
   );
 
   mce_channel u_channel6 (
@@ -682,8 +682,8 @@ module mce_top (
     .bist_fail      (bist_fail[30 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[60 +: 10]),
-    .scan_out       (scan_out[60 +: 10])
+    .scan_in        (scan_in[144 +: 24]),
+    .scan_out       (scan_out[144 +: 24])
   );
 
   mce_channel u_channel7 (
@@ -727,8 +727,8 @@ module mce_top (
     .bist_fail      (bist_fail[35 +: 5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[70 +: 10]),
-    .scan_out       (scan_out[70 +: 10])
+    .scan_in        (scan_in[168 +: 24]),
+    .scan_out       (scan_out[168 +: 24])
   );
 
 endmodule
