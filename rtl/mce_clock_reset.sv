@@ -155,9 +155,16 @@ module mce_clock_reset #(
     .data_out (request_sync)
   );
 
+  // hresetn crosses from an hclk register, so its port budget stays out of the crossing's bound
+  logic ahb_reset_n_q;
+
+  always_ff @(posedge ahb_clock) begin
+    ahb_reset_n_q <= hresetn;
+  end
+
   mce_sync u_ahb_reset_sync (
     .clk      (core_clock),
-    .data_in  (hresetn),
+    .data_in  (ahb_reset_n_q),
     .data_out (ahb_reset_n_sync)
   );
 

@@ -44,3 +44,24 @@ module DFFASRHQNx1_ASAP7_75t_R (
   assign QN = !SETN ? 1'b0 : (!RESETN ? 1'b1 : state_n);
 
 endmodule
+
+module INVx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
