@@ -1,0 +1,62 @@
+include = "signoff/mce_channel.limits.toml"
+design = "designs/mce_channel.json"
+
+# CI points layout at the placed database, as in -D layout=build/mce_channel/3_4_detail_place
+[vars]
+layout = "build/mce_channel/6_final"
+
+[files]
+synth = "build/mce_channel/1_synth.v"
+def = "$layout.def"
+gds = "build/mce_channel/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/mce_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/mce_channel/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/mce_channel/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/mce_channel/bist.sdc"]
+
+# partition budget: 200 ps in and out on every port, from the mean clock arrival
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by placement after global placement, each chain ending in a lockup latch"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each chain, so the top's route to the next stage sees half a cycle of hold margin"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test controls, held by case analysis in every timed mode and changed by the tester only with the clocks stopped"
+
+[power]
+mode = "func"
+workload = "test=workload"
