@@ -1,0 +1,59 @@
+mce_channel_FLOORPLAN_SCRIPTS = flow/mce_channel_macros.tcl flow/mce_channel_pins.tcl
+mce_channel_PDN_SCRIPTS = flow/mce_channel_pdn.tcl
+mce_channel_REPORT_SCRIPTS =
+
+$(CHANNEL_DIR)/%: private DESIGN = mce_channel
+
+# synthesis
+$(CHANNEL_DIR)/%: private SYNTH_EFFORT = medium
+$(CHANNEL_DIR)/%: private CLOCK_GATE_MIN_BITS = 4
+$(CHANNEL_DIR)/%: private BLACKBOX_MODULES =
+
+# floorplan
+$(CHANNEL_DIR)/%: private DIE_WIDTH = 105.8
+$(CHANNEL_DIR)/%: private DIE_HEIGHT = 293.3
+$(CHANNEL_DIR)/%: private CORE_MARGIN = 1.08 2.16
+$(CHANNEL_DIR)/%: private MACRO_PLACEMENT_TCL = flow/mce_channel_macros.tcl
+$(CHANNEL_DIR)/%: private MACROS_NORTH_WEST = *u_meta_way0?u_macro *u_meta_way1?u_macro *u_tag?u_macro
+$(CHANNEL_DIR)/%: private MACROS_SOUTH_EAST = *u_read_staging?u_macro *u_write_staging?u_macro
+$(CHANNEL_DIR)/%: private IO_PLACEMENT_TCL = flow/mce_channel_pins.tcl
+$(CHANNEL_DIR)/%: private NORTH_PINS = fab_*
+$(CHANNEL_DIR)/%: private IO_PLACER_H = M4
+$(CHANNEL_DIR)/%: private IO_PLACER_V = M5
+
+# scan
+$(CHANNEL_DIR)/%: private SCAN_ENABLE_PORT = scan_en
+$(CHANNEL_DIR)/%: private SCAN_IN_PORT = scan_in
+$(CHANNEL_DIR)/%: private SCAN_OUT_PORT = scan_out
+$(CHANNEL_DIR)/%: private SCAN_CHAINS = 24
+
+# taps and power grid
+$(CHANNEL_DIR)/%: private PDN_TCL = flow/mce_channel_pdn.tcl
+$(CHANNEL_DIR)/%: private MACRO_MASTERS = fakeram_256x64 fakeram7_64x256
+$(CHANNEL_DIR)/%: private MACRO_HALO_X = 2.16
+$(CHANNEL_DIR)/%: private MACRO_HALO_Y = 2.16
+$(CHANNEL_DIR)/%: private TAP_DISTANCE = 25
+$(CHANNEL_DIR)/%: private M5_STRAP_WIDTH = 0.12
+$(CHANNEL_DIR)/%: private M5_STRAP_PITCH = 5.4
+$(CHANNEL_DIR)/%: private M5_STRAP_OFFSET = 0.3
+$(CHANNEL_DIR)/%: private M6_STRAP_WIDTH = 0.288
+$(CHANNEL_DIR)/%: private M6_STRAP_PITCH = 5.4
+$(CHANNEL_DIR)/%: private M6_STRAP_OFFSET = 0.513
+
+# placement
+$(CHANNEL_DIR)/%: private GLOBAL_PLACEMENT_ARGS = -routability_driven
+$(CHANNEL_DIR)/%: private PLACED_REPORT_TCL =
+$(CHANNEL_DIR)/%: private PICTURE_HIDDEN_LAYERS = M6
+$(CHANNEL_DIR)/%: private MIN_ROUTING_LAYER = M2
+$(CHANNEL_DIR)/%: private MIN_CLK_ROUTING_LAYER = M4
+$(CHANNEL_DIR)/%: private MAX_ROUTING_LAYER = M6
+$(CHANNEL_DIR)/%: private ROUTING_LAYER_ADJUSTMENT = 0.25
+$(CHANNEL_DIR)/%: private PLACE_DENSITY = 0.62
+$(CHANNEL_DIR)/%: private CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+$(CHANNEL_DIR)/%: private CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+$(CHANNEL_DIR)/%: private SLEW_MARGIN = 20
+$(CHANNEL_DIR)/%: private CAP_MARGIN = 20
+$(CHANNEL_DIR)/%: private MAX_WIRE_LENGTH =
+$(CHANNEL_DIR)/%: private TIE_SEPARATION = 5
+$(CHANNEL_DIR)/%: private SETUP_SLACK_MARGIN = 0
+$(CHANNEL_DIR)/%: private TNS_END_PERCENT = 100

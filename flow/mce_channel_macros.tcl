@@ -1,0 +1,33 @@
+lassign [core_box] core_lx core_ly core_ux core_uy
+
+# metadata ways and tag array at the north-west, pins facing east
+set y $core_uy
+foreach pattern $::env(MACROS_NORTH_WEST) {
+  set inst [find_insts $pattern]
+  if {[llength $inst] != 1} {
+    error "macro $pattern: [llength $inst] instances"
+  }
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {$y - $height}]
+  place_macro -macro_name [$inst getName] -location [list $core_lx [expr {floor($y / 0.048) * 0.048}]] -orientation MY
+}
+
+# staging buffers at the south-east, pins facing west
+set y $core_ly
+foreach pattern $::env(MACROS_SOUTH_EAST) {
+  set inst [find_insts $pattern]
+  if {[llength $inst] != 1} {
+    error "macro $pattern: [llength $inst] instances"
+  }
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_ux - $width}] [expr {ceil($y / 0.048) * 0.048}]] -orientation R0
+  set y [expr {$y + $height}]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts "macro [$inst getName] [$inst getOrient] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  }
+}

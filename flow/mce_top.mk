@@ -1,0 +1,76 @@
+mce_top_FLOORPLAN_SCRIPTS = flow/mce_top_outline.tcl flow/mce_top_blocks.tcl flow/mce_top_pins.tcl
+mce_top_PDN_SCRIPTS = flow/mce_top_pdn.tcl
+mce_top_REPORT_SCRIPTS = flow/mce_top_strips.tcl
+
+$(TOP_DIR)/%: private DESIGN = mce_top
+
+# synthesis
+$(TOP_DIR)/%: private SYNTH_EFFORT = medium
+$(TOP_DIR)/%: private CLOCK_GATE_MIN_BITS = 4
+$(TOP_DIR)/%: private BLACKBOX_MODULES = mce_channel
+
+# floorplan: margin, west column, channel, partitions, margin from west to east, and
+# margin, controller strip, partitions, fabric strip, margin from south to north
+$(TOP_DIR)/%: private FLOORPLAN_OUTLINE_TCL = flow/mce_top_outline.tcl
+$(TOP_DIR)/%: private PARTITION_MASTER = mce_channel
+$(TOP_DIR)/%: private PARTITION_PATTERN = *u_channel*
+$(TOP_DIR)/%: private PARTITION_COUNT = 8
+$(TOP_DIR)/%: private WEST_COLUMN_WIDTH = 30.0
+$(TOP_DIR)/%: private PARTITION_CHANNEL = 12.0
+$(TOP_DIR)/%: private SOUTH_STRIP_HEIGHT = 16.0
+$(TOP_DIR)/%: private NORTH_STRIP_HEIGHT = 12.0
+$(TOP_DIR)/%: private CORE_MARGIN = 2.16 2.16
+$(TOP_DIR)/%: private MACRO_PLACEMENT_TCL = flow/mce_top_blocks.tcl
+$(TOP_DIR)/%: private IO_PLACEMENT_TCL = flow/mce_top_pins.tcl
+$(TOP_DIR)/%: private NORTH_PINS = fab_*
+$(TOP_DIR)/%: private SOUTH_PINS = pc_*
+$(TOP_DIR)/%: private IO_PLACER_H = M4
+$(TOP_DIR)/%: private IO_PLACER_V = M5
+
+# scan
+$(TOP_DIR)/%: private SCAN_ENABLE_PORT = scan_en
+$(TOP_DIR)/%: private SCAN_IN_PORT = scan_in
+$(TOP_DIR)/%: private SCAN_OUT_PORT = scan_out
+$(TOP_DIR)/%: private SCAN_CHAINS = 24
+$(TOP_DIR)/%: private SCAN_FIRST_CHAIN = 192
+
+# taps and power grid
+$(TOP_DIR)/%: private PDN_TCL = flow/mce_top_pdn.tcl
+$(TOP_DIR)/%: private MACRO_MASTERS = mce_channel
+$(TOP_DIR)/%: private MACRO_HALO_X = 6.0
+$(TOP_DIR)/%: private MACRO_HALO_Y = 0.54
+$(TOP_DIR)/%: private TAP_DISTANCE = 25
+$(TOP_DIR)/%: private M7_STRAP_WIDTH = 0.544
+$(TOP_DIR)/%: private M7_STRAP_SPACING = 0.072
+$(TOP_DIR)/%: private M7_STRAP_PITCH = 10.8
+$(TOP_DIR)/%: private MESH_STRAP_WIDTH = 1.6
+$(TOP_DIR)/%: private MESH_STRAP_SPACING = 1.0
+$(TOP_DIR)/%: private MESH_STRAP_PITCH = 5.4
+$(TOP_DIR)/%: private BUMP_PITCH = 50.0
+$(TOP_DIR)/%: private BUMP_SIZE = 16.0
+
+# early static drop: the plan's power density at the workload, and 1.25 times the workload
+$(TOP_DIR)/%: private IR_POWER_DENSITY = 1.5
+$(TOP_DIR)/%: private IR_WORKLOAD_FACTOR = 1.25
+$(TOP_DIR)/%: private IR_SUPPLY_V = 0.7
+
+# placement
+$(TOP_DIR)/%: private GLOBAL_PLACEMENT_ARGS =
+$(TOP_DIR)/%: private PLACED_REPORT_TCL = flow/mce_top_strips.tcl
+$(TOP_DIR)/%: private PICTURE_HIDDEN_LAYERS = M8 M9 V7 V8
+$(TOP_DIR)/%: private NORTH_STRIP_CELLS = *u_fab_req_slice* *u_fab_rsp_slice*
+$(TOP_DIR)/%: private SOUTH_STRIP_CELLS = *u_pc_req_slice* *u_pc_rsp_slice*
+$(TOP_DIR)/%: private CHANNEL_INDEX_REGEXP = \[([0-7])\\?\]
+$(TOP_DIR)/%: private MIN_ROUTING_LAYER = M2
+$(TOP_DIR)/%: private MIN_CLK_ROUTING_LAYER = M4
+$(TOP_DIR)/%: private MAX_ROUTING_LAYER = M7
+$(TOP_DIR)/%: private ROUTING_LAYER_ADJUSTMENT = 0.25
+$(TOP_DIR)/%: private PLACE_DENSITY = 0.80
+$(TOP_DIR)/%: private CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+$(TOP_DIR)/%: private CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+$(TOP_DIR)/%: private SLEW_MARGIN = 20
+$(TOP_DIR)/%: private CAP_MARGIN = 20
+$(TOP_DIR)/%: private MAX_WIRE_LENGTH = 150
+$(TOP_DIR)/%: private TIE_SEPARATION = 5
+$(TOP_DIR)/%: private SETUP_SLACK_MARGIN = 0
+$(TOP_DIR)/%: private TNS_END_PERCENT = 100

@@ -1,0 +1,33 @@
+# slices in the strips beside their own partition: fabric slices north, controller slices south
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set partitions {}
+foreach inst [find_insts $::env(PARTITION_PATTERN)] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+  regexp {([0-9]+)} [$inst getName] -> index
+  dict set partitions $index [$inst getBBox]
+}
+set half [expr {round($::env(PARTITION_CHANNEL) / 2 * $dbu)}]
+
+set counts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach side {north south} patterns [list $::env(NORTH_STRIP_CELLS) $::env(SOUTH_STRIP_CELLS)] {
+    foreach pattern $patterns {
+      if {![string match $pattern $name] || ![regexp $::env(CHANNEL_INDEX_REGEXP) $name -> index]} continue
+      set box [dict get $partitions $index]
+      lassign [$inst getLocation] x y
+      set inside [expr {$x >= [$box xMin] - $half && $x <= [$box xMax] + $half}]
+      if {$side eq "north"} {
+        set inside [expr {$inside && $y >= [$box yMax]}]
+      } else {
+        set inside [expr {$inside && $y < [$box yMin]}]
+      }
+      dict incr counts "$side [expr {$inside ? "beside" : "away"}]"
+      break
+    }
+  }
+}
+foreach key {"north beside" "north away" "south beside" "south away"} {
+  puts "strips: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] slice cells $key"
+}
