@@ -1,0 +1,119 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_WORK = $(BUILD)/signoff-work
+CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CI_LEVELS = mce_channel mce_top
+
+# the flow as far as it goes; a later stage joins this list once it exists
+CI_FLOW_TARGETS ?= timing-channel views-channel timing-top
+
+# the last placed database of each level, as DEF
+CHANNEL_PLACED_DEF ?= $(CHANNEL_DIR)/3_4_detail_place.def
+TOP_PLACED_DEF ?= $(TOP_DIR)/3_4_detail_place.def
+
+# equivalence of the last netlist against the RTL, from tools/
+CI_EQUIVALENCE_TARGET ?= equivalence
+
+.PHONY: ci ci-design ci-mutants ci-flow ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
+  floorplan-channel-check floorplan-top-check
+
+# every step runs, and the run fails at the end if any step failed
+CI_STEPS = ci-design ci-mutants ci-flow ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "== $$step"; \
+	  if $(CI_MAKE) $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# design and bench of each level, away from the whole runs in build/signoff
+ci-design:
+	@status=0; for level in $(CI_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_WORK)/ci/$$level || status=1; \
+	done; exit $$status
+
+# mutants once a level's bench passes
+ci-mutants:
+	@status=0; for level in $(CI_LEVELS); do \
+	  if python3 -c "import json, sys; sys.exit(json.load(open('$(SIGNOFF_WORK)/ci/$$level/report.json'))['checks']['bench']['status'] != 'pass')" 2>/dev/null; then \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_WORK)/ci/$$level.mutants || status=1; \
+	  else \
+	    echo "mutants of $$level: not run, since its bench has not passed (see $(SIGNOFF_WORK)/ci/$$level)"; \
+	  fi; \
+	done; exit $$status
+
+ci-flow:
+	$(CI_MAKE) $(CI_FLOW_TARGETS)
+
+# constraints and taps on each placed level
+ci-early:
+	@status=0; \
+	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --early $(CHANNEL_PLACED_DEF) || status=1; \
+	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) || status=1; \
+	exit $$status
+
+# legal placement, macros and supplies of each placed level
+ci-layout:
+	@status=0; \
+	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid -D layout=$(basename $(CHANNEL_PLACED_DEF)) \
+	  --out $(SIGNOFF_WORK)/ci/mce_channel.layout || status=1; \
+	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid -D layout=$(basename $(TOP_PLACED_DEF)) \
+	  --out $(SIGNOFF_WORK)/ci/mce_top.layout || status=1; \
+	exit $$status
+
+# the project's own floorplan and scan check; a failing item passes CI only while signoff/pending lists it
+ci-floorplan:
+	@status=0; \
+	$(CI_MAKE) floorplan-channel-check || status=1; \
+	$(CI_MAKE) floorplan-top-check || status=1; \
+	exit $$status
+
+floorplan-channel-check: $(CHANNEL_DIR)/reports/floorplan_check.txt
+	@grep -E '^(PASS|FAIL|floorplan check)' $< || true
+	@scripts/check_pending.sh floorplan/mce_channel $<
+
+floorplan-top-check: $(TOP_DIR)/reports/floorplan_check.txt
+	@grep -E '^(PASS|FAIL|floorplan check)' $< || true
+	@scripts/check_pending.sh floorplan/mce_top $<
+
+# each level's own settings apply, since the reports lie in the level's folder
+$(CHANNEL_DIR)/reports/floorplan_check.txt: $(CHANNEL_PLACED_DEF) scripts/check_floorplan.tcl FORCE
+$(TOP_DIR)/reports/floorplan_check.txt: $(TOP_PLACED_DEF) scripts/check_floorplan.tcl FORCE
+$(CHANNEL_DIR)/reports/floorplan_check.txt $(TOP_DIR)/reports/floorplan_check.txt:
+	@mkdir -p $(@D)
+	-@$(level_environment) DESIGN=$(DESIGN) CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl > $@ 2>&1
+
+# the check must fail on a partition floorplan that breaks its rules on purpose
+FLOORPLAN_CASE = tests/cases/floorplan/bad_channel.def
+FLOORPLAN_CASE_FAILS = utilization pin_sides macros keep_outs scan_chains
+check-floorplan-case:
+	@mkdir -p $(SIGNOFF_WORK)/floorplan
+	@if DESIGN=mce_channel CHECK_DEF=$(FLOORPLAN_CASE) MACRO_HALO_X=2.16 MACRO_HALO_Y=2.16 MAX_ROUTING_LAYER=M6 \
+	  SCAN_ENABLE_PORT=scan_en SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(SIGNOFF_WORK)/floorplan/bad_channel.txt 2>&1; then \
+	  echo "floorplan check passed $(FLOORPLAN_CASE), which it must fail"; exit 1; fi
+	@for item in $(FLOORPLAN_CASE_FAILS); do \
+	  grep -q "^FAIL $$item:" $(SIGNOFF_WORK)/floorplan/bad_channel.txt || { echo "floorplan check missed $$item in $(FLOORPLAN_CASE)"; exit 1; }; \
+	done
+	@grep -E '^(FAIL|floorplan check)' $(SIGNOFF_WORK)/floorplan/bad_channel.txt
+	@echo "floorplan check fails on $(FLOORPLAN_CASE) as it must"
+
+ci-equivalence:
+	$(CI_MAKE) $(CI_EQUIVALENCE_TARGET)
+
+# the top's bump feed points for sign-off's drop analysis, from its floorplan; signoff/mce_top.toml includes the result
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/reports/bumps.toml
+	cp $< signoff/mce_top.bumps.toml
+
+$(TOP_DIR)/reports/bumps.toml: $(TOP_DIR)/2_floorplan.def scripts/bump_sources.tcl
+	@mkdir -p $(@D)
+	$(level_environment) BUMP_DEF=$< BUMP_TOML=$@ $(LAYOUT_RUN) scripts/bump_sources.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	@tail -1 $@.log

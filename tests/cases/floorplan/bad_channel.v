@@ -1,0 +1,24 @@
+module mce_channel (clk, scan_en, scan_in, scan_out, fab_req_valid, fab_rsp_valid, pc_rsp_valid, pc_req_valid);
+  input clk;
+  input scan_en;
+  input scan_in;
+  output scan_out;
+  input fab_req_valid;
+  output fab_rsp_valid;
+  input pc_rsp_valid;
+  output pc_req_valid;
+  wire q0;
+  wire q1;
+  wire q2;
+  fakeram_256x64 u_meta_way0 (.clk(clk));
+  fakeram_256x64 u_meta_way1 (.clk(clk));
+  fakeram_256x64 u_tag (.clk(clk));
+  fakeram7_64x256 u_write_staging (.clk(clk));
+  fakeram7_64x256 u_read_staging (.clk(clk));
+  DFFHQNx1_ASAP7_75t_R flop0 (.CLK(clk), .D(fab_req_valid), .QN(q0));
+  DFFHQNx1_ASAP7_75t_R flop1 (.CLK(clk), .D(q0), .QN(q1));
+  DFFHQNx1_ASAP7_75t_R flop2 (.CLK(clk), .D(pc_rsp_valid), .QN(q2));
+  BUFx2_ASAP7_75t_R out0 (.A(q1), .Y(fab_rsp_valid));
+  BUFx2_ASAP7_75t_R out1 (.A(q2), .Y(pc_req_valid));
+  BUFx2_ASAP7_75t_R out2 (.A(scan_in), .Y(scan_out));
+endmodule
