@@ -1,0 +1,849 @@
+`timescale 1ns / 1ps
+`include "tb/mce_tb_pkg.sv"
+
+module mce_top_tb;
+  import mce_tb_pkg::*;
+
+  localparam int CHANNELS = 8;
+  localparam bit [8:0] REGION_BASE = 9'h1ff;
+  localparam real HCLK_NS = 2.0;
+  localparam real TCK_NS = 20.0;
+  localparam int RST_CYCLES = 64;
+  localparam int STREAM_LINES = 128;
+  localparam int SUSTAINED_REQUESTS = 150;
+
+  logic clk = 0;
+  logic hclk = 0;
+  logic tck = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
+  logic trst_n = 1;
+  logic model_rst_n;
+  real period_ns = 0.714;
+
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic [215:0] scan_out;
+
+  logic [7:0]    fab_req_valid;
+  logic [7:0]    fab_req_ready;
+  logic [2047:0] fab_req_data;
+  logic [207:0]  fab_req_addr;
+  logic [7:0]    fab_req_write;
+  logic [63:0]   fab_req_id;
+  logic [7:0]    fab_rsp_valid;
+  logic [7:0]    fab_rsp_ready;
+  logic [2047:0] fab_rsp_data;
+  logic [63:0]   fab_rsp_id;
+  logic [7:0]    fab_rsp_last;
+  logic [7:0]    pc_req_valid;
+  logic [7:0]    pc_req_ready;
+  logic [1023:0] pc_req_data;
+  logic [223:0]  pc_req_addr;
+  logic [7:0]    pc_req_write;
+  logic [127:0]  pc_req_strb;
+  logic [7:0]    pc_req_last;
+  logic [7:0]    pc_rsp_valid;
+  logic [7:0]    pc_rsp_ready;
+  logic [1023:0] pc_rsp_data;
+  logic [7:0]    pc_rsp_last;
+
+  logic        hsel = 0;
+  logic [31:0] haddr = 0;
+  logic [1:0]  htrans = 0;
+  logic        hwrite = 0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = 0;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+
+  assign model_rst_n = rst_n;
+
+  mce_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .test_clk      (1'b0),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (100'b0),
+    .scan_out      (scan_out),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_data  (fab_req_data),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_write (fab_req_write),
+    .fab_req_id    (fab_req_id),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .fab_rsp_id    (fab_rsp_id),
+    .fab_rsp_last  (fab_rsp_last),
+    .pc_req_valid  (pc_req_valid),
+    .pc_req_ready  (pc_req_ready),
+    .pc_req_data   (pc_req_data),
+    .pc_req_addr   (pc_req_addr),
+    .pc_req_write  (pc_req_write),
+    .pc_req_strb   (pc_req_strb),
+    .pc_req_last   (pc_req_last),
+    .pc_rsp_valid  (pc_rsp_valid),
+    .pc_rsp_ready  (pc_rsp_ready),
+    .pc_rsp_data   (pc_rsp_data),
+    .pc_rsp_last   (pc_rsp_last),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (3'b000),
+    .hprot         (4'b0011),
+    .hwdata        (hwdata),
+    .hready        (hreadyout),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp)
+  );
+
+  `include "tb/mce_tb_env.svh"
+
+  // clocks: clk from the run, hclk with a phase from the seed; tck runs only inside a scan
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int phase;
+    if (!$value$plusargs("seed=%d", phase))
+      phase = 1;
+    #(real'((phase * 37) % 100) * 0.01 * HCLK_NS);
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+  end
+
+  // the models lose every transfer in flight when rst_n falls
+  always @(negedge rst_n) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      cancel_channel(c);
+      env_compress[c] = 0;
+      env_base[c] = 0;
+    end
+  end
+
+  // AHB-Lite manager: one transfer at a time, driven and sampled at the falling edge
+  bit ahb_previous_error = 0;
+
+  task automatic ahb_transfer(bit write, bit [31:0] addr, bit [31:0] wdata, bit [2:0] size,
+                              output bit [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    aborted = 0;
+    error = 0;
+    rdata = '0;
+    @(negedge hclk);
+    while (!hreadyout && hresetn)
+      @(negedge hclk);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = addr;
+    hwrite = write;
+    hsize = size;
+    @(negedge hclk);
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = wdata;
+    waited = 0;
+    ahb_previous_error = 0;
+    while (!hreadyout && hresetn && waited < 2000) begin
+      ahb_previous_error = hresp;
+      @(negedge hclk);
+      waited++;
+    end
+    if (!hresetn) begin
+      aborted = 1;
+      return;
+    end
+    if (!hreadyout) begin
+      fail($sformatf("AHB-Lite transfer to %03x still waiting after 2000 hclk cycles", addr));
+      aborted = 1;
+      return;
+    end
+    error = hresp;
+    rdata = hrdata;
+    if (error && !ahb_previous_error)
+      fail($sformatf("AHB-Lite ERROR to %03x without its first cycle", addr));
+  endtask
+
+  task automatic reg_write(bit [31:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    ahb_transfer(1, addr, data, 3'b010, rdata, error, aborted);
+    if (error || aborted)
+      fail($sformatf("write of %08x to register %03x ended with ERROR", data, addr));
+  endtask
+
+  task automatic reg_read(bit [31:0] addr, output bit [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, addr, 0, 3'b010, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("read of register %03x ended with ERROR", addr));
+  endtask
+
+  task automatic reg_expect(bit [31:0] addr, bit [31:0] mask, bit [31:0] value);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %03x reads %08x, expected %08x under mask %08x", addr, data, value, mask));
+  endtask
+
+  // wait until the registers answer, which is when the core has left reset
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_transfer(0, REG_ID, 0, 3'b010, data, error, aborted);
+      tries++;
+    end while ((error || aborted) && tries < 200);
+    if (error || aborted || data != ID_VALUE)
+      fail($sformatf("ID reads %08x after reset (error %0d)", data, error));
+  endtask
+
+  task automatic set_channels(bit [7:0] compress, bit [8:0] base);
+    bit [31:0] data;
+    reg_read(REG_CTRL, data);
+    if (data[7:0] != 0) begin
+      reg_write(REG_CTRL, 0);
+      for (int c = 0; c < CHANNELS; c++)
+        env_compress[c] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_write(REG_META_BASE + 4 * c, {23'b0, base});
+      env_base[c] = base;
+    end
+    reg_write(REG_CTRL, {24'b0, compress});
+    for (int c = 0; c < CHANNELS; c++)
+      env_compress[c] = compress[c];
+  endtask
+
+  task automatic flush_channels(bit [7:0] channels);
+    bit [31:0] data;
+    int polls;
+    reg_write(REG_FLUSH, {24'b0, channels});
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while ((data[7:0] & channels) != 0 && polls < 2000);
+    if ((data[7:0] & channels) != 0)
+      fail($sformatf("FLUSH reads %02x after %0d polls", data[7:0], polls));
+  endtask
+
+  // TAP driver: TMS and TDI change while TCK is low, TDO is read before the rising edge
+  task automatic tap_clock(bit tms_value, bit tdi_value, output bit tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_NS / 2.0);
+    tdo_value = tdo;
+    tck = 1;
+    #(TCK_NS / 2.0);
+    tck = 0;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+  endtask
+
+  task automatic tap_scan(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+    bit unused;
+    bit out_bit;
+    data_out = '0;
+    tap_clock(1, 0, unused);
+    if (ir)
+      tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+    end
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+  endtask
+
+  task automatic tap_ir(bit [3:0] ir);
+    bit [63:0] captured;
+    tap_scan(1, 4, {60'b0, ir}, captured);
+    if (captured[3:0] != IR_CAPTURE)
+      fail($sformatf("IR captured %04b, expected 0101", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
+    tap_scan(0, length, data_in, data_out);
+  endtask
+
+  // reset pulses at the specification's minimum lengths
+  task automatic pulse_rst_n(real offset_ns);
+    #(offset_ns);
+    rst_n = 0;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        if (!rst_n)
+          hold_window = 1;
+      end
+    join_none
+    #(real'(RST_CYCLES) * period_ns);
+    hold_window = 0;
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_hresetn();
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 0;
+    repeat (2) @(posedge hclk);
+    #(0.2);
+    hresetn = 1;
+  endtask
+
+  task automatic pulse_trst_n();
+    trst_n = 0;
+    #(1.0);
+    trst_n = 1;
+  endtask
+
+  // power-on: every reset together at its minimum length; each falls a little
+  // after time zero, so that asynchronous resets see an edge
+  task automatic power_on();
+    #(0.05);
+    hresetn = 0;
+    trst_n = 0;
+    rst_n = 0;
+    #(1.0);
+    trst_n = 1;
+    repeat (2) @(posedge hclk);
+    #(0.2);
+    hresetn = 1;
+    #(real'(RST_CYCLES) * period_ns - 1.0 - 2.0 * HCLK_NS);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  function automatic bit [25:0] workload_line(int index);
+    return data_line(13'h100, index / 32, index % 32);
+  endfunction
+
+  task automatic measure_latency(int channel, bit [25:0] line, output int latency);
+    latency_armed[channel] = 1;
+    latency_line[channel] = line;
+    latency_start[channel] = -1;
+    latency_end[channel] = -1;
+    push_read(channel, line);
+    drain(8'(1 << channel), 3000);
+    latency = latency_end[channel] - latency_start[channel];
+    if (latency_start[channel] < 0 || latency_end[channel] < 0) begin
+      fail($sformatf("latency of channel %0d line %07x not measured", channel, line));
+      latency = -1;
+    end
+    latency_armed[channel] = 0;
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] data;
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_expect(REG_READS + 16 * c, 32'hffffffff, reads_accepted[c]);
+      reg_expect(REG_WRITES + 16 * c, 32'hffffffff, writes_accepted[c]);
+      reg_read(REG_RAW + 16 * c, data);
+      if (int'(data) < raw_fallback_writes[c] || int'(data) > writes_accepted[c])
+        fail($sformatf("RAW[%0d] reads %0d for %0d raw fallbacks in %0d writes", c, data, raw_fallback_writes[c], writes_accepted[c]));
+    end
+  endtask
+
+  function automatic void backpressure(int channel, int level);
+    req_valid_pct[channel] = 100 - level / 2;
+    req_gap_pct[channel] = level / 3;
+    rsp_ready_pct[channel] = 100 - level;
+    pc_req_ready_pct[channel] = 100 - level;
+    pc_rsp_valid_pct[channel] = 100 - level / 2;
+  endfunction
+
+  function automatic void pool_of(int channel, int tag, int sets, int lines, ref bit [25:0] pool [$]);
+    pool.delete();
+    for (int t = 0; t < 3; t++)
+      for (int s = 0; s < sets; s++)
+        for (int l = 0; l < lines; l++)
+          pool.push_back(data_line(tag + t, 40 + 8 * channel + s, l * 3 + channel));
+  endfunction
+
+  // workload: worst-case latency, cold-metadata read streams, then sustained traffic on all channels
+  task automatic test_workload();
+    int latency;
+    int worst;
+    real interval;
+    real slowest;
+    bit [25:0] pool [$];
+
+    set_channels(8'hff, REGION_BASE);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < WORKLOAD_COUNT; i++)
+        preload(c, workload_line(i), WORKLOAD_BASE + (i + 32 * c) % WORKLOAD_COUNT);
+    preload(0, data_line(13'h1f0, 200, 3), VEC_WORST_LATENCY);
+    preload(0, data_line(13'h1f1, 201, 7), VEC_SIXTEEN_LITERALS);
+    repeat (300) @(posedge clk);
+
+    worst = 0;
+    measure_latency(0, data_line(13'h1f0, 200, 3), latency);
+    $display("decode latency, worst encoder line, cold metadata: %0d cycles", latency);
+    worst = latency > worst ? latency : worst;
+    measure_latency(0, data_line(13'h1f1, 201, 7), latency);
+    $display("decode latency, sixteen literal codes, cold metadata: %0d cycles", latency);
+    worst = latency > worst ? latency : worst;
+    push_write(0, data_line(13'h1f2, 202, 9), VEC_WORST_LATENCY);
+    drain(8'h01, 3000);
+    measure_latency(0, data_line(13'h1f2, 202, 9), latency);
+    $display("decode latency, worst encoder line, metadata cached: %0d cycles", latency);
+    worst = latency > worst ? latency : worst;
+    $display("FIGURE decode_latency_cycles %0d", worst);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      measure_reads[c] = 1;
+      for (int i = 0; i < STREAM_LINES; i++)
+        push_read(c, workload_line(i));
+    end
+    drain(8'hff, 6000);
+    slowest = -1.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      measure_reads[c] = 0;
+      interval = mean_interval(c);
+      $display("channel %0d restores a line every %0.3f cycles", c, interval);
+      if (interval < 0)
+        fail($sformatf("channel %0d read stream not measured", c));
+      slowest = interval > slowest ? interval : slowest;
+    end
+    $display("FIGURE read_line_cycles %0.3f", slowest);
+
+    for (int i = 0; i < WORKLOAD_COUNT; i++)
+      pool.push_back(workload_line(i));
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    for (int c = 0; c < CHANNELS; c++)
+      random_requests(c, SUSTAINED_REQUESTS, 50, pool, WORKLOAD_BASE, WORKLOAD_BASE + WORKLOAD_COUNT - 1);
+    drain(8'hff, 20000);
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    check_counters();
+  endtask
+
+  // random traffic with backpressure on every link; channels 6 and 7 raw
+  task automatic test_random();
+    bit [25:0] pool [$];
+    set_channels(8'h3f, REGION_BASE);
+    for (int c = 0; c < CHANNELS; c++) begin
+      backpressure(c, 10 + 8 * c);
+      for (int i = c; i < CORNER_COUNT; i += 8)
+        push_write(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8), CORNER_BASE + i);
+      for (int i = c; i < CORNER_COUNT; i += 8)
+        push_read(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8));
+      pool_of(c, 13'h140, 2, 3, pool);
+      random_requests(c, 60, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    end
+    drain(8'hff, 30000);
+    flush_channels(8'h3f);
+    for (int c = 0; c < 6; c++)
+      check_region_codes(c);
+    check_counters();
+  endtask
+
+  // rst_n alone in mid-traffic, then a request and an access in the first cycle after it
+  task automatic test_reset_core();
+    bit [25:0] pool [$];
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    for (int round = 0; round < 2; round++) begin
+      set_channels(8'h0f, REGION_BASE);
+      for (int c = 0; c < CHANNELS; c++) begin
+        backpressure(c, 30 * round);
+        pool_of(c, 13'h1b0 + 4 * round, 2, 3, pool);
+        random_requests(c, 40, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      end
+      repeat (150 + 173 * round) @(posedge clk);
+      pulse_rst_n(0.1 * real'(rnd() % 7));
+      for (int c = 0; c < CHANNELS; c++)
+        push_read(c, data_line(13'h1b0 + 4 * round, 40 + 8 * c, c));
+      fork
+        begin
+          ahb_transfer(0, REG_CTRL, 0, 3'b010, data, error, aborted);
+          if (!error && data[7:0] != 0)
+            fail($sformatf("CTRL reads %08x in the first access after rst_n", data));
+        end
+      join
+      drain(8'hff, 3000);
+      wait_core_ready();
+      reg_expect(REG_CTRL, 32'hff, 0);
+      reg_expect(REG_IDLE, 32'hffff, IDLE_RESET);
+      reg_expect(REG_META_BASE + 4 * (round + 3), 32'h1ff, 0);
+    end
+    check_counters();
+
+    // rst_n in each clk cycle of a settings write and of a counter read
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] data;
+      bit error;
+      bit aborted;
+      fork
+        ahb_transfer(k % 2 == 0, k % 2 == 0 ? REG_CTRL : REG_READS, 32'h0f ^ k, 3'b010, data, error, aborted);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          repeat (k) @(posedge clk);
+          pulse_rst_n(0.05);
+        end
+      join
+      wait_core_ready();
+      reg_expect(REG_CTRL, 32'hff, 0);
+      reg_expect(REG_READS, 32'hffffffff, 0);
+    end
+
+    set_channels(8'h0f, REGION_BASE);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pool_of(c, 13'h1c0, 2, 3, pool);
+      random_requests(c, 30, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    end
+    drain(8'hff, 20000);
+    check_counters();
+  endtask
+
+  // hresetn alone and trst_n alone in mid-traffic, and every reset across each
+  // cycle of a crossing
+  task automatic test_reset_other();
+    bit [25:0] pool [$];
+    bit [31:0] data;
+    bit [63:0] out;
+    bit error;
+    bit aborted;
+
+    set_channels(8'h0f, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00002000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      backpressure(c, 20);
+      pool_of(c, 13'h1d0, 2, 3, pool);
+      random_requests(c, 40, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    end
+    repeat (150) @(posedge clk);
+    pulse_hresetn();
+    reg_write(REG_IDLE, 32'h00003000);
+    reg_expect(REG_IDLE, 32'hffff, 32'h00003000);
+    reg_expect(REG_CTRL, 32'hff, 32'h0f);
+    for (int c = 0; c < CHANNELS; c++)
+      reg_expect(REG_META_BASE + 4 * c, 32'h1ff, REGION_BASE);
+
+    repeat (100) @(posedge clk);
+    pulse_trst_n();
+    tap_clock(0, 0, out[0]);
+    tap_ir(IR_IDCODE);
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x after trst_n", out[31:0]));
+    drain(8'hff, 20000);
+    check_counters();
+
+    // hresetn in each clk cycle of a settings write: the write may land or not,
+    // and the channel must behave as the register reads
+    set_channels(8'h00, REGION_BASE);
+    for (int k = 0; k < 10; k++) begin
+      bit [31:0] previous;
+      previous = {24'b0, 8'(k % 2 == 0 ? 8'h00 : 8'h01)};
+      reg_write(REG_CTRL, previous);
+      fork
+        ahb_transfer(1, REG_CTRL, previous ^ 32'h1, 3'b010, data, error, aborted);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          repeat (k) @(posedge clk);
+          @(posedge hclk);
+          #(0.2);
+          hresetn = 0;
+          repeat (2) @(posedge hclk);
+          #(0.2);
+          hresetn = 1;
+        end
+      join
+      reg_read(REG_CTRL, data);
+      if (data[7:0] != previous[7:0] && data[7:0] != (previous[7:0] ^ 8'h1))
+        fail($sformatf("CTRL reads %02x after hresetn cut a write of %02x over %02x", data[7:0], previous[7:0] ^ 8'h1, previous[7:0]));
+      env_compress[0] = data[0];
+      push_write(0, data_line(13'h1e0, 60, k), VEC_ZERO + 2);
+      push_read(0, data_line(13'h1e0, 60, k));
+      drain(8'h01, 3000);
+    end
+
+    // trst_n in each clk cycle of the bist_mode crossing, with traffic stopped and flushed
+    reg_write(REG_CTRL, 32'h0f);
+    for (int c = 0; c < CHANNELS; c++)
+      env_compress[c] = c < 4;
+    for (int k = 0; k < 6; k += 3) begin
+      tap_ir(IR_BIST_CTRL);
+      fork
+        tap_dr(2, 64'h1, out);
+        begin
+          #(TCK_NS * 6.6);
+          repeat (k) @(posedge clk);
+          pulse_trst_n();
+        end
+      join
+      tap_reset();
+      repeat (300) @(posedge clk);
+      for (int c = 0; c < CHANNELS; c++) begin
+        push_write(c, data_line(13'h1e4, 70 + c, k), CORNER_BASE + k);
+        push_read(c, data_line(13'h1e4, 70 + c, k));
+      end
+      drain(8'hff, 3000);
+    end
+    check_counters();
+  endtask
+
+  // traffic, flush, BIST, traffic; the TAP's registers
+  task automatic test_bist();
+    bit [25:0] pools [CHANNELS][$];
+    bit [25:0] pool [$];
+    bit [63:0] out;
+    int polls;
+
+    tap_reset();
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x after Test-Logic-Reset", out[31:0]));
+    tap_ir(4'b0111);
+    tap_dr(8, 64'h000000b3, out);
+    if (out[7:0] != 8'(64'h000000b3 << 1))
+      fail($sformatf("BYPASS through an unused IR code shifts %02x out for b3", out[7:0]));
+
+    set_channels(8'hff, REGION_BASE);
+    for (int c = 0; c < CHANNELS; c++) begin
+      backpressure(c, 15);
+      pool_of(c, 13'h1f4, 2, 3, pool);
+      pools[c] = pool;
+      random_requests(c, 16, 30, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    end
+    drain(8'hff, 20000);
+    flush_channels(8'hff);
+    for (int c = 0; c < CHANNELS; c++)
+      check_region_codes(c);
+
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(2, 64'h1, out);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    hold_window = 1;
+    for (int c = 0; c < CHANNELS; c++)
+      push_read(c, pools[c][0]);
+    tap_dr(2, 64'h3, out);
+    polls = 0;
+    tap_ir(IR_BIST_STATUS);
+    repeat (2700) @(posedge clk);
+    do begin
+      tap_dr(48, 0, out);
+      polls++;
+    end while (out[7:0] != 8'hff && polls < 20);
+    if (out[7:0] != 8'hff)
+      fail($sformatf("BIST_STATUS done bits %02x after %0d polls", out[7:0], polls));
+    if (out[47:8] != 0)
+      fail($sformatf("BIST_STATUS fail bits %010x on good memories", out[47:8]));
+    $display("BIST done after %0d polls", polls);
+    tap_ir(IR_BIST_CTRL);
+    @(negedge clk);
+    hold_window = 0;
+    tap_dr(2, 64'h0, out);
+    repeat (300) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < pools[c].size(); i++)
+        push_read(c, pools[c][i]);
+      random_requests(c, 10, 50, pools[c], 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    end
+    drain(8'hff, 20000);
+  endtask
+
+  // idle gating: requests arriving as a root gate closes, and a flush to a gated channel
+  task automatic test_idle();
+    bit [31:0] data;
+    bit [25:0] line;
+    set_channels(8'hff, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00001001);
+    for (int c = 0; c < CHANNELS; c++)
+      push_write(c, data_line(13'h1f8, 90 + c, 0), CORNER_BASE + c);
+    drain(8'hff, 3000);
+    repeat (200) @(posedge clk);
+    reg_read(REG_STATUS, data);
+    if (data[15:8] != 0 || data[7:0] != 0)
+      fail($sformatf("STATUS %04x after 200 idle cycles with gating on", data[15:0]));
+
+    for (int d = 12; d < 24; d++) begin
+      int c;
+      c = d % CHANNELS;
+      line = data_line(13'h1f8, 90 + c, d);
+      push_read(c, data_line(13'h1f8, 90 + c, 0));
+      drain(8'(1 << c), 3000);
+      repeat (d) @(posedge clk);
+      if (d % 2 == 0) begin
+        push_write(c, line, RANDOM_BASE + d);
+        push_read(c, line);
+      end else begin
+        push_read(c, data_line(13'h1f8, 90 + c, 0));
+        push_write(c, line, RANDOM_BASE + d);
+      end
+      drain(8'(1 << c), 3000);
+    end
+
+    repeat (100) @(posedge clk);
+    reg_read(REG_STATUS, data);
+    if (data[15:8] != 0)
+      fail($sformatf("STATUS %04x: clocks running previous the flush to idle channels", data[15:0]));
+    flush_channels(8'h5a);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c == 1 || c == 3 || c == 4 || c == 6)
+        check_region_codes(c);
+    reg_write(REG_IDLE, 32'h00000401);
+    for (int c = 0; c < CHANNELS; c++) begin
+      backpressure(c, 30);
+      for (int i = 0; i < 8; i++) begin
+        push_read(c, data_line(13'h1f8, 90 + c, 0));
+        if (i % 3 == 0)
+          push_write(c, data_line(13'h1f8, 90 + c, 8 + i % 24), RANDOM_BASE + i);
+      end
+    end
+    drain(8'hff, 20000);
+    check_counters();
+  endtask
+
+  // registers: values, ERROR cases, access while the core is in reset
+  task automatic test_regs();
+    bit [31:0] unmapped [5] = '{32'h014, 32'h03c, 32'h060, 32'h180, 32'hffc};
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+
+    reg_expect(REG_ID, 32'hffffffff, ID_VALUE);
+    reg_expect(32'habcde000, 32'hffffffff, ID_VALUE);
+    reg_expect(REG_CTRL, 32'hff, 0);
+    reg_expect(REG_IDLE, 32'hff01, IDLE_RESET);
+    reg_expect(REG_FLUSH, 32'hff, 0);
+    reg_expect(REG_STATUS, 32'hffff, 32'h0000ff00);
+    for (int c = 0; c < CHANNELS; c += 3) begin
+      reg_expect(REG_META_BASE + 4 * c, 32'h1ff, 0);
+      reg_expect(REG_READS + 16 * c, 32'hffffffff, 0);
+      reg_expect(REG_MISSES + 16 * c, 32'hffffffff, 0);
+    end
+
+    reg_write(REG_ID, 32'h12345678);
+    reg_expect(REG_ID, 32'hffffffff, ID_VALUE);
+    reg_write(REG_STATUS, 32'hffffffff);
+    reg_write(REG_READS, 32'h55);
+    reg_expect(REG_READS, 32'hffffffff, 0);
+    for (int i = 0; i < 5; i++) begin
+      ahb_transfer(i % 2, unmapped[i], 32'h1, 3'b010, data, error, aborted);
+      if (!error)
+        fail($sformatf("access to unmapped %03x ended OKAY", unmapped[i]));
+    end
+    ahb_transfer(0, REG_ID, 0, 3'b000, data, error, aborted);
+    if (!error)
+      fail("byte read ended OKAY");
+    ahb_transfer(1, REG_CTRL, 32'hff, 3'b001, data, error, aborted);
+    if (!error)
+      fail("halfword write ended OKAY");
+    reg_expect(REG_CTRL, 32'hff, 0);
+
+    set_channels(8'h55, REGION_BASE);
+    reg_expect(REG_CTRL, 32'hff, 32'h55);
+    ahb_transfer(1, REG_META_BASE, 32'h12, 3'b010, data, error, aborted);
+    if (!error)
+      fail("META_BASE[0] write with compression on ended OKAY");
+    reg_expect(REG_META_BASE, 32'h1ff, REGION_BASE);
+    reg_write(REG_META_BASE + 4, 32'h1fe);
+    reg_expect(REG_META_BASE + 4, 32'h1ff, 32'h1fe);
+    reg_write(REG_META_BASE + 4, REGION_BASE);
+    reg_write(REG_IDLE, 32'h0000_2301);
+    reg_expect(REG_IDLE, 32'hff01, 32'h0000_2301);
+    reg_write(REG_IDLE, 32'h0000_1000);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 4; i++)
+        push_write(c, data_line(13'h1fa, 100 + c, i), i == 0 ? VEC_EXACT_769 : CORNER_BASE + i + 8 * c);
+      for (int i = 0; i < 4; i++)
+        push_read(c, data_line(13'h1fa, 100 + c, i));
+    end
+    repeat (20) @(posedge clk);
+    reg_read(REG_STATUS, data);
+    if (data[7:0] == 0)
+      fail($sformatf("STATUS %04x shows no busy channel during traffic", data[15:0]));
+    drain(8'hff, 20000);
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      reg_read(REG_MISSES + 16 * c, data);
+      if (c % 2 == 0 && data == 0)
+        fail($sformatf("MISSES[%0d] is 0 after cold writes", c));
+    end
+
+    // an access while the core is in reset ends with ERROR and changes nothing
+    fork
+      pulse_rst_n(0.3);
+      begin
+        repeat (20) @(posedge clk);
+        ahb_transfer(1, REG_CTRL, 32'hff, 3'b010, data, error, aborted);
+        if (!error)
+          fail("CTRL write during rst_n ended OKAY");
+        ahb_transfer(0, REG_ID, 0, 3'b010, data, error, aborted);
+        if (!error)
+          fail("ID read during rst_n ended OKAY");
+      end
+    join
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'hff, 0);
+    reg_expect(REG_STATUS, 32'hffff, 32'h0000ff00);
+    reg_expect(REG_WRITES, 32'hffffffff, 0);
+  endtask
+
+  initial begin
+    int limit;
+    env_init();
+    if (!$value$plusargs("limit=%d", limit))
+      limit = 60000;
+    fork
+      begin
+        #(real'(limit) * period_ns);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
+        finish_bench();
+      end
+    join_none
+
+    power_on();
+    wait_core_ready();
+    repeat (260) @(posedge clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_other": test_reset_other();
+      "bist": test_bist();
+      "idle": test_idle();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("cycles %0d", cycle);
+    finish_bench();
+  end
+
+endmodule
