@@ -9,9 +9,6 @@ foreach lib [concat $env(LIB_FILES) $env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
 set_dont_use $env(DONT_USE_CELLS)
-if {[info exists env(SYNTH_LEAK_PRICE)] && $env(SYNTH_LEAK_PRICE) ne ""} {
-  set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
-}
 
 # registers stay as written so that the rtl check can pair them
 set_register_policy keep
