@@ -72,8 +72,7 @@ $(eval $(call content_sum,$(1)/sums/$(2).sum,$(3) flow/load.tcl $(4),$(5)))
 $(1)/$(2).odb: $(1)/sums/$(2).sum
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "$(2) of $$(notdir $(1))"
-	@start=$$$$(date +%s); \
-	/usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(1)/logs/$(2).time $$(level_environment) $(LAYOUT_RUN) $(3) > $(1)/logs/$(2).log 2>&1 \
+	@/usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(1)/logs/$(2).time $$(level_environment) $(LAYOUT_RUN) $(3) > $(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(1)/logs/$(2).log; exit 1; }; \
 	cat $(1)/logs/$(2).time
 endef
@@ -81,7 +80,7 @@ endef
 # synthesis
 # $(1) level folder, $(2) extra inputs
 define synth_stage
-$(eval $(call content_sum,$(1)/sums/1_synth.sum,tools/synth.tcl $(RTL_FILES) $($(notdir $(1))_SDC) $(2),SYNTH_EFFORT CLOCK_GATE_MIN_BITS BLACKBOX_MODULES SYNTH_DONT_USE SYNTH_LEAK_PRICE))
+$(eval $(call content_sum,$(1)/sums/1_synth.sum,tools/synth.tcl $(RTL_FILES) $(wildcard $(dir $($(notdir $(1))_SDC))*.sdc) $(2),SYNTH_EFFORT CLOCK_GATE_MIN_BITS BLACKBOX_MODULES SYNTH_DONT_USE))
 $(1)/1_synth.v: $(1)/sums/1_synth.sum
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "synthesis of $$(notdir $(1))"
@@ -111,7 +110,7 @@ $(1)/3_place.odb: $(1)/3_4_detail_place.odb
 $(1)/reports/3_place_timing.txt: $(foreach mode,$(TIMING_MODES),$(1)/reports/3_place_timing_$(mode).txt)
 	@cat $$^ > $$@
 
-$(1)/reports/3_place_timing_%.txt: $(1)/3_place.odb flow/timing.tcl
+$(1)/reports/3_place_timing_%.txt: $(1)/3_place.odb flow/timing.tcl $(wildcard $(dir $($(notdir $(1))_SDC))*.sdc)
 	@mkdir -p $$(@D)
 	@$$(level_environment) STAGE=3_place TIMING_SDC=$$(dir $$(SDC_FILE))$$*.sdc $(LAYOUT_RUN) flow/timing.tcl > $$@.log 2>&1 || { tail -30 $$@.log; exit 1; }
 	@mv $$@.log $$@

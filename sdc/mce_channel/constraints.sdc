@@ -96,6 +96,13 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
+# outside shift the chain ends are read only with the clocks stopped, and each ends in a lockup latch
+# that opens on the falling edge, so they keep a bound of one core period and no hold check
+if {$timing_mode ni {shift flow}} {
+  set_max_delay 714 -ignore_clock_latency -to $scan_outputs
+  set_false_path -hold -to $scan_outputs
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

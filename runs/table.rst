@@ -1,0 +1,240 @@
+Runs
+====
+
+Placed timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates
+(10% on the memories) and 25 ps of setup uncertainty, with ideal clocks and estimated wires.
+WNS and TNS are those of the functional mode (``func.sdc``); hold is before the clock tree and so no
+figure for sign-off.
+Routing has not been run, so overflow and DRC counts are not known yet.
+Utilization counts cells, taps and macros over the core.
+Runtimes are the sum of the stages on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - netlist (cells, flops)
+     - die (um)
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - utilization
+     - SLVT
+     - runtime
+   * - 001
+     - mce_channel
+     - 58,781, 16,792
+     - none
+     - synthesis
+     - -148 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - 4.8%
+     - 33 s
+   * - 001
+     - mce_top
+     - 50,171, 15,981
+     - none
+     - synthesis
+     - -147 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - 4.6%
+     - 17 s
+   * - 002
+     - mce_channel
+     - 59,401, 16,953
+     - 86.94 x 239.76
+     - placement
+     - -89.8 (flow)
+     - -24,239 (flow)
+     - -7.5
+     - not routed
+     - not routed
+     - 83.7%
+     - 13.8%
+     - 1 min 5 s
+   * - 002
+     - mce_channel
+     - 59,401, 16,953
+     - 105.73 x 291.60
+     - placement
+     - +4.7 (flow)
+     - 0 (flow)
+     - -8.5
+     - not routed
+     - not routed
+     - 56.6%
+     - 16.4%
+     - 1 min 34 s
+   * - 003
+     - mce_channel
+     - 57,147, 16,953
+     - 105.73 x 291.60
+     - placement
+     - -4.4
+     - -4.5
+     - -9.0
+     - not routed
+     - not routed
+     - 56.1%
+     - 12.2%
+     - 1 min 37 s
+   * - 003
+     - mce_channel
+     - 58,042, 16,953
+     - 105.73 x 291.60
+     - placement
+     - -31.2
+     - -125
+     - -8.9
+     - not routed
+     - not routed
+     - 56.4%
+     - 14.9%
+     - 1 min 50 s
+   * - 004
+     - mce_top
+     - 50,143, 15,981
+     - 976.21 x 324.00
+     - placement, density 0.6
+     - -379.7
+     - -104,028
+     - 
+     - not routed
+     - not routed
+     - 82.4%
+     - 6.2%
+     - 2 min 30 s
+   * - 004
+     - mce_top
+     - 50,143, 15,982
+     - 976.21 x 324.00
+     - placement, density 0.8
+     - -650.4
+     - -19,725
+     -
+     - not routed
+     - not routed
+     - 82.4%
+     - 6.3%
+     - 2 min 20 s
+   * - 005
+     - mce_channel
+     - 59,644, 17,216
+     - 105.73 x 291.60
+     - placement
+     - +0.5
+     - 0
+     - -8.9
+     - not routed
+     - not routed
+     - 56.8%
+     - 12.4%
+     - 1 min 40 s
+   * - 005
+     - mce_top
+     - 46,870, 15,982
+     - 976.21 x 324.00
+     - placement, density 0.8, wires to 150 um
+     - -677.5
+     - -65,632
+     -
+     - not routed
+     - not routed
+     - 82.4%
+     - 6.6%
+     - 2 min 23 s
+
+Paths for the RTL
+-----------------
+
+The worst path of each family (start and end register, bit indices dropped) stands in
+``build/<level>/reports/3_place_timing_func.txt`` as lines that begin with ``path:``.
+These are the long ones of the first layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - startpoint
+     - endpoint
+     - stages
+     - slack (ps)
+     - run
+   * - mce_channel
+     - u_request_queue.write_q
+     - inferred clock gate enable
+     - 25
+     - -148 (synthesis estimate)
+     - 001
+   * - mce_channel
+     - u_line_staging.order_head
+     - u_decoder.window_q
+     - 22
+     - -89.8
+     - 002
+   * - mce_channel
+     - u_line_staging.order_head
+     - u_decoder.header_q
+     - 22
+     - -81.5
+     - 002
+   * - mce_channel
+     - u_request_queue.rq_issue
+     - u_tag.macro_addr
+     - 18
+     - -79.3
+     - 003
+   * - mce_channel
+     - u_decoder.rd_sel_q
+     - u_decoder.s1_offset_q
+     - 18
+     - -75.7
+     - 003
+   * - mce_channel
+     - u_encoder.group_count
+     - u_encoder.p1_candidate
+     - 19
+     - -52.5
+     - 003
+   * - mce_channel
+     - scan_lockup_23 (chain end)
+     - scan_out[23]
+     - 1
+     - -31.2
+     - 003
+   * - mce_top
+     - u_channel6 (fab_rsp_valid)
+     - link[6].u_fab_rsp_slice.in_ready_q
+     - 9
+     - -650.4
+     - 004
+   * - mce_top
+     - u_channel7
+     - u_idle_controller.channel[7].idle_count_q
+     - 14
+     - -297.6
+     - 004
+   * - mce_top
+     - u_idle_controller.channel[3].closed_q
+     - link[3].u_pc_rsp_slice.in_ready_q
+     - 10
+     - -315.7
+     - 004
+   * - mce_top
+     - hresetn
+     - u_clock_reset.u_ahb_reset_sync.stage[0]
+     - 0
+     - -314.9
+     - 004
