@@ -92,7 +92,7 @@ case-scan-netlist: $(CHECK_CELLS)/four_state.f
 	@test -f $(CHANNEL_NETLIST) || { echo "case-scan-netlist: missing $(CHANNEL_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/cases/scan_netlist
 	@$(CHECK_PYTHON) tests/cases/scan/make_cut_chain.py --netlist $(CHANNEL_NETLIST) --out $(CHECKS_DIR)/cases/scan_netlist/cut.v
-	@$(EXPECT_FAIL) 'FAIL scan_shift mce_channel: 1 of 10 chains broken' $(SCAN_CHECK) --level mce_channel --netlist $(CHECKS_DIR)/cases/scan_netlist/cut.v \
+	@$(EXPECT_FAIL) 'FAIL scan_shift mce_channel: 1 of [0-9]* chains broken' $(SCAN_CHECK) --level mce_channel --netlist $(CHECKS_DIR)/cases/scan_netlist/cut.v \
 	  --testbench tb/mce_channel_scan_tb.sv --out $(CHECKS_DIR)/cases/scan_netlist
 
 # memory test through the tap

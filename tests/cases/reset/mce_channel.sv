@@ -40,8 +40,8 @@ module mce_channel (
   output logic [4:0]   bist_fail,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [9:0]   scan_in,
-  output logic [9:0]   scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   logic [13:0] control_q;

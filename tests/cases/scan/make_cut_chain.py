@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a netlist with one scan connection cut: a partition stand-in of ten short chains (--small), or a copy
+"""Writes a netlist with one scan connection cut: a partition stand-in of 24 short chains (--small), or a copy
 of a flow netlist in which one scan flop's SI is tied low."""
 
 import argparse
@@ -13,7 +13,7 @@ PORTS = """  input clk, rst_n, fab_req_valid, fab_req_write, fab_rsp_ready, pc_r
   input [7:0] fab_req_id;
   input [127:0] pc_rsp_data;
   input [8:0] cfg_meta_base;
-  input [9:0] scan_in;
+  input [23:0] scan_in;
   output fab_req_ready, fab_rsp_valid, fab_rsp_last, pc_req_valid, pc_req_write, pc_req_last, pc_rsp_ready;
   output sts_flush_done, sts_read_line, sts_write_line, sts_raw_line, sts_meta_miss, busy, bist_done;
   output [255:0] fab_rsp_data;
@@ -22,7 +22,7 @@ PORTS = """  input clk, rst_n, fab_req_valid, fab_req_write, fab_rsp_ready, pc_r
   output [27:0] pc_req_addr;
   output [15:0] pc_req_strb;
   output [4:0] bist_fail;
-  output [9:0] scan_out;
+  output [23:0] scan_out;
 """
 
 NAMES = ("clk, rst_n, fab_req_valid, fab_req_ready, fab_req_data, fab_req_addr, fab_req_write, fab_req_id, "
@@ -34,9 +34,9 @@ NAMES = ("clk, rst_n, fab_req_valid, fab_req_ready, fab_req_data, fab_req_addr, 
 
 
 def small(cut_chain, flops):
-    lines = ["// written by make_cut_chain.py --small: ten chains of three scan flops, chain %d cut at its second flop"
+    lines = ["// written by make_cut_chain.py --small: 24 chains of three scan flops, chain %d cut at its second flop"
              % cut_chain, f"module mce_channel ({NAMES});", PORTS]
-    for chain in range(10):
+    for chain in range(24):
         previous = f"scan_in[{chain}]"
         for flop in range(flops):
             net = f"chain{chain}_q{flop}"
