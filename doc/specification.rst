@@ -387,7 +387,8 @@ History entries are only cleared by reset, because the newest entry of a set alw
 
 A replay clears the stages from issue to D and moves each queue's issue pointer back to its oldest uncommitted entry, so the request is issued again behind every older one that has committed.
 A read is issued only when a line slot is free for it and for the reads already in the pipeline, so line slots rarely cause a replay.
-A returned way word is written in the first cycle in which D writes nothing.
+A returned way word is written in a cycle in which D holds no request.
+While one waits and every stage is full, nothing is issued for one cycle, so that such a cycle reaches D four cycles later.
 
 Fills and prefetch
 ~~~~~~~~~~~~~~~~~~
@@ -514,7 +515,7 @@ These rules were fixed while the models were written or by what they found.
 4. A dirty victim is written back and invalidated by one decision and filled by the next, so a decision issues at most one command.
 5. Oldest-first issue with in-order commit already keeps a read ahead of a younger write of its line; the write wait mask keeps it too where a read cannot enter (pipeline fault 3 shows the failure without both).
 6. A prefetch may evict the group that a queued request needs, which costs a refill (the pipeline model found a drain of more than 40 cycles for a write, a read of the next group and a second write of the first line); the drain bound was set to 120 cycles.
-7. A fill is written only when D leaves the write port free, and a lookup in D sees it through the fix-up.
+7. A fill is written only in a cycle without a request in D, and a later lookup sees it through the history or the fix-up (the pipeline model writes it whenever D writes nothing, which covers this).
 8. ``pc_rsp_ready`` falls while a returned way word waits for the write port.
 
 Cases for the bench
@@ -535,16 +536,21 @@ Line staging
 ------------
 
 Write staging is a ring of 64 words filled in line order by the encoder's stored words and by bypass beats, and a word is freed when the controller link reads it.
-The link reads a write's words three cycles ahead of its beats and only when both beats fit into a queue of six request beats, whose head drives ``pc_req`` from registers.
+The link reads a write's words three cycles ahead of their beats and only when both beats fit into a ring of six request beats, counting the beats of the words already read.
+Every beat of a command is queued before the first beat of the next one, so commands never interleave on ``pc_req``.
+``pc_req_ready`` moves only the ring's read pointer, and ``pc_req`` is driven from the ring's registers through a six-way multiplexer.
 Each read command becomes one beat a burst, a fill one beat, a write-back two beats with the way word at beat ``(g / 2) mod 2`` and half ``g mod 2``, and a line write two beats a word.
 
 Responses enter a register at the ``pc_rsp`` port, and a queue of outstanding read commands says whether each is a line or a fill.
+The kind of the next response is looked up one cycle ahead, so the choice between straight and staged beats at the decoder input starts at registers.
 Read staging is a ring of 64 words reserved in commit order, and the two beats of each burst are packed into one word.
 Reading staged words has the port first, and an arriving word then waits one cycle in a holding register.
 
 Beat 0 of a line goes straight to the decoder when it is the next line the decoder expects, no staged word is waiting and ``in_ready`` is high.
 The rest of that line follows straight on as it arrives.
-Any other line is decoded from read staging: its words are read back in line order, lines that went straight to the decoder are skipped, and the capture register and one held word absorb the decoder's pauses.
+Any other line is decoded from read staging: its words are read back in line order, lines that went straight to the decoder are skipped, and the capture register and two held words absorb the decoder's pauses.
+When the reader has caught up with the arriving words and nothing is captured or being read, an arriving word is held as it is written instead of being read back, and its low beat is offered to the decoder in that cycle.
+This saves the four cycles from a staging write to its capture where staged lines take over from straight ones, so the decoder's window is loaded as soon as it is free.
 A line's staging words are released when the decoder takes its last beat, and ``fab_rsp_id`` is a register loaded with the id of the next line to leave.
 
 .. list-table::
@@ -554,10 +560,10 @@ A line's staging words are released when the decoder takes its last beat, and ``
      - value
    * - first ``pc_rsp`` beat to first ``fab_rsp`` beat, no contention, ``LANES = 4``
      - 9 cycles (1 input register, 2 to 8 in the decoder, 9 its output register)
-   * - ``read_line_cycles`` in the partition's own check: 512 cold lines of one and two bursts, controller first beat 64 cycles after each command
-     - 4.01 (the decoder's output takes 4 cycles a line; the excess is the cold start)
+   * - ``read_line_cycles`` in the partition's own check: 256 cold lines of one and two bursts, controller first beat 64 cycles after each command
+     - 4.00 (the decoder's output takes 4 cycles a line)
    * - partition outputs
-     - every output leaves a register, and ``pc_req_valid`` a compare of one
+     - every output leaves a register, ``pc_req`` through the ring's multiplexer
 
 
 Memories

@@ -5,6 +5,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+connect_supplies
 
 save_stage 3_4_detail_place
 write_db $::env(RESULTS_DIR)/3_place.odb

@@ -45,3 +45,34 @@ proc source_hook {stage} {
     source $hook
   }
 }
+
+# supply pins of cells added after the grid, lockup latches and repair buffers among them
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# slow and fast corners in one session, for the repairs behind the clock tree
+proc load_corners {name sdc} {
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]] {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc report_corners {label} {
+  puts "$label:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

@@ -57,3 +57,15 @@ $(CHANNEL_DIR)/%: private MAX_WIRE_LENGTH =
 $(CHANNEL_DIR)/%: private TIE_SEPARATION = 5
 $(CHANNEL_DIR)/%: private SETUP_SLACK_MARGIN = 0
 $(CHANNEL_DIR)/%: private TNS_END_PERCENT = 100
+
+# clock tree
+$(CHANNEL_DIR)/%: private CLOCK_PORT = clk
+$(CHANNEL_DIR)/%: private ROOT_GATE = u_root_gate.u_icg
+$(CHANNEL_DIR)/%: private CLOCK_WIRE_LAYER = M5
+$(CHANNEL_DIR)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+$(CHANNEL_DIR)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+$(CHANNEL_DIR)/%: private CTS_CLUSTER_SIZE = 24
+$(CHANNEL_DIR)/%: private CTS_CLUSTER_DIAMETER = 20
+$(CHANNEL_DIR)/%: private CTS_MAX_SKEW = 25
+$(CHANNEL_DIR)/%: private HOLD_SLACK_MARGIN = 10
+$(CHANNEL_DIR)/%: private SHIFT_SDC_FILE = sdc/mce_channel/shift.sdc

@@ -23,5 +23,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 # timing repair can leave long wires behind its new buffers
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_options
+connect_supplies
 
 save_stage 3_3_resize

@@ -182,5 +182,6 @@ foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain 
 puts "scan: $crossings lockup latches between clock domains"
 
 remove_dangling $block
+connect_supplies
 
 save_stage 3_2_scan_stitch

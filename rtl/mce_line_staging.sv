@@ -203,7 +203,7 @@ module mce_line_staging #(
   // a word is read only when both its beats have room, counting words already asked for
   assign reserved = {1'b0, ask_q1, 1'b0} + {1'b0, ask_q2, 1'b0} + {1'b0, ask_q3, 1'b0} + {2'd0, high_next};
   assign ws_link_read = !cq_empty && head_kind == CMD_WRITE && words_asked != head_bursts
-                        && ws_read != ws_fill && !ask_q1 && bq_count + reserved + 3'd2 <= 3'(BEATS);
+                        && ws_read != ws_fill && !ask_q1 && {1'b0, bq_count} + {1'b0, reserved} + 4'd2 <= 4'(BEATS);
 
   always_comb begin
     bq_push = 1'b0;
@@ -353,8 +353,8 @@ module mce_line_staging #(
   logic         direct_start;
   logic         direct_beat;
   logic         reader_idle;
+  logic [5:0]   order_head_next;
 
-  assign rsp_is_fill = order_kind[order_head];
   assign fill_sel = fill_select[fill_select_head];
   assign arrive_bursts = desc_bursts[arrive_line[LINE_BITS-1:0]];
   // a word from the controller yields the port to the reader for one cycle at most
@@ -367,6 +367,7 @@ module mce_line_staging #(
   assign rs_write = rs_pending || (rs_fresh && !reader_wants);
   assign rsp_line_end = rsp_valid && !rsp_is_fill && rsp_last;
   assign fill_done = rsp_valid && rsp_is_fill && rsp_last;
+  assign order_head_next = order_head + {5'd0, fill_done || rsp_line_end};
 
   // beat 0 of a line goes straight to the decoder when no older line waits for it
   assign direct_start = rsp_valid && !rsp_is_fill && rsp_beat == 4'd0 && arrive_line == decode_line
@@ -414,6 +415,7 @@ module mce_line_staging #(
     if (!rst_n) begin
       order_head <= '0;
       order_tail <= '0;
+      rsp_is_fill <= 1'b0;
       fill_select_head <= 1'b0;
       fill_select_tail <= 1'b0;
       rsp_beat <= '0;
@@ -431,8 +433,10 @@ module mce_line_staging #(
       if (desc_push) begin
         desc_tail <= desc_tail + 1'b1;
       end
+      // the kind of the next response is looked up a cycle ahead, so the decoder input sees a register
+      rsp_is_fill <= (order_push && order_tail == order_head_next) ? order_fill : order_kind[order_head_next];
       if (fill_done || rsp_line_end) begin
-        order_head <= order_head + 6'd1;
+        order_head <= order_head_next;
         rsp_beat <= '0;
       end else if (rsp_valid) begin
         rsp_beat <= rsp_beat + 4'd1;
@@ -470,6 +474,7 @@ module mce_line_staging #(
   logic               reader_direct;
   logic [2:0]         reader_bursts;
   logic               reader_read;
+  logic               reader_forward;
   logic               read_q1;
   logic               read_q2;
   logic               meta_first_q1;
@@ -479,18 +484,30 @@ module mce_line_staging #(
   logic               meta_end_q1;
   logic               meta_end_q2;
 
-  // the capture register and one held word ahead of it
+  // the capture register and up to two held words ahead of it, oldest first
   logic               cap_valid;
   logic               cap_high;
   logic               cap_first;
   logic               cap_end;
   logic [2:0]         cap_bursts;
+  logic [1:0]         held;
   logic               hold_valid;
   logic               hold_high;
+  logic               held_first [2];
+  logic               held_end [2];
+  logic [2:0]         held_bursts [2];
+  logic [255:0]       held_word [2];
   logic               hold_first;
   logic               hold_end;
   logic [2:0]         hold_bursts;
   logic [255:0]       hold_word;
+  logic               hold_pop;
+  logic               hold_push;
+  logic [1:0]         held_kept;
+  logic [255:0]       push_word;
+  logic               push_first;
+  logic               push_end;
+  logic [2:0]         push_bursts;
   logic               staged_valid;
   logic               staged_high;
   logic               staged_first;
@@ -500,7 +517,7 @@ module mce_line_staging #(
   logic               staged_take;
   logic               staged_done;
   logic               cap_done;
-  logic [1:0]         words_owned;
+  logic [2:0]         words_owned;
   logic               dec_take;
   logic               dec_line_end;
 
@@ -509,21 +526,42 @@ module mce_line_staging #(
   assign reader_bursts = desc_bursts[reader_line[LINE_BITS-1:0]];
   assign reader_idle = !cap_valid && !hold_valid && !read_q1 && !read_q2 && reader_line == decode_line;
 
-  assign staged_valid = hold_valid || cap_valid;
-  assign staged_high = hold_valid ? hold_high : cap_high;
-  assign staged_first = (hold_valid ? hold_first : cap_first) && !staged_high;
-  assign staged_end = (hold_valid ? hold_end : cap_end) && staged_high;
-  assign staged_bursts = hold_valid ? hold_bursts : cap_bursts;
-  assign staged_word = hold_valid ? hold_word : read_staging_rdata;
+  assign hold_valid = held != 2'd0;
+  assign hold_first = held_first[0];
+  assign hold_end = held_end[0];
+  assign hold_bursts = held_bursts[0];
+  assign hold_word = held_word[0];
+
+  // a word held as it is written offers its low beat in that cycle already
+  assign staged_valid = hold_valid || cap_valid || reader_forward;
+  assign staged_high = hold_valid ? hold_high : cap_valid && cap_high;
+  assign staged_first = (hold_valid ? hold_first : cap_valid ? cap_first : push_first) && !staged_high;
+  assign staged_end = (hold_valid ? hold_end : cap_valid ? cap_end : push_end) && staged_high;
+  assign staged_bursts = hold_valid ? hold_bursts : cap_valid ? cap_bursts : push_bursts;
+  assign staged_word = hold_valid ? hold_word : cap_valid ? read_staging_rdata : read_staging_wdata;
   assign staged_take = staged_valid && !direct_beat && dec_in_ready;
-  assign staged_done = staged_take && staged_high;
-  assign cap_done = staged_done && !hold_valid;
+  assign staged_done = staged_high && !direct_beat && dec_in_ready;
+  assign cap_done = staged_done && !hold_valid && cap_valid;
 
   // a word is read when it and the words on their way still fit in the capture and hold registers
   // a high beat is never the first of a line, so the decoder takes it in the cycle it is offered
-  assign words_owned = {1'b0, hold_valid} + {1'b0, cap_valid} + {1'b0, read_q1} + {1'b0, read_q2} - {1'b0, staged_valid && staged_high};
-  assign reader_wants = reader_decided && !reader_direct && reader_word_addr != rs_fill && words_owned < 2'd2;
+  assign words_owned = {1'b0, held} + {2'd0, cap_valid} + {2'd0, read_q1} + {2'd0, read_q2} - {2'd0, staged_high};
+  assign reader_wants = reader_decided && !reader_direct && reader_word_addr != rs_fill && words_owned < 3'd2;
   assign reader_read = reader_wants && !rs_pending;
+
+  // a word that the reader waits for is held as it is written when nothing is captured or on its way, which
+  // saves the macro's write-to-capture time where staged lines take over from straight ones
+  assign hold_pop = staged_done && hold_valid;
+  assign held_kept = held - {1'b0, hold_pop};
+  assign reader_forward = rs_write && reader_decided && !reader_direct && reader_word_addr == rs_fill
+                          && !cap_valid && !read_q1 && !read_q2 && held_kept != 2'd2;
+
+  // a landing word pushes an unfinished captured word behind the held ones
+  assign hold_push = reader_forward || (read_q2 && cap_valid && !cap_done);
+  assign push_word = reader_forward ? read_staging_wdata : read_staging_rdata;
+  assign push_first = reader_forward ? reader_word == 3'd0 : cap_first;
+  assign push_end = reader_forward ? reader_word == reader_bursts - 3'd1 : cap_end;
+  assign push_bursts = reader_forward ? reader_bursts : cap_bursts;
 
   always_comb begin
     read_staging_req = rs_write || reader_read;
@@ -550,7 +588,7 @@ module mce_line_staging #(
       read_q2 <= 1'b0;
       cap_valid <= 1'b0;
       cap_high <= 1'b0;
-      hold_valid <= 1'b0;
+      held <= '0;
       hold_high <= 1'b0;
       decode_line <= '0;
       response_line <= '0;
@@ -558,7 +596,7 @@ module mce_line_staging #(
       if (reader_decided && reader_direct) begin
         reader_line <= reader_line + 1'b1;
         reader_word_addr <= reader_word_addr + {4'd0, reader_bursts};
-      end else if (reader_read) begin
+      end else if (reader_read || reader_forward) begin
         reader_word_addr <= reader_word_addr + 7'd1;
         if (reader_word == reader_bursts - 3'd1) begin
           reader_word <= '0;
@@ -570,15 +608,15 @@ module mce_line_staging #(
       read_q1 <= reader_read;
       read_q2 <= read_q1;
 
-      // consume from the held word first
+      // consume from the held words first
+      held <= held_kept + {1'b0, hold_push};
       if (staged_take && hold_valid) begin
-        hold_high <= 1'b1;
-        if (hold_high) begin
-          hold_valid <= 1'b0;
-          hold_high <= 1'b0;
-        end
+        hold_high <= !hold_high;
       end
-      if (staged_take && !hold_valid) begin
+      if (hold_push && held_kept == 2'd0) begin
+        hold_high <= (!reader_forward && cap_high) || (staged_take && !hold_valid);
+      end
+      if (staged_take && !hold_valid && cap_valid) begin
         cap_high <= 1'b1;
         if (cap_high) begin
           cap_valid <= 1'b0;
@@ -586,12 +624,7 @@ module mce_line_staging #(
         end
       end
 
-      // a landing word pushes an unfinished captured word into the hold register
       if (read_q2) begin
-        if (cap_valid && !cap_done) begin
-          hold_valid <= 1'b1;
-          hold_high <= cap_high || (staged_take && !hold_valid);
-        end
         cap_valid <= 1'b1;
         cap_high <= 1'b0;
       end
@@ -614,11 +647,17 @@ module mce_line_staging #(
     meta_first_q2 <= meta_first_q1;
     meta_end_q2 <= meta_end_q1;
     meta_bursts_q2 <= meta_bursts_q1;
-    if (read_q2 && cap_valid && !cap_done) begin
-      hold_word <= read_staging_rdata;
-      hold_first <= cap_first;
-      hold_end <= cap_end;
-      hold_bursts <= cap_bursts;
+    if (hold_pop) begin
+      held_word[0] <= held_word[1];
+      held_first[0] <= held_first[1];
+      held_end[0] <= held_end[1];
+      held_bursts[0] <= held_bursts[1];
+    end
+    if (hold_push) begin
+      held_word[held_kept[0]] <= push_word;
+      held_first[held_kept[0]] <= push_first;
+      held_end[held_kept[0]] <= push_end;
+      held_bursts[held_kept[0]] <= push_bursts;
     end
     if (read_q2) begin
       cap_first <= meta_first_q2;

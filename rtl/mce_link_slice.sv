@@ -46,8 +46,9 @@ module mce_link_slice #(
     end
   end
 
-  // Ready and valid stay low for one cycle after hold falls. They also fall at the edge after the gate's
-  // closing decision and stay low until the clock runs again, because the stopped registers keep that value.
+  // Ready and valid stay low for one cycle after hold falls. They also fall at the edge after block rises,
+  // which is the last edge before the slice's gate closes, and stay low until the clock runs again, because
+  // the stopped registers keep that value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid_q <= 1'b0;

@@ -138,8 +138,12 @@ module mce_top (
   logic [Channels-1:0]     idle_enable;
   logic [8*Channels-1:0]   idle_cycles;
   logic [Channels-1:0]     north_clock;
+  logic [Channels-1:0]     north_reset_n;
+  logic [Channels-1:0]     north_hold;
+  logic [Channels-1:0]     north_block;
   logic [Channels-1:0]     south_clock;
-  logic [Channels-1:0]     block;
+  logic [Channels-1:0]     south_hold;
+  logic [Channels-1:0]     south_block;
   logic [Channels-1:0]     clock_running;
   logic [Channels-1:0]     clock_ran;
   logic [Channels-1:0]     fab_req_occupied;
@@ -243,6 +247,7 @@ module mce_top (
     .clk              (core_clock),
     .scan_en          (scan_en),
     .hold             (channel_hold),
+    .reset_n          (channel_reset_n),
     .idle_enable      (idle_enable),
     .idle_cycles      (idle_cycles),
     .fab_req_valid    (fab_req_valid),
@@ -257,8 +262,12 @@ module mce_top (
     .flush_pending    (flush_pending),
     .clk_en           (clk_en),
     .north_clock      (north_clock),
+    .north_reset_n    (north_reset_n),
+    .north_hold       (north_hold),
+    .north_block      (north_block),
     .south_clock      (south_clock),
-    .block            (block),
+    .south_hold       (south_hold),
+    .south_block      (south_block),
     .clock_running    (clock_running),
     .clock_ran        (clock_ran)
   );
@@ -300,16 +309,17 @@ module mce_top (
   assign unused_inputs = ^{haddr[31:12], haddr[1:0], hburst, hprot, scan_in[215:193]};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // link slices, fabric pair on the north gate and controller pair on the south gate
+  // link slices, fabric pair on the north gate and controller pair on the south gate; the fabric pair
+  // takes its reset, hold and block from the idle controller's registers in the north strip
   for (genvar c = 0; c < Channels; c++) begin : link
 
     mce_link_slice #(
       .WIDTH (FabReqWidth)
     ) u_fab_req_slice (
       .clk       (north_clock[c]),
-      .rst_n     (channel_reset_n[c]),
-      .hold      (channel_hold[c]),
-      .block     (block[c]),
+      .rst_n     (north_reset_n[c]),
+      .hold      (north_hold[c]),
+      .block     (north_block[c]),
       .in_valid  (fab_req_valid[c]),
       .in_ready  (fab_req_ready[c]),
       .in_data   ({fab_req_id[8*c +: 8], fab_req_write[c], fab_req_addr[26*c +: 26], fab_req_data[256*c +: 256]}),
@@ -323,9 +333,9 @@ module mce_top (
       .WIDTH (FabRspWidth)
     ) u_fab_rsp_slice (
       .clk       (north_clock[c]),
-      .rst_n     (channel_reset_n[c]),
-      .hold      (channel_hold[c]),
-      .block     (block[c]),
+      .rst_n     (north_reset_n[c]),
+      .hold      (north_hold[c]),
+      .block     (north_block[c]),
       .in_valid  (channel_fab_rsp_valid[c]),
       .in_ready  (channel_fab_rsp_ready[c]),
       .in_data   ({channel_fab_rsp_last[c], channel_fab_rsp_id[8*c +: 8], channel_fab_rsp_data[256*c +: 256]}),
@@ -340,8 +350,8 @@ module mce_top (
     ) u_pc_req_slice (
       .clk       (south_clock[c]),
       .rst_n     (channel_reset_n[c]),
-      .hold      (channel_hold[c]),
-      .block     (block[c]),
+      .hold      (south_hold[c]),
+      .block     (south_block[c]),
       .in_valid  (channel_pc_req_valid[c]),
       .in_ready  (channel_pc_req_ready[c]),
       .in_data   ({channel_pc_req_last[c], channel_pc_req_strb[16*c +: 16], channel_pc_req_write[c], channel_pc_req_addr[28*c +: 28], channel_pc_req_data[128*c +: 128]}),
@@ -356,8 +366,8 @@ module mce_top (
     ) u_pc_rsp_slice (
       .clk       (south_clock[c]),
       .rst_n     (channel_reset_n[c]),
-      .hold      (channel_hold[c]),
-      .block     (block[c]),
+      .hold      (south_hold[c]),
+      .block     (south_block[c]),
       .in_valid  (pc_rsp_valid[c]),
       .in_ready  (pc_rsp_ready[c]),
       .in_data   ({pc_rsp_last[c], pc_rsp_data[128*c +: 128]}),

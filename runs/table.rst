@@ -155,6 +155,19 @@ Runtimes are the sum of the stages on 4 threads.
      - 82.4%
      - 6.6%
      - 2 min 23 s
+   * - 006
+     - mce_channel
+     - 59,472, 17,216
+     - 105.73 x 291.60
+     - clock tree
+     - +19.5
+     - 0
+     - +10.0 (slow and fast)
+     - not routed
+     - not routed
+     - 58.1%
+     - 13.5%
+     - 1 min 50 s
 
 Paths for the RTL
 -----------------
