@@ -214,23 +214,40 @@ Idle clock gating
 -----------------
 
 Each channel has its own clock, which the idle controller closes when the channel is idle and ``IDLE[0]`` is 1.
+A root gate at the partition's clock pin and one gate for each strip's pair of slices suppress the same edges.
+The closing decision is taken beside the partition's south edge, and the fabric slices take their block, hold and reset from registers beside them in the north strip, so every signal between the two strips runs from a register to a register.
 A channel is idle in a cycle when none of these holds:
 
-* ``fab_req_valid`` or ``pc_rsp_valid`` of the channel was high at the top port in the cycle before;
+* ``fab_req_valid`` or ``pc_rsp_valid`` of the channel is high at the top port;
 * one of the channel's four slices holds a beat;
 * the partition offers a beat on ``fab_rsp`` or ``pc_req``;
 * the partition is busy, or a flush of the channel is pending;
 * the channel is in reset or ``bist_mode`` is 1.
 
-When the channel has been idle for ``IDLE[15:8] + 1`` consecutive cycles, the idle controller takes the closing decision at the end of the last of them.
-In the cycle after the decision the channel's ports may still move a beat, which its slice then holds, and that beat wakes the channel again.
-From the following cycle on, ``fab_req_ready``, ``fab_rsp_valid``, ``pc_req_valid`` and ``pc_rsp_ready`` of the channel are low and no port of the channel accepts a transfer until its clock runs again.
-The partition's clock, and the clocks of its slices, stop from the edge after that.
+The idle controller sees these conditions two cycles late, in both strips alike.
+When the channel has been idle for ``IDLE[15:8] + 1`` consecutive cycles, the idle controller takes the closing decision two cycles after the last of them, at the end of the cycle called ``d`` below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - closing sequence
+   * - ``d``
+     - The closing decision is taken at the end of the cycle.
+   * - ``d+1``, ``d+2``
+     - The channel's ports may still move beats. Such a beat is held in its slice and wakes the channel again.
+   * - ``d+3``
+     - ``fab_req_ready``, ``fab_rsp_valid``, ``pc_req_valid`` and ``pc_rsp_ready`` of the channel are low, and so is every handshake between the slices and the partition. The edge that ends this cycle is the first one suppressed at the partition and at all four slices.
+
+From cycle ``d+3`` on, no port of the channel accepts a transfer until its clock runs again.
 
 Any condition that ends idleness wakes the channel.
-If ``fab_req_valid`` or ``pc_rsp_valid`` rises in cycle ``t`` at a closed channel, its clock runs again from the edge that ends cycle ``t+3``, ready is high in cycle ``t+4``, and the first beat moves at the end of cycle ``t+4``, four cycles after the valid.
-A write of 1 to the channel's ``FLUSH`` bit also wakes it.
+If ``fab_req_valid`` or ``pc_rsp_valid`` rises in cycle ``t`` at a closed channel, its clock runs again from the edge that ends cycle ``t+5``, ready is high in cycle ``t+6``, and the first beat moves at the end of cycle ``t+6``, six cycles after the valid.
+A write of 1 to the channel's ``FLUSH`` bit also wakes it, with the same six cycles counted from the cycle in which the flush becomes pending.
 A change of ``fab_rsp_ready`` or ``pc_req_ready`` wakes nothing, since a closed channel has nothing to send.
+
+Every gate of a channel is open while the channel is in reset or ``bist_mode`` is 1, and ``scan_en`` opens them all.
+The slices keep ready and valid low until the partition's functional units have left reset.
 
 ``STATUS[15:8]`` shows which channels' clocks run.
 ``IDLE[0]`` resets to 0, so no clock closes until software enables gating.
