@@ -125,6 +125,9 @@ $(eval $(call placement_flow,$(TOP_DIR)))
 $(eval $(call layout_stage,$(CHANNEL_DIR),4_cts,flow/cts.tcl,$(CHANNEL_DIR)/3_place.odb $(wildcard sdc/mce_channel/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CLOCK_PORT ROOT_GATE CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 cts-channel: $(CHANNEL_DIR)/4_cts.odb
 
+# routing, fill and the routed views of each level
+-include flow/route.mk flow/mce_top_route.mk
+
 synth-channel: $(CHANNEL_DIR)/1_synth.v
 floorplan-channel: $(CHANNEL_DIR)/2_floorplan.odb
 place-channel: $(CHANNEL_DIR)/3_place.odb
