@@ -52,7 +52,7 @@ include flow/mce_channel.mk
 include flow/mce_top.mk
 
 .PHONY: all synth-channel floorplan-channel place-channel timing-channel views-channel \
-  synth-top floorplan-top place-top timing-top ir-top pictures model clean-channel clean-top FORCE
+  synth-top floorplan-top place-top timing-top ir-top pictures readme-picture model clean-channel clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: timing-channel views-channel timing-top
@@ -178,6 +178,17 @@ $(CHANNEL_DIR)/pictures/%.png: $(CHANNEL_DIR)/%.odb flow/picture.tcl
 $(TOP_DIR)/pictures/%.png: $(TOP_DIR)/%.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 DEF=$(TOP_DIR)/$*.def PICTURE=$@ $(level_environment) openroad -exit -no_init -threads $(NUM_THREADS) flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# the readme's picture: the top's latest layout, drawn small
+README_PICTURE_STAGE ?= 3_place
+readme-picture: doc/images/mce_top_layout.png
+doc/images/mce_top_layout.png: $(TOP_DIR)/pictures/$(README_PICTURE_STAGE)_small.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_DIR)/pictures/%_small.png: $(TOP_DIR)/%.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 DEF=$(TOP_DIR)/$*.def PICTURE=$@ $(level_environment) openroad -exit -no_init -threads $(NUM_THREADS) flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # protocol models, when present
 MODEL_FRAGMENT = $(wildcard model/murphi/*.mk)
