@@ -1,5 +1,5 @@
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 SIGNOFF_WORK = $(BUILD)/signoff-work
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_LEVELS = mce_channel mce_top
@@ -17,20 +17,37 @@ CI_EQUIVALENCE_TARGET ?= equivalence
 .PHONY: ci ci-design ci-mutants ci-flow ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
   floorplan-channel-check floorplan-top-check
 
-# every step runs, and the run fails at the end if any step failed
+# every step runs, two chains side by side (sources, then layout), each step's log printed
+# whole at the end, and the run fails if any step failed
 CI_STEPS = ci-design ci-mutants ci-flow ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence
+CI_PARALLEL ?= 4
+CI_LOGS = $(SIGNOFF_WORK)/ci-logs
 ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(CI_MAKE) -j $(CI_PARALLEL) $(addprefix $(CI_LOGS)/,$(addsuffix .status,$(CI_STEPS)))
 	@passed=0; failed=0; failures=; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
 	  echo "== $$step"; \
-	  if $(CI_MAKE) $$step; then passed=$$((passed + 1)); result=passed; \
+	  cat $(CI_LOGS)/$$step.log; \
+	  read status seconds < $(CI_LOGS)/$$step.status; \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
-	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  echo "== $$step $$result in $$seconds s"; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# a step's status file holds its exit code and time, so that a failed step stops no other
+$(CI_LOGS)/%.status:
+	@start=$$(date +%s); \
+	$(CI_MAKE) $* > $(CI_LOGS)/$*.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $@
+
+# mutants follow the bench, and the layout checks follow the flow
+$(CI_LOGS)/ci-mutants.status: $(CI_LOGS)/ci-design.status
+$(foreach step,ci-early ci-layout ci-floorplan ci-equivalence,$(CI_LOGS)/$(step).status): $(CI_LOGS)/ci-flow.status
 
 # design and bench of each level, away from the whole runs in build/signoff
 ci-design:
