@@ -258,8 +258,9 @@ if {[catch {
   proc next_elements {net enable_nets} {
     set found {}
     set seen {}
+    set muxed_found {}
     set waiting [list $net]
-    while {[llength $waiting] && [llength $seen] < 64} {
+    while {[llength $waiting] && [dict size $seen] < 4096} {
       set net [lindex $waiting 0]
       set waiting [lrange $waiting 1 end]
       if {[dict exists $seen $net]} continue
@@ -280,7 +281,8 @@ if {[catch {
           lappend found [list block $inst $pin]
         } elseif {[is_pass_cell $master] || ([is_latch $master] && $pin eq "D")} {
           lappend waiting {*}[output_nets $inst]
-        } elseif {![is_flop $master]} {
+        } elseif {![is_flop $master] && ![$master isBlock]} {
+          # a mux counts only in front of a flop without a scan input
           set muxed 0
           foreach other [$inst getITerms] {
             if {[$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $enable_nets [$other getNet]]} {
@@ -288,15 +290,31 @@ if {[catch {
             }
           }
           if {!$muxed} continue
-          foreach out [output_nets $inst] {
+          # synthesis may split the mux into an and-or pair, so look one gate further
+          set first [output_nets $inst]
+          set second {}
+          foreach out $first {
             foreach sink [$out getITerms] {
-              if {[is_flop [[$sink getInst] getMaster]] && [[$sink getMTerm] getName] eq "D"} {
-                lappend found [list flop [$sink getInst]]
+              set sink_master [[$sink getInst] getMaster]
+              if {[$sink isInputSignal] && ![is_flop $sink_master] && ![$sink_master isBlock]} {
+                lappend second {*}[output_nets [$sink getInst]]
+              }
+            }
+          }
+          foreach out [concat $first $second] {
+            foreach sink [$out getITerms] {
+              set sink_master [[$sink getInst] getMaster]
+              if {[is_flop $sink_master] && [$sink_master findMTerm SI] eq "NULL" && [[$sink getMTerm] getName] eq "D"} {
+                lappend muxed_found [list flop [$sink getInst]]
               }
             }
           }
         }
       }
+    }
+    # a scan input wired directly is the chain; a mux path counts only where there is none
+    if {![llength $found]} {
+      set found [lsort -unique $muxed_found]
     }
     return $found
   }
