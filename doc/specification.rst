@@ -9,6 +9,8 @@ The kit is ASAP7 and the core clock ``clk`` runs at 1.4 GHz (714 ps), the pseudo
 A partition compresses a line on write and restores it on read.
 Compression saves link bandwidth, not capacity: every line keeps its four 32-byte bursts of controller memory, and a compressed line uses the first one, two or three of them.
 
+The link protocol, the ports of the partition and the top, and the AHB-Lite, TAP and BIST registers are specified in the interface document (*Joinery-MCE interface*), which uses the names given here.
+
 Line format
 -----------
 
@@ -145,49 +147,6 @@ The way word of group ``g`` is the 8 bytes at byte ``8 * (g mod 16)`` of region 
 
 Requests inside the region, and every request while the channel's compression is disabled, bypass the lookup, the encoder and the decoder and move as raw four-burst lines.
 
-Link protocol
--------------
-
-Every link uses valid and ready; a beat moves in a cycle in which both are high.
-A source holds valid and its payload until the beat moves.
-
-Fabric requests
-~~~~~~~~~~~~~~~
-
-A read is one beat with ``fab_req_write`` low; its data is ignored.
-A write is four beats with ``fab_req_write`` high, beat ``b`` carrying values ``4*b`` to ``4*b+3``.
-Address, write and id are the same on all four beats.
-A request's first beat is the first beat accepted after reset or after the last beat of the previous request.
-Writes are posted and get no response.
-
-Fabric responses
-~~~~~~~~~~~~~~~~
-
-A read returns four beats carrying its id, with ``fab_rsp_last`` on the fourth.
-Reads return in request order.
-A read returns the data of the last write to its line that was accepted before it; a write accepted after it never changes what it returns.
-
-Controller requests
-~~~~~~~~~~~~~~~~~~~
-
-A command is the beats up to and including the one with ``pc_req_last``.
-A write of ``n`` bursts is ``2*n`` beats, two a burst, each carrying the burst address, data and byte strobes.
-A read of ``n`` bursts is ``n`` beats, one a burst with its burst address; data and strobes are zero.
-Line writes and reads use consecutive bursts from burst 0 of the line.
-A metadata fill reads one burst, and a write-back writes one burst whose strobes select the way word's 8 bytes.
-
-Controller responses
-~~~~~~~~~~~~~~~~~~~~
-
-The controller returns two beats for each burst read, in command order, with ``pc_rsp_last`` on the last beat of each read command.
-It keeps commands to one burst address in order and returns the first beat of a read at most 64 cycles after the last beat of its command.
-
-Resets of the neighbours
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fabric and the controller link logic are reset with ``rst_n``.
-Their reset cancels every transfer in flight, so that no beat of a request or response from before the reset crosses a link after it.
-
 Partition
 ---------
 
@@ -197,28 +156,44 @@ Partition
    * - unit
      - module
      - job
+     - flops
    * - request queue and metadata cache
      - ``mce_request_queue``
      - accepts fabric requests, keeps each line's burst count, issues controller commands, orders responses
+     - 2,645
    * - encoder lanes
      - ``mce_encoder``, ``mce_encode_lane``
      - sizes and packs a written line
+     - 5,560
    * - decoder lanes
      - ``mce_decoder``, ``mce_decode_lane``
      - restores a read line
+     - 4,224
    * - line staging
      - ``mce_line_staging``
      - the two staging buffers and their beat packing
+     - 3,151
+   * - memory wrappers
+     - ``mce_sram_256x64``, ``mce_sram_64x256``
+     - the BIST multiplexer, input register and capture register of each macro
+     - 1,459
    * - BIST engine
-     - ``mce_bist_engine``
+     - ``mce_bist_engine``, ``mce_bist_march``
      - March C- on the five macros
-   * - root clock gate
-     - ``mce_clock_gate``
-     - the partition's clock at its ``clk`` pin
+     - 163
+   * - pin registers and root clock gate
+     - ``mce_channel``, ``mce_clock_gate``
+     - settings, ``rst_n`` and ``bist_mode`` registered at the pins, and the partition's clock at its ``clk`` pin
+     - 14
 
 ``LANES`` is a parameter of ``mce_channel`` with the default 4.
 Its range is 2 to 4, and because a line holds sixteen values only 2 and 4 are legal.
 A partition restores a line every ``16 / LANES`` cycles.
+
+Synthesis of the complete RTL at ``LANES = 4`` gives a partition of 59,644 cells with 17,216 flops, against the estimate of about 33,000 cells and 7,500 flops made before the RTL was written.
+The figures come from the synthesis runs recorded in ``runs/`` (Latest netlists, run 005), and the flops of each unit above are counted in the netlist of the clock tree run (run 006), which has the same 17,216 flops in 59,472 cells.
+``LANES`` stays 4, because at ``LANES = 2`` a line leaves every 8 cycles, which misses the ``read_line_cycles`` goal of 4.0.
+At 59,644 cells the partition is also within its sign-off limit of 66,000 cells.
 
 Encoder interface
 ~~~~~~~~~~~~~~~~~
@@ -655,6 +630,42 @@ Tag array word
    * - ``[63:31]``
      - zero
 
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - link slices
+     - ``mce_link_slice``
+     - a two-entry register slice with registered valid and ready on each of the 32 links
+   * - AHB-Lite registers
+     - ``mce_ahb_regs``, ``mce_channel_registers``
+     - the AHB-Lite side in ``hclk``, and a register bus in ``clk`` with a station of settings, status and counters for each channel
+   * - TAP and BIST controller
+     - ``mce_tap``, ``mce_async_flop``, ``mce_bist_controller``
+     - IEEE 1149.1 TAP with a 4-bit IR, ``BIST_CTRL`` and ``BIST_STATUS``
+   * - idle controller
+     - ``mce_idle_controller``, ``mce_clock_gate``
+     - the idle decision, root gate enable and slice clock gates of each channel
+   * - clock and reset unit
+     - ``mce_clock_reset``, ``mce_clock_mux``, ``mce_sync``
+     - root multiplexers, reset synchronizers and pipelines, and every crossing between clocks
+
+Synthesis of the top, with the partitions as black boxes, gives 46,870 cells and 15,982 flops (run 005), against the early estimate of about 28,000 cells and within the top's sign-off limit of 56,000.
+The slices hold 13,872 of those flops.
+Each channel's four slices keep two entries of their link's payload (291 bits on ``fab_req``, 265 on ``fab_rsp``, 174 on ``pc_req`` and 129 on ``pc_rsp``) and four control flops each.
+
+Every channel's settings, status and counters live in its station of the register bus, in the ``clk`` domain.
+The bus is pipelined through the stations of channels 0, 2, 4, 6, 7, 5, 3 and 1 in that order, so it leaves the west column and returns to it.
+The AHB-Lite side reaches the bus through a request and acknowledge handshake between ``hclk`` and ``clk``, which crosses in the clock and reset unit.
+The core reset pipeline follows the same route, so a register access launched after the reset always runs behind the reset's end.
+The idle controller keeps a north group of registers beside the fabric slices and a south group beside the partition's south edge for each channel.
+Every wire between the two groups runs from a register to a register with no logic on either side, because it crosses the partition on M7 with no room for a buffer.
+
 Clocks, resets and modes
 ------------------------
 
@@ -720,20 +731,17 @@ The kit's scan flops have no asynchronous reset, so registers use synchronous re
    * - reset
      - kind at the port
      - clears
-     - minimum length
    * - ``rst_n``
      - asynchronous, synchronized in ``clk``
      - the partitions, link slices, settings, counters, idle controller, BIST engines
-     - 64 ``clk`` cycles and 4 ``hclk`` cycles
    * - ``hresetn``
      - synchronous to ``hclk``
      - the AHB-Lite side of the registers
-     - 2 ``hclk`` cycles
    * - ``trst_n``
      - asynchronous
      - the TAP, its IR and ``BIST_CTRL``
-     - 1 ns, with ``tck`` running or stopped
 
+The minimum length of each reset, and what the ports do after it ends, are given in the interface document's Resets section.
 The synchronized core reset reaches each partition through a register pipeline and is the partition's synchronous ``rst_n``.
 The AHB-Lite registers take ``hresetn`` directly, because AHB-Lite releases it on an ``hclk`` edge, and its synchronized copy serves the crossings alone.
 The TAP state, the IR and ``BIST_CTRL`` use the kit's asynchronous set and reset flop (``DFFASRHQNx1``), reset by ``trst_n`` and kept on a scan chain by a multiplexer ahead of D.
@@ -741,251 +749,287 @@ In the scan modes ``test_mode`` holds ``trst_n`` inactive.
 
 No port accepts a transfer while the logic behind it is in reset.
 Each link slice holds its ready low while its partition's functional reset is active, which is the core reset pipeline or ``bist_mode``, and until the first cycle after it ends.
-After reset, and after BIST ends, the request queue clears the tag array for 256 cycles with ``fab_req_ready`` low.
 
-Partition ports
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - direction
-     - width
-     - meaning
-   * - ``clk``
-     - in
-     - 1
-     - core clock, through the root gate
-   * - ``rst_n``
-     - in
-     - 1
-     - synchronous core reset, active low
-   * - ``fab_req_valid``, ``fab_req_ready``
-     - in, out
-     - 1, 1
-     - fabric request handshake
-   * - ``fab_req_data``, ``fab_req_addr``, ``fab_req_write``, ``fab_req_id``
-     - in
-     - 256, 26, 1, 8
-     - fabric request beat
-   * - ``fab_rsp_valid``, ``fab_rsp_ready``
-     - out, in
-     - 1, 1
-     - fabric response handshake
-   * - ``fab_rsp_data``, ``fab_rsp_id``, ``fab_rsp_last``
-     - out
-     - 256, 8, 1
-     - fabric response beat
-   * - ``pc_req_valid``, ``pc_req_ready``
-     - out, in
-     - 1, 1
-     - controller request handshake
-   * - ``pc_req_data``, ``pc_req_addr``, ``pc_req_write``, ``pc_req_strb``, ``pc_req_last``
-     - out
-     - 128, 28, 1, 16, 1
-     - controller request beat
-   * - ``pc_rsp_valid``, ``pc_rsp_ready``
-     - in, out
-     - 1, 1
-     - controller response handshake
-   * - ``pc_rsp_data``, ``pc_rsp_last``
-     - in
-     - 128, 1
-     - controller response beat
-   * - ``cfg_compress``
-     - in
-     - 1
-     - compression enable; 0 makes every request raw
-   * - ``cfg_meta_base``
-     - in
-     - 9
-     - metadata region base, line address bits ``[25:17]``
-   * - ``cfg_flush``, ``sts_flush_done``
-     - in, out
-     - 1, 1
-     - flush request held until done, done held until the request falls
-   * - ``sts_read_line``, ``sts_write_line``, ``sts_raw_line``, ``sts_meta_miss``
-     - out
-     - 1 each
-     - one-cycle event pulses for the counters
-   * - ``busy``
-     - out
-     - 1
-     - a request, command, response or flush is in flight in the partition
-   * - ``clk_en``
-     - in
-     - 1
-     - root gate enable
-   * - ``bist_mode``
-     - in
-     - 1
-     - BIST owns the macros; the request queue, encoder, decoder and staging are held in reset
-   * - ``bist_start``, ``bist_done``, ``bist_fail``
-     - in, out, out
-     - 1, 1, 5
-     - BIST run request (level), end, and fail bit of each macro by BIST index
-   * - ``test_mode``, ``scan_en``
-     - in
-     - 1, 1
-     - test controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 24, 24
-     - scan chains
-
-Top ports
+Floorplan
 ---------
 
-Each link port of the top is the partition's port packed by channel, so channel ``c`` owns bits ``[c*W +: W]`` of a ``W``-bit field.
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is sized so that its cells, tap cells and five macros fill 56% of its core.
+The macros take 5,219 um\ :sup:`2`, as three ``fakeram_256x64`` of 16.72 x 42.0 um and two ``fakeram7_64x256`` of 33.25 x 46.8 um.
+The partition was first sized at 87 x 240 um from an estimate of 5,200 um\ :sup:`2` of cells.
+The complete RTL synthesized to 9,590 um\ :sup:`2` of cells, which scan insertion took to about 11,400 um\ :sup:`2`, and placed there at 83.7% (run 002).
+Cells, tap cells and macros then need about 16,700 um\ :sup:`2`, which at 56% is a core of about 29,800 um\ :sup:`2`.
+
+The block's outline of about 3:1 sets the partition's shape.
+For a partition die of width ``w`` and height ``h``, the top's margins, west column and channels add 130.3 um to the block's width, and its margins and strips add 32.3 um to the block's height.
+A 3:1 outline therefore needs ``h = (8w + 33.4) / 3``.
+The partition's core is its die less 2.16 um in width and 4.32 um in height, and a die of 105.8 x 293.3 um gives a core of 103.6 x 289.0 um (29,950 um\ :sup:`2`).
+The floorplan snaps the core to pairs of sites (0.108 um) and to groups of eight rows (2.16 um), which gives the figures below.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - direction
-     - width
-     - meaning
-   * - ``clk``, ``rst_n``
-     - in
-     - 1, 1
-     - core clock, asynchronous core reset
-   * - ``hclk``, ``hresetn``
-     - in
-     - 1, 1
-     - AHB-Lite clock and reset
-   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - in, in, in, in, out
-     - 1 each
-     - IEEE 1149.1 TAP
-   * - ``test_clk``, ``test_mode``, ``scan_en``
-     - in
-     - 1 each
-     - test clock and controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 216, 216
-     - chains 0 to 191 are the partitions' (channel ``c`` owns ``[24*c +: 24]``), chains 192 to 215 the top's
-   * - ``fab_req_*``, ``fab_rsp_*``, ``pc_req_*``, ``pc_rsp_*``
-     - as the partition
-     - 8 times the partition's
-     - links packed by channel
-   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``
-     - in
-     - 1, 32, 2, 1, 3, 3, 4, 32, 1
-     - AHB-Lite subordinate inputs
-   * - ``hreadyout``, ``hrdata``, ``hresp``
-     - out
-     - 1, 32, 1
-     - AHB-Lite subordinate outputs
+   * - figure
+     - value
+     - source
+   * - die
+     - 105.73 x 291.60 um
+     - floorplan
+   * - core
+     - 103.57 x 287.28 um (29,754 um\ :sup:`2`)
+     - margins of 1.08 um east and west and 2.16 um north and south
+   * - cells after placement
+     - 11,563 um\ :sup:`2`, and 107 um\ :sup:`2` of tap cells
+     - run 005
+   * - placed utilization
+     - 56.8%, (11,563 + 107 + 5,219) / 29,754
+     - run 005
+   * - utilization after the clock tree and hold repair
+     - 58.1%
+     - run 006
+   * - SLVT share of cells
+     - 12.4%
+     - run 005
 
-AHB-Lite registers
-------------------
+The three 256x64 macros stand in a column at the north-west corner, 126 um down from the core's top edge, mirrored (``MY``) so that their pins face east into the request queue.
+The two 64x256 macros stand in a column at the south-east corner, 93.6 um up from the core's bottom edge, in ``R0`` so that their pins face west into line staging beside the controller pins.
+A halo of 2.16 um surrounds every macro, and the rows under it are cut.
 
-Registers are 32 bits wide at word addresses; ``haddr[11:0]`` selects them and higher bits are ignored.
-Only word transfers are supported; other sizes end with ERROR.
-Settings, status and counters live in the ``clk`` domain and are reset by ``rst_n``.
-An access to them holds ``hreadyout`` low while a handshake crosses to ``clk`` and back.
-An access while the core is in reset ends with ERROR and changes nothing.
-``hresetn`` resets only the AHB-Lite side.
-A write that ``hresetn`` cuts while its handshake is in flight may or may not take effect, and software must read the register back.
+Fabric pins are on the partition's north edge and every other pin on its south edge, on M5 and at least two tracks apart.
+The north edge takes the 560 fabric pins in about 1,100 places, so they fill half of it.
+The 24 pairs of scan pins are spread along the south edge 4.41 um apart, so that each chain's strip of flops lies above its own pins.
+Signals route on M2 to M6 and clock nets on M4 to M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top's outline is built from the partition's own size.
+From west to east it holds a 2.16 um margin, a 30 um column for the control units and clock roots, a 12 um channel, the eight partitions with 12 um channels between them, and a 2.16 um margin.
+From south to north it holds a 2.16 um margin, a 16 um strip for the controller slices, the register bus and the idle decisions, the partitions, a 12 um strip for the fabric slices, and a 2.16 um margin.
 
 .. list-table::
    :header-rows: 1
 
-   * - address
-     - name
-     - access
-     - reset
-     - fields
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x4d434531
-     - identification
-   * - 0x004
-     - ``CTRL``
-     - RW
-     - 0
-     - ``[7:0]`` compression enable of each channel
-   * - 0x008
-     - ``IDLE``
-     - RW
-     - 0x00001000
-     - ``[0]`` idle clock gating enable, ``[15:8]`` idle cycles before gating
-   * - 0x00c
-     - ``FLUSH``
-     - RW
-     - 0
-     - write 1 to bit ``c`` to flush channel ``c``; a bit reads 1 until that flush is done
-   * - 0x010
-     - ``STATUS``
-     - RO
-     - 0x0000ff00
-     - ``[7:0]`` channel busy, ``[15:8]`` channel clock running
-   * - 0x040 + 4c
-     - ``META_BASE[c]``
-     - RW
-     - 0
-     - ``[8:0]`` region base of channel ``c``; a write while the channel's compression is enabled ends with ERROR
-   * - 0x100 + 16c
-     - ``READS[c]``
-     - RO
-     - 0
-     - lines read, wrapping
-   * - 0x104 + 16c
-     - ``WRITES[c]``
-     - RO
-     - 0
-     - lines written, wrapping
-   * - 0x108 + 16c
-     - ``RAW[c]``
-     - RO
-     - 0
-     - lines written raw, wrapping
-   * - 0x10c + 16c
-     - ``MISSES[c]``
-     - RO
-     - 0
-     - metadata misses, wrapping
+   * - figure
+     - derivation or run
+     - value
+   * - core width
+     - 30 + 12 + 8 x 105.73 + 7 x 12, up to a pair of sites
+     - 971.89 um
+   * - core height
+     - 16 + 291.60 + 12, up to a group of eight rows
+     - 319.68 um
+   * - die
+     - the core and its margins
+     - 976.21 x 324.00 um (3.01 to 1)
+   * - placed utilization, partitions included
+     - run 005
+     - 82.4%
+   * - SLVT share of the top's cells
+     - run 005
+     - 6.6%
 
-An unmapped address ends with ERROR.
-A write to a read-only register is ignored with OKAY.
+Channel ``c``'s partition is placed in ``R0`` at ``x = 42 + 117.73 c`` um from the core's west edge and 16 um above its bottom edge, each on the 0.048 um grid.
+The partitions have a halo of 6 um east and west, which cuts the rows in the channels, so the channels take no cells and the rows of the strips run the whole width.
+The channels are 12 um wide, the limit for plain channels between partitions, and carry the vertical legs of the clock tree.
+Fabric pins stand on the north edge above their own partition, controller pins on the south edge below it, and the AHB-Lite, TAP, test, clock and reset pins on the west edge.
+Signals route on M2 to M7, and over a partition the top has M7 alone.
 
-TAP and BIST registers
-----------------------
-
-The TAP follows IEEE 1149.1 with a 4-bit IR, which captures ``0101`` and selects ``IDCODE`` in Test-Logic-Reset.
+The south strip's width is set by its wires.
+Every east-west wire of the top runs on M2, M4 or M6 inside a strip, because M7 over the partitions runs north and south.
+M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um, of which the router uses 75%, so a 16 um strip has 437 tracks for them.
+These wires cross the south strip at its west end:
 
 .. list-table::
    :header-rows: 1
 
-   * - IR
-     - register
-     - bits
-     - contents
-   * - ``0001``
-     - ``IDCODE``
-     - 32
-     - 0x14d43001
-   * - ``0010``
-     - ``BIST_CTRL``
-     - 2
-     - ``[0]`` ``bist_mode``, ``[1]`` start
-   * - ``0011``
-     - ``BIST_STATUS``
+   * - wires
+     - count
+   * - partition scan chains, in and out
+     - 384
+   * - register bus, out and back
+     - 79
+   * - BIST done and fail bits
      - 48
-     - ``[7:0]`` done of each channel, ``[47:8]`` fail of macro ``m`` of channel ``c`` at bit ``8 + 5*c + m``
-   * - ``1111`` and every other code
-     - ``BYPASS``
-     - 1
-     - 0
+   * - reset, ``bist_mode`` and ``bist_start`` pipelines
+     - 3
+   * - ``scan_en``, ``test_mode`` and the clock trunk
+     - 3
+   * - the top's own scan chains, in and out
+     - up to 48
+   * - total
+     - 517 to 565
 
-Data registers shift least significant bit first.
-``BIST_CTRL`` is updated in Update-DR and cleared by ``trst_n`` and in Test-Logic-Reset, so a reset through TMS alone also returns the block to normal operation.
-``BIST_STATUS`` is captured in Capture-DR.
+Settings and status already share the one pipelined register bus, rather than a bus for each channel, to keep this count down.
+The strip was set at 16 um when a partition had ten chains and about 260 wires crossed it, 60% of its M4 and M6 tracks.
+With 24 chains a partition the count exceeds the 437 tracks by 18 to 29%, so the rest must take M2 between the strip's own cells or run through the north strip.
+The top has not been routed, and its first global route will show whether the strip holds these wires.
 
-BIST runs in this order: software stops traffic and flushes every channel, the tester writes ``BIST_CTRL = 01``, then ``11``, polls ``BIST_STATUS`` until every done bit is 1, reads the fail bits, and writes ``00``.
-While ``bist_mode`` is 1 every root gate is open and the functional units of every partition are held in reset.
-Each partition's engine runs March C- on its five macros at once, the three 256x64 macros on one sequencer (2,560 cycles) and the two 64x256 macros on another (640 cycles).
-When ``bist_mode`` falls the functional units leave reset and clear the tag array again.
+The north strip's width is set by its cells.
+A channel's two fabric slices hold 1,120 flops, which as scan flops of about 0.36 um\ :sup:`2` take about 410 um\ :sup:`2`.
+That is 29% of the 1,413 um\ :sup:`2` of strip above a partition and its channel, before the slices' multiplexers, clock gate and repeaters.
+At a placement density of 0.8 the slices stay beside their own partition (13,866 of 13,872 slice cells in run 004), while at 0.6 about 9% of them spill out of the strip.
+The west column's 30 um is planned, and its fill has not been measured.
+Both levels have been placed (run 005), and neither has been routed.
+
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``, with no power switches.
+Static drop must stay within 3% of a rail at 1.25 times the sustained full-rate workload, with 2.5 mW for each macro at one access a cycle.
+Drop scales with current, so that is 2.4% at the workload, and because the drops of the two levels add, it is shared out as 1.9% in the top and 0.5% in a partition.
+The top takes the larger share because its M8 and M9 carry only power and can be made wide at no cost in routing, while a partition's straps take signal tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - shape
+     - metal over the pitch
+   * - partition
+     - M1, M2
+     - rails of 0.018 um on every row edge, each net every 0.54 um
+     - rails only
+   * - partition
+     - M5
+     - straps of 0.12 um, a ``VDD`` and ``VSS`` pair every 5.4 um with 0.072 um between them, also across the macros to reach their M4 supply pins
+     - 5.8%
+   * - partition
+     - M6
+     - straps of 0.288 um, a pair every 5.4 um with 0.096 um between them, which are the partition's supply pins
+     - 12.4%
+   * - top
+     - M1, M2
+     - rails in the strips and the west column
+     - rails only
+   * - top
+     - M7
+     - straps of 0.544 um, a pair every 10.8 um with 0.072 um between them, over the whole block and joined to the partitions' M6 pins
+     - 10.7%
+   * - top
+     - M8, M9
+     - straps of 1.6 um, a pair every 5.4 um with 1.0 um between them, with the supply pins on M9
+     - 78%, power only
+
+The partition's straps stand every 5.4 um, which is 20 rows.
+At that pitch a cell's current runs at most 2.7 um along its rails to a strap of its net, and the straps take 5.8% of M5 and 12.4% of M6, the partition's two upper signal layers.
+The M7 straps stand at twice that pitch, because M7 is the top's only signal layer over a partition.
+Each M7 pair still crosses all 54 M6 pairs of a partition, and nine or ten M7 pairs cross each partition.
+M8 and M9 carry power alone, so their straps take 78% of the layer, and a 16 um bump spans three pairs.
+
+Bumps stand on a 50 um pitch over the whole block, 16 um wide, with ``VDD`` and ``VSS`` alternating in both directions and ``VDD`` at (25, 25) um.
+Each rail's nearest bumps are therefore 70.7 um apart.
+The 976.21 x 324.00 um outline holds 20 columns and 6 rows of bumps, 60 for each rail, and each bump feeds the M8 and M9 straps under its pad.
+
+An early static drop run on the top's floorplan (``make ir-top``) checks the top's share before placement.
+It loads an estimated 1.5 W/mm\ :sup:`2` over the whole die at 1.25 times the workload, 593 mW in all, and puts it on the partitions at 74.1 mW each, because the top's own cells are not placed at the floorplan.
+The platform gives M8 and M9 no resistance, so the run sets 0.01 kOhm per um for them.
+The worst drop is 5.48 mV on ``VDD`` and 5.45 mV on ``VSS``, 0.78% of 0.7 V (run 004).
+At 1.25 times the workload the top's share is 2.4%, so the estimate leaves a margin of three to one.
+The load is an estimate by area, not the workload's own power.
+The partition's own drop has not been run, and neither has sign-off's static drop at either level, which needs the routed layout.
+
+Clock tree
+----------
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+A partition's clock enters at its ``clk`` pin and passes the root gate ``u_root_gate``, which is placed beside the pin and takes ``scan_en`` as its test enable.
+The clock tree stage (``make cts-channel``) builds the tree below it from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` SLVT buffers, with ``BUFx12f`` at the root, clusters of at most 24 sinks within 20 um, and a skew bound of 25 ps.
+The five macros' clock pins are held out of the tree and then hung on a nearby leaf of the register tree, because the tree builder would otherwise give them a tree of their own.
+After the tree the port budgets are read again, so that they follow it, and setup and hold are repaired in the functional mode with a hold margin of 10 ps, then hold in the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 006
+     - value
+   * - insertion delay
+     - 269.5 to 286.5 ps
+   * - skew
+     - 16.9 ps
+   * - largest slew at a register
+     - 38.2 ps
+   * - clock wire
+     - 31,828 um
+   * - worst setup after repair, functional mode
+     - +19.5 ps
+   * - worst hold after repair, functional mode
+     - +10.0 ps, with 1,929 hold buffers
+
+These figures are the worst over the slow and fast corners, with clock wires estimated on M5.
+The tree has not been routed.
+The port-register window and each corner on its own were not checked, and the shift figures of that run are void.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's clock tree is planned and not yet built.
+From the core root multiplexer in the west column a matched trunk runs along the south strip to the block's centre.
+A three-level H-tree runs from there, with horizontal legs in the strips and vertical legs in the channels, on double-width, double-spaced wires on M4 and above.
+Its eight leaves drive each partition's ``clk`` pin and the slice clusters of its channel.
+Each partition's pin is driven early by that partition's own insertion delay, read from its timing view (about 280 ps in run 006), so that partition and strip registers see the clock together.
+Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
+
+Idle gating
+~~~~~~~~~~~
+
+Each channel's clock passes three gates, the partition's root gate and one gate for each strip's pair of slices.
+The idle decision is made in the south strip beside the partition and registered on the balanced clock.
+Three enable registers then drive the gates, one beside the partition's pin on the pin's own leaf and one beside each slice gate.
+Each enable path is therefore short and sees the early clock at both ends.
+An enable register in the west column would not meet timing.
+For channel 7 at 700 um the path was estimated at 757 ps against the 714 ps period, and that partition now stands more than 830 um from the column.
+Every gate stays open while its channel's reset or ``bist_mode`` is active and takes ``scan_en`` as its test enable, so every flop shifts.
+The closing sequence and the wake-up time are given in the interface document's Idle clock gating section.
+
+Test
+----
+
+Scan
+~~~~
+
+After the floorplan every flop becomes its scan twin (``DFFHQN`` to ``SDFH``, ``DFFLQN`` to ``SDFL``), and every inferred clock gate takes ``scan_en`` as its test enable.
+After the first global placement the chains are stitched by location.
+The flops of each clock domain are cut into vertical strips from west to east, and each chain runs up the west half of its strip and down the east half, so that its two ends lie on the same edge.
+A chain changes clock domain as seldom as possible, and a lockup latch (``DLLx1``) stands wherever it does.
+Another lockup latch ends every chain, so that the next level's first flop may take any clock branch.
+
+Each partition chain runs straight to its own pair of top ports, so channel ``c`` owns chains ``24c`` to ``24c + 23``, and the top's own chains are 192 to 215.
+Chain 192 begins with the TAP's ten asynchronous flops (``DFFASRHQNx1`` behind a multiplexer), which the RTL puts on it, and continues after a lockup latch with its share of the top's flops.
+A chain may hold at most 800 flops, and the chains of one level may differ by at most 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - chains
+     - flops a chain
+     - lockup latches
+   * - partition
+     - 17,216
+     - 24, ``scan_in[23:0]``
+     - 717 or 718
+     - 24, one at each chain end, since every flop is on ``clk``
+   * - top
+     - 15,982
+     - 24, ``scan_in[215:192]``
+     - 665 or 666, and the TAP's 10 ahead of them on chain 192
+     - 24 at the chain ends, one after the TAP's flops, and one at each change between ``clk``, ``hclk`` and ``tck``
+
+The partition's lengths are those of its stitched chains in run 005.
+The top's follow from its 15,982 flops, and its stitched chains were not recorded for that run.
+Chains of 718 flops leave room for 11% more flops before one reaches 800, and the longest top chain (at most 676 flops) is within 2% of the shortest.
+
+BIST
+~~~~
+
+Each partition's BIST engine runs two March C- sequencers at once, one for the three 256x64 macros and one for the two 64x256 macros, in every partition together.
+March C- takes 10 operations a word, one a cycle, so 2,560 cycles for the 256-word macros and 640 for the 64-word ones, 1.83 us at 1.4 GHz.
+Each wrapper's input register and capture register put a read's data three cycles after its request, and the engine compares in two further stages, so ``bist_done`` rises a few cycles after the last operation.
+Each partition's done bit and five fail bits reach ``BIST_STATUS`` in the TAP, which the interface document describes with the run sequence.
