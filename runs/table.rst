@@ -168,6 +168,32 @@ Runtimes are the sum of the stages on 4 threads.
      - 58.1%
      - 13.5%
      - 1 min 50 s
+   * - 007
+     - mce_channel
+     - 59,472, 17,216
+     - 105.73 x 291.60
+     - placement
+     - -2.2
+     - -2.2
+     -
+     - not routed
+     - not routed
+     - 57.0%
+     - 13.5%
+     - 1 min 40 s
+   * - 007
+     - mce_top
+     - 47,089, 16,038
+     - 976.21 x 324.00
+     - placement, strips split
+     - -172.8
+     - -3,777
+     -
+     - not routed
+     - not routed
+     - 82.4%
+     - 4.4%
+     - 1 min 20 s
 
 Paths for the RTL
 -----------------
