@@ -724,7 +724,11 @@ module mce_decoder #(
 
     always_ff @(posedge clk) begin
       if (s2_valid_q && !stall && beat_part != UNITS_PER_BEAT - 1) begin
-        beat_low_q[64*LANES*beat_part +: 64*LANES] <= values;
+        for (int part = 0; part < UNITS_PER_BEAT - 1; part++) begin
+          if (beat_part == part) begin
+            beat_low_q[64*LANES*part +: 64*LANES] <= values;
+          end
+        end
       end
     end
 

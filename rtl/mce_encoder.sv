@@ -587,8 +587,13 @@ module mce_encoder #(
         acc_header_length <= acc_header_length + 9'(p4_header_part);
         acc_size <= acc_size + 11'(p4_size_part);
       end
-      acc_kept[4*LANES*p4_group +: 4*LANES] <= p4_kept;
-      acc_sign[LANES*p4_group +: LANES] <= p4_sign;
+      // constant slices under a compare, since a written slice with a variable base reads differently across tools
+      for (int g = 0; g < GROUPS; g++) begin
+        if (p4_group == GROUP_WIDTH'(g)) begin
+          acc_kept[4*LANES*g +: 4*LANES] <= p4_kept;
+          acc_sign[LANES*g +: LANES] <= p4_sign;
+        end
+      end
     end
   end
 

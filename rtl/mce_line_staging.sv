@@ -129,23 +129,25 @@ module mce_line_staging #(
   end
 
   // request beats, a ring of six; pc_req_ready only moves its read pointer
-  beat_t            bq [BEATS];
+  logic [127:0]     bq_data [BEATS];
+  logic [27:0]      bq_addr [BEATS];
+  logic [15:0]      bq_strb [BEATS];
+  logic [BEATS-1:0] bq_write;
+  logic [BEATS-1:0] bq_last;
   logic [2:0]       bq_count;
   logic [2:0]       bq_rd;
   logic [2:0]       bq_wr;
   logic             bq_pop;
   logic             bq_push;
   beat_t            bq_in;
-  beat_t            bq_head;
 
   assign bq_pop = pc_req_valid && pc_req_ready;
-  assign bq_head = bq[bq_rd];
   assign pc_req_valid = bq_count != 3'd0;
-  assign pc_req_data = bq_head.data;
-  assign pc_req_addr = bq_head.addr;
-  assign pc_req_write = bq_head.write;
-  assign pc_req_strb = bq_head.strb;
-  assign pc_req_last = bq_head.last;
+  assign pc_req_data = bq_data[bq_rd];
+  assign pc_req_addr = bq_addr[bq_rd];
+  assign pc_req_write = bq_write[bq_rd];
+  assign pc_req_strb = bq_strb[bq_rd];
+  assign pc_req_last = bq_last[bq_rd];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,9 +165,26 @@ module mce_line_staging #(
     end
   end
 
+  // write and last leave as control outputs, so they are reset with the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bq_write <= '0;
+      bq_last <= '0;
+    end else begin
+      for (int b = 0; b < BEATS; b++) begin
+        if (bq_push && bq_wr == 3'(b)) begin
+          bq_write[b] <= bq_in.write;
+          bq_last[b] <= bq_in.last;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (bq_push) begin
-      bq[bq_wr] <= bq_in;
+      bq_data[bq_wr] <= bq_in.data;
+      bq_addr[bq_wr] <= bq_in.addr;
+      bq_strb[bq_wr] <= bq_in.strb;
     end
   end
 

@@ -580,9 +580,13 @@ module mce_request_queue #(
     c_code0 = c_way0[2*stage_c.addr[4:0] +: 2];
     c_code1 = c_way1[2*stage_c.addr[4:0] +: 2];
     c_merged0 = c_way0;
-    c_merged0[2*stage_c.addr[4:0] +: 2] = stage_c.code;
     c_merged1 = c_way1;
-    c_merged1[2*stage_c.addr[4:0] +: 2] = stage_c.code;
+    for (int n = 0; n < 32; n++) begin
+      if (stage_c.addr[4:0] == 5'(n)) begin
+        c_merged0[2*n +: 2] = stage_c.code;
+        c_merged1[2*n +: 2] = stage_c.code;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -655,7 +659,11 @@ module mce_request_queue #(
     w_hit1 = write_q.tag.valid1 && write_q.tag.tag1 == d_tagbits;
     w_code = write_q.word[2*d_line +: 2];
     w_merged = write_q.word;
-    w_merged[2*d_line +: 2] = stage_d.code;
+    for (int n = 0; n < 32; n++) begin
+      if (d_line == 5'(n)) begin
+        w_merged[2*n +: 2] = stage_d.code;
+      end
+    end
   end
 
   assign hit0 = fix_tag ? w_hit0 : d_hit0;

@@ -314,7 +314,8 @@ module mce_top (
   for (genvar c = 0; c < Channels; c++) begin : link
 
     mce_link_slice #(
-      .WIDTH (FabReqWidth)
+      .WIDTH   (FabReqWidth),
+      .CONTROL (1)
     ) u_fab_req_slice (
       .clk       (north_clock[c]),
       .rst_n     (north_reset_n[c]),
@@ -322,15 +323,16 @@ module mce_top (
       .block     (north_block[c]),
       .in_valid  (fab_req_valid[c]),
       .in_ready  (fab_req_ready[c]),
-      .in_data   ({fab_req_id[8*c +: 8], fab_req_write[c], fab_req_addr[26*c +: 26], fab_req_data[256*c +: 256]}),
+      .in_data   ({fab_req_write[c], fab_req_id[8*c +: 8], fab_req_addr[26*c +: 26], fab_req_data[256*c +: 256]}),
       .out_valid (channel_fab_req_valid[c]),
       .out_ready (channel_fab_req_ready[c]),
-      .out_data  ({channel_fab_req_id[8*c +: 8], channel_fab_req_write[c], channel_fab_req_addr[26*c +: 26], channel_fab_req_data[256*c +: 256]}),
+      .out_data  ({channel_fab_req_write[c], channel_fab_req_id[8*c +: 8], channel_fab_req_addr[26*c +: 26], channel_fab_req_data[256*c +: 256]}),
       .occupied  (fab_req_occupied[c])
     );
 
     mce_link_slice #(
-      .WIDTH (FabRspWidth)
+      .WIDTH   (FabRspWidth),
+      .CONTROL (1)
     ) u_fab_rsp_slice (
       .clk       (north_clock[c]),
       .rst_n     (north_reset_n[c]),
@@ -346,7 +348,8 @@ module mce_top (
     );
 
     mce_link_slice #(
-      .WIDTH (PcReqWidth)
+      .WIDTH   (PcReqWidth),
+      .CONTROL (2)
     ) u_pc_req_slice (
       .clk       (south_clock[c]),
       .rst_n     (channel_reset_n[c]),
@@ -354,15 +357,16 @@ module mce_top (
       .block     (south_block[c]),
       .in_valid  (channel_pc_req_valid[c]),
       .in_ready  (channel_pc_req_ready[c]),
-      .in_data   ({channel_pc_req_last[c], channel_pc_req_strb[16*c +: 16], channel_pc_req_write[c], channel_pc_req_addr[28*c +: 28], channel_pc_req_data[128*c +: 128]}),
+      .in_data   ({channel_pc_req_last[c], channel_pc_req_write[c], channel_pc_req_strb[16*c +: 16], channel_pc_req_addr[28*c +: 28], channel_pc_req_data[128*c +: 128]}),
       .out_valid (pc_req_valid[c]),
       .out_ready (pc_req_ready[c]),
-      .out_data  ({pc_req_last[c], pc_req_strb[16*c +: 16], pc_req_write[c], pc_req_addr[28*c +: 28], pc_req_data[128*c +: 128]}),
+      .out_data  ({pc_req_last[c], pc_req_write[c], pc_req_strb[16*c +: 16], pc_req_addr[28*c +: 28], pc_req_data[128*c +: 128]}),
       .occupied  (pc_req_occupied[c])
     );
 
     mce_link_slice #(
-      .WIDTH (PcRspWidth)
+      .WIDTH   (PcRspWidth),
+      .CONTROL (1)
     ) u_pc_rsp_slice (
       .clk       (south_clock[c]),
       .rst_n     (channel_reset_n[c]),
