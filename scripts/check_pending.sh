@@ -24,9 +24,14 @@ while read -r key; do
   fi
 done < <(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$report")
 
+# a row under which nothing fails must go
 while read -r key; do
   if grep -q "^PASS $key:" "$report"; then
     echo "pending: $prefix/$key passes now, so its row in $pending must go"
+    status=1
+  elif ! grep -q "^FAIL $key:" "$report"; then
+    echo "pending: $prefix/$key names no item of $report, so its row in $pending must go"
+    status=1
   fi
 done < <(sed -n "s|^$prefix/\([a-z_]*\)[[:space:]].*|\1|p" "$pending" 2>/dev/null)
 exit $status

@@ -82,6 +82,12 @@ set_output_delay {*}$core -min 0 $control_outputs
 if {$timing_mode eq "flow"} {
   set_input_delay {*}$core -max 200 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
+
+  # the tester changes scan_en only with every clock stopped, and starts the next clock no sooner than
+  # one test_clk period (10 ns) later, so its buffer tree gets four core periods and the hold check
+  # stays at the launch edge
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
 # scan chains: in shift the top's route from its own scan pins (under 1 ns) comes on top of the
@@ -97,9 +103,12 @@ set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # outside shift the chain ends are read only with the clocks stopped, and each ends in a lockup latch
-# that opens on the falling edge, so they keep a bound of one core period and no hold check
-if {$timing_mode ni {shift flow}} {
+# that opens on the falling edge, so they keep a bound of one core period and no hold check. The flow
+# keeps the hold check, since shift needs that hold repaired.
+if {$timing_mode ne "shift"} {
   set_max_delay 714 -ignore_clock_latency -to $scan_outputs
+}
+if {$timing_mode ni {shift flow}} {
   set_false_path -hold -to $scan_outputs
 }
 

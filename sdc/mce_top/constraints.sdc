@@ -43,7 +43,7 @@ switch $timing_mode {
     # memory test: functional roots, and the partitions' bist_mode registers hold 1
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    foreach pin [get_pins -of_objects [get_cells *channel_bist_mode_q*] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_cells *partition_bist_mode_q*] -filter "direction == output"] {
       set_case_analysis [expr {[string match */QN [get_full_name $pin]] ? 0 : 1}] $pin
     }
   }
@@ -135,6 +135,14 @@ set_output_delay {*}$tap -min 0 $tap_outputs
 if {$timing_mode eq "flow"} {
   set_input_delay -clock clk -max 200 $test_inputs
   set_input_delay -clock clk -min 0 $test_inputs
+
+  # the tester changes test_mode and scan_en only with every clock stopped, and starts the next clock
+  # no sooner than one test_clk period (10 ns) later, so their trees get four core periods and the hold
+  # check stays at the launch edge. The crossing bounds name whole clocks and would win over the
+  # multicycle path, so the paths into the hclk and tck registers get the same bound by name.
+  set_multicycle_path -setup 4 -from $test_inputs
+  set_multicycle_path -hold 3 -from $test_inputs
+  set_max_delay 2856 -from $test_inputs -to [get_clocks {hclk tck}]
 }
 
 # scan chains: the tester drives and strobes a quarter of the 10 ns period from the edge
