@@ -722,6 +722,8 @@ Every root has its multiplexer in the clock and reset unit ``mce_clock_reset`` a
 
 The core root multiplexer selects ``test_clk`` only while ``test_mode`` and ``scan_en`` are both 1.
 The tester stops both clocks while ``scan_en`` changes, so the multiplexer needs no glitch protection.
+The tester changes ``test_mode`` and ``scan_en`` only while ``clk`` and ``test_clk`` are stopped, and gives the next edge at any root no sooner than one ``test_clk`` period (10 ns) after the change.
+The flow therefore gives paths from these inputs four core periods, and the scan benches assert the rule.
 
 The kit's scan flops have no asynchronous reset, so registers use synchronous resets, with the exceptions below.
 

@@ -99,6 +99,17 @@ module mce_channel_scan_tb;
     .scan_out       (scan_out)
   );
 
+  // the tester changes the test controls only with the clocks stopped, and waits one test_clk period
+  // before the next edge, which the flow's multicycle paths from these inputs rely on
+  time control_changed = 0;
+  always @(posedge scan_en or negedge scan_en or posedge test_mode or negedge test_mode) begin
+    control_changed = $time;
+  end
+  always @(posedge clk) begin
+    assert ($time == 0 || control_changed == 0 || $time - control_changed >= 2 * HalfPeriod)
+      else $error("clk edge %0t ps after a change of scan_en or test_mode", $time - control_changed);
+  end
+
   // a new random bit on every chain each cycle; scan_out is read at the end of the low phase,
   // after the lockup latches have passed the last flops' values
   int cycles = 1000;
