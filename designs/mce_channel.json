@@ -41,9 +41,11 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=hazards",
+      "+test=raw_stream",
       "+test=region",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=rqueue"
     ]
   },
   "spec": "doc/specification.rst",

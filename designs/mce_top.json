@@ -44,7 +44,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -78,13 +78,12 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=hazards",
-      "+test=region",
-      "+test=reset_core",
-      "+test=reset_other",
+      "+test=resets",
+      "+test=tap",
       "+test=bist",
       "+test=idle",
-      "+test=regs"
+      "+test=registers",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

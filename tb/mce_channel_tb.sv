@@ -307,13 +307,12 @@ module mce_channel_tb;
     check_region_codes(0);
   endtask
 
-  // same-line and same-set requests back to back, the read staging full
-  // behind a held response link, and raw lines at full rate
+  // same-line and same-set requests back to back, and reads held behind a full
+  // read staging while younger writes of their lines are sized
   task automatic test_hazards();
     bit [25:0] pool [$];
     bit [25:0] raw_lines [$];
     int raw_vecs [$];
-    real interval;
 
     pool.push_back(data_line(13'h180, 30, 0));
     pool.push_back(data_line(13'h180, 30, 1));
@@ -376,8 +375,18 @@ module mce_channel_tb;
     repeat (500) @(posedge clk);
     rsp_ready_hold[0] = 0;
     settle(20000);
+  endtask
 
-    // raw lines at full rate
+  // raw lines at full rate through both staging rings
+  task automatic test_raw_stream();
+    int raw_vecs [$];
+    real interval;
+
+    for (int i = VEC_RAW_FIRST; i < CORNER_COUNT; i++)
+      raw_vecs.push_back(i);
+    for (int i = 0; i < RANDOM_COUNT; i++)
+      if (vec_bursts[RANDOM_BASE + i] == 4)
+        raw_vecs.push_back(RANDOM_BASE + i);
     for (int i = 0; i < 48; i++)
       push_write(0, data_line(13'h1a0, 50 + i / 32, i % 32), raw_vecs[i % raw_vecs.size()]);
     settle(20000);
@@ -707,6 +716,7 @@ module mce_channel_tb;
       "workload": test_workload();
       "random": test_random();
       "hazards": test_hazards();
+      "raw_stream": test_raw_stream();
       "region": test_region();
       "resets": test_resets();
       "bist": test_bist();

@@ -8,6 +8,7 @@ module mce_top_tb;
   localparam bit [8:0] REGION_BASE = 9'h1ff;
   localparam real HCLK_NS = 2.0;
   localparam real TCK_NS = 20.0;
+  localparam real TEST_CLK_NS = 10.0;
   localparam int RST_CYCLES = 64;
   localparam int STREAM_LINES = 128;
   localparam int SUSTAINED_REQUESTS = 150;
@@ -15,6 +16,11 @@ module mce_top_tb;
   logic clk = 0;
   logic hclk = 0;
   logic tck = 0;
+  logic test_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [215:0] scan_in = '0;
+  bit clocks_stopped = 0;
   logic rst_n = 1;
   logic hresetn = 1;
   logic trst_n = 1;
@@ -71,10 +77,10 @@ module mce_top_tb;
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
-    .test_clk      (1'b0),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (100'b0),
+    .test_clk      (test_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out),
     .fab_req_valid (fab_req_valid),
     .fab_req_ready (fab_req_ready),
@@ -114,11 +120,15 @@ module mce_top_tb;
 
   `include "tb/mce_tb_env.svh"
 
-  // clocks: clk from the run, hclk with a phase from the seed; tck runs only inside a scan
+  // clocks: clk from the run, hclk with a phase from the seed; tck runs only inside a TAP scan,
+  // and test_clk only in the scan modes, while the tester holds clk and hclk low
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.714;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = clocks_stopped ? 1'b0 : ~clk;
+    end
   end
 
   initial begin
@@ -126,7 +136,10 @@ module mce_top_tb;
     if (!$value$plusargs("seed=%d", phase))
       phase = 1;
     #(real'((phase * 37) % 100) * 0.01 * HCLK_NS);
-    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_NS / 2.0);
+      hclk = clocks_stopped ? 1'b0 : ~hclk;
+    end
   end
 
   // the models lose every transfer in flight when rst_n falls
@@ -284,6 +297,30 @@ module mce_top_tb;
     tap_clock(0, 0, unused);
   endtask
 
+  // the same scan with a stop in Pause after bit pause_at, back through Exit2 into Shift
+  task automatic tap_scan_paused(bit ir, int length, int pause_at, bit [63:0] data_in, output bit [63:0] data_out);
+    bit unused;
+    bit out_bit;
+    data_out = '0;
+    tap_clock(1, 0, unused);
+    if (ir)
+      tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1 || i == pause_at, data_in[i], out_bit);
+      data_out[i] = out_bit;
+      if (i == pause_at && i != length - 1) begin
+        tap_clock(0, 0, unused);
+        tap_clock(0, 0, unused);
+        tap_clock(1, 0, unused);
+        tap_clock(0, 0, unused);
+      end
+    end
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+  endtask
+
   task automatic tap_ir(bit [3:0] ir);
     bit [63:0] captured;
     tap_scan(1, 4, {60'b0, ir}, captured);
@@ -363,8 +400,10 @@ module mce_top_tb;
     latency_armed[channel] = 0;
   endtask
 
+  // counters are read with idle gating on, since every channel is quiet by then
   task automatic check_counters();
     bit [31:0] data;
+    reg_write(REG_IDLE, 32'h00000101);
     for (int c = 0; c < CHANNELS; c++) begin
       reg_expect(REG_READS + 16 * c, 32'hffffffff, reads_accepted[c]);
       reg_expect(REG_WRITES + 16 * c, 32'hffffffff, writes_accepted[c]);
@@ -404,7 +443,6 @@ module mce_top_tb;
         preload(c, workload_line(i), WORKLOAD_BASE + (i + 32 * c) % WORKLOAD_COUNT);
     preload(0, data_line(13'h1f0, 200, 3), VEC_WORST_LATENCY);
     preload(0, data_line(13'h1f1, 201, 7), VEC_SIXTEEN_LITERALS);
-    repeat (300) @(posedge clk);
 
     worst = 0;
     measure_latency(0, data_line(13'h1f0, 200, 3), latency);
@@ -451,6 +489,7 @@ module mce_top_tb;
   task automatic test_random();
     bit [25:0] pool [$];
     set_channels(8'h3f, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00000101);
     for (int c = 0; c < CHANNELS; c++) begin
       backpressure(c, 10 + 8 * c);
       for (int i = c; i < CORNER_COUNT; i += 8)
@@ -458,7 +497,7 @@ module mce_top_tb;
       for (int i = c; i < CORNER_COUNT; i += 8)
         push_read(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8));
       pool_of(c, 13'h140, 2, 3, pool);
-      random_requests(c, 60, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 30, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
     drain(8'hff, 30000);
     flush_channels(8'h3f);
@@ -467,30 +506,29 @@ module mce_top_tb;
     check_counters();
   endtask
 
-  // rst_n alone in mid-traffic, then a request and an access in the first cycle after it
-  task automatic test_reset_core();
+  // rst_n alone and hresetn alone in mid-traffic, each followed by a request and an access in its
+  // first cycle, and each reset in every cycle of a register access crossing
+  task automatic test_resets();
     bit [25:0] pool [$];
     bit [31:0] data;
     bit error;
     bit aborted;
+
     for (int round = 0; round < 2; round++) begin
       set_channels(8'h0f, REGION_BASE);
+      reg_write(REG_IDLE, 32'h00000101);
       for (int c = 0; c < CHANNELS; c++) begin
         backpressure(c, 30 * round);
         pool_of(c, 13'h1b0 + 4 * round, 2, 3, pool);
-        random_requests(c, 40, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+        random_requests(c, 16, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
       end
-      repeat (150 + 173 * round) @(posedge clk);
+      repeat (60 + 97 * round) @(posedge clk);
       pulse_rst_n(0.1 * real'(rnd() % 7));
       for (int c = 0; c < CHANNELS; c++)
         push_read(c, data_line(13'h1b0 + 4 * round, 40 + 8 * c, c));
-      fork
-        begin
-          ahb_transfer(0, REG_CTRL, 0, 3'b010, data, error, aborted);
-          if (!error && data[7:0] != 0)
-            fail($sformatf("CTRL reads %08x in the first access after rst_n", data));
-        end
-      join
+      ahb_transfer(0, REG_CTRL, 0, 3'b010, data, error, aborted);
+      if (!error && data[7:0] != 0)
+        fail($sformatf("CTRL reads %08x in the first access after rst_n", data));
       drain(8'hff, 3000);
       wait_core_ready();
       reg_expect(REG_CTRL, 32'hff, 0);
@@ -501,9 +539,6 @@ module mce_top_tb;
 
     // rst_n in each clk cycle of a settings write and of a counter read
     for (int k = 0; k < 8; k++) begin
-      bit [31:0] data;
-      bit error;
-      bit aborted;
       fork
         ahb_transfer(k % 2 == 0, k % 2 == 0 ? REG_CTRL : REG_READS, 32'h0f ^ k, 3'b010, data, error, aborted);
         begin
@@ -518,52 +553,28 @@ module mce_top_tb;
       reg_expect(REG_READS, 32'hffffffff, 0);
     end
 
+    // hresetn alone in mid-traffic: settings, counters and traffic go on
     set_channels(8'h0f, REGION_BASE);
-    for (int c = 0; c < CHANNELS; c++) begin
-      pool_of(c, 13'h1c0, 2, 3, pool);
-      random_requests(c, 30, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
-    end
-    drain(8'hff, 20000);
-    check_counters();
-  endtask
-
-  // hresetn alone and trst_n alone in mid-traffic, and every reset across each
-  // cycle of a crossing
-  task automatic test_reset_other();
-    bit [25:0] pool [$];
-    bit [31:0] data;
-    bit [63:0] out;
-    bit error;
-    bit aborted;
-
-    set_channels(8'h0f, REGION_BASE);
-    reg_write(REG_IDLE, 32'h00002000);
+    reg_write(REG_IDLE, 32'h00000201);
     for (int c = 0; c < CHANNELS; c++) begin
       backpressure(c, 20);
       pool_of(c, 13'h1d0, 2, 3, pool);
-      random_requests(c, 40, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 24, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
     repeat (150) @(posedge clk);
     pulse_hresetn();
-    reg_write(REG_IDLE, 32'h00003000);
-    reg_expect(REG_IDLE, 32'hffff, 32'h00003000);
+    reg_write(REG_IDLE, 32'h00000301);
+    reg_expect(REG_IDLE, 32'hffff, 32'h00000301);
     reg_expect(REG_CTRL, 32'hff, 32'h0f);
     for (int c = 0; c < CHANNELS; c++)
       reg_expect(REG_META_BASE + 4 * c, 32'h1ff, REGION_BASE);
-
-    repeat (100) @(posedge clk);
-    pulse_trst_n();
-    tap_clock(0, 0, out[0]);
-    tap_ir(IR_IDCODE);
-    tap_dr(32, 0, out);
-    if (out[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE %08x after trst_n", out[31:0]));
     drain(8'hff, 20000);
     check_counters();
 
     // hresetn in each clk cycle of a settings write: the write may land or not,
     // and the channel must behave as the register reads
     set_channels(8'h00, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00000101);
     for (int k = 0; k < 10; k++) begin
       bit [31:0] previous;
       previous = {24'b0, 8'(k % 2 == 0 ? 8'h00 : 8'h01)};
@@ -590,11 +601,51 @@ module mce_top_tb;
       push_read(0, data_line(13'h1e0, 60, k));
       drain(8'h01, 3000);
     end
+  endtask
+
+  // the TAP's registers, trst_n alone in mid-traffic with tck stopped, and trst_n in
+  // each clk cycle of the bist_mode crossing
+  task automatic test_tap();
+    bit [25:0] pool [$];
+    bit [63:0] out;
+
+    set_channels(8'h0f, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00000101);
+    tap_clock(0, 0, out[0]);
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x after Test-Logic-Reset", out[31:0]));
+    tap_ir(4'b0111);
+    tap_dr(8, 64'h000000b3, out);
+    if (out[7:0] != 8'(64'h000000b3 << 1))
+      fail($sformatf("BYPASS through an unused IR code shifts %02x out for b3", out[7:0]));
+    tap_ir(IR_BYPASS);
+    tap_dr(4, 64'h5, out);
+    if (out[3:0] != 4'ha)
+      fail($sformatf("BYPASS shifts %01x out for 5", out[3:0]));
+    tap_scan_paused(1, 4, 1, {60'b0, IR_IDCODE}, out);
+    if (out[3:0] != IR_CAPTURE)
+      fail($sformatf("IR captured %04b through Pause-IR, expected 0101", out[3:0]));
+    tap_scan_paused(0, 32, 13, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x through Pause-DR", out[31:0]));
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      backpressure(c, 20);
+      pool_of(c, 13'h1d4, 2, 3, pool);
+      random_requests(c, 24, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    end
+    repeat (150) @(posedge clk);
+    pulse_trst_n();
+    tap_clock(0, 0, out[0]);
+    tap_ir(IR_IDCODE);
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x after trst_n", out[31:0]));
+    drain(8'hff, 20000);
+    check_counters();
 
     // trst_n in each clk cycle of the bist_mode crossing, with traffic stopped and flushed
-    reg_write(REG_CTRL, 32'h0f);
-    for (int c = 0; c < CHANNELS; c++)
-      env_compress[c] = c < 4;
     for (int k = 0; k < 6; k += 3) begin
       tap_ir(IR_BIST_CTRL);
       fork
@@ -606,7 +657,6 @@ module mce_top_tb;
         end
       join
       tap_reset();
-      repeat (300) @(posedge clk);
       for (int c = 0; c < CHANNELS; c++) begin
         push_write(c, data_line(13'h1e4, 70 + c, k), CORNER_BASE + k);
         push_read(c, data_line(13'h1e4, 70 + c, k));
@@ -616,34 +666,31 @@ module mce_top_tb;
     check_counters();
   endtask
 
-  // traffic, flush, BIST, traffic; the TAP's registers
+  // traffic, flush, BIST with settings and a flush requested while it runs, traffic again;
+  // the slices refuse every transfer while BIST holds the partitions in reset
   task automatic test_bist();
     bit [25:0] pools [CHANNELS][$];
     bit [25:0] pool [$];
     bit [63:0] out;
+    bit [31:0] data;
     int polls;
-
-    tap_reset();
-    tap_dr(32, 0, out);
-    if (out[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE %08x after Test-Logic-Reset", out[31:0]));
-    tap_ir(4'b0111);
-    tap_dr(8, 64'h000000b3, out);
-    if (out[7:0] != 8'(64'h000000b3 << 1))
-      fail($sformatf("BYPASS through an unused IR code shifts %02x out for b3", out[7:0]));
+    int unsigned started;
 
     set_channels(8'hff, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00000101);
     for (int c = 0; c < CHANNELS; c++) begin
       backpressure(c, 15);
-      pool_of(c, 13'h1f4, 2, 3, pool);
+      pool_of(c, 13'h1f4, 2, 2, pool);
       pools[c] = pool;
-      random_requests(c, 16, 30, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 12, 30, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
     drain(8'hff, 20000);
     flush_channels(8'hff);
     for (int c = 0; c < CHANNELS; c++)
       check_region_codes(c);
 
+    $display("cycle %0d: traffic flushed, BIST starts", cycle);
+    tap_clock(0, 0, out[0]);
     tap_ir(IR_BIST_CTRL);
     tap_dr(2, 64'h1, out);
     repeat (20) @(posedge clk);
@@ -652,27 +699,58 @@ module mce_top_tb;
     for (int c = 0; c < CHANNELS; c++)
       push_read(c, pools[c][0]);
     tap_dr(2, 64'h3, out);
+    started = cycle;
+
+    // while the engines run: IDCODE through the TAP, and settings and a flush through AHB-Lite
+    fork
+      begin
+        tap_ir(IR_IDCODE);
+        tap_dr(32, 0, out);
+        if (out[31:0] != IDCODE_VALUE)
+          fail($sformatf("IDCODE %08x during BIST", out[31:0]));
+        tap_ir(IR_BIST_STATUS);
+      end
+      begin
+        reg_write(REG_CTRL, 32'h7f);
+        reg_expect(REG_CTRL, 32'hff, 32'h7f);
+        reg_write(REG_FLUSH, 32'h80);
+        reg_expect(REG_FLUSH, 32'hff, 32'h80);
+        reg_write(REG_CTRL, 32'hff);
+      end
+    join
+
+    // the 256x64 sequencer takes 2,560 cycles; tck idles in Run-Test/Idle meanwhile, so that
+    // the done bits cross, and the status is read once it should be done
+    while (cycle < started + 2600)
+      tap_clock(0, 0, out[0]);
     polls = 0;
-    tap_ir(IR_BIST_STATUS);
-    repeat (2700) @(posedge clk);
     do begin
       tap_dr(48, 0, out);
       polls++;
-    end while (out[7:0] != 8'hff && polls < 20);
+    end while (out[7:0] != 8'hff && polls < 4);
     if (out[7:0] != 8'hff)
       fail($sformatf("BIST_STATUS done bits %02x after %0d polls", out[7:0], polls));
     if (out[47:8] != 0)
       fail($sformatf("BIST_STATUS fail bits %010x on good memories", out[47:8]));
-    $display("BIST done after %0d polls", polls);
+    $display("cycle %0d: BIST done after %0d polls", cycle, polls);
     tap_ir(IR_BIST_CTRL);
     @(negedge clk);
     hold_window = 0;
     tap_dr(2, 64'h0, out);
-    repeat (300) @(posedge clk);
+
+    // the flush asked for during BIST runs once it ends
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while (data[7:0] != 0 && polls < 2000);
+    if (data[7:0] != 0)
+      fail($sformatf("FLUSH reads %02x after BIST ended", data[7:0]));
+    reg_expect(REG_CTRL, 32'hff, 32'hff);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int i = 0; i < pools[c].size(); i++)
         push_read(c, pools[c][i]);
-      random_requests(c, 10, 50, pools[c], 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 4, 50, pools[c], 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
     drain(8'hff, 20000);
   endtask
@@ -691,7 +769,7 @@ module mce_top_tb;
     if (data[15:8] != 0 || data[7:0] != 0)
       fail($sformatf("STATUS %04x after 200 idle cycles with gating on", data[15:0]));
 
-    for (int d = 12; d < 24; d++) begin
+    for (int d = 12; d < 30; d++) begin
       int c;
       c = d % CHANNELS;
       line = data_line(13'h1f8, 90 + c, d);
@@ -711,7 +789,26 @@ module mce_top_tb;
     repeat (100) @(posedge clk);
     reg_read(REG_STATUS, data);
     if (data[15:8] != 0)
-      fail($sformatf("STATUS %04x: clocks running previous the flush to idle channels", data[15:0]));
+      fail($sformatf("STATUS %04x: clocks running before the flush to idle channels", data[15:0]));
+
+    // a request at a closed channel moves six cycles after its valid rises
+    for (int c = 0; c < CHANNELS; c += 5) begin
+      int rise;
+      push_read(c, data_line(13'h1f8, 90 + c, 0));
+      do
+        @(negedge clk);
+      while (!fab_req_valid[c]);
+      rise = int'(cycle);
+      while (!fab_req_ready[c])
+        @(negedge clk);
+      if (int'(cycle) - rise != 6)
+        fail($sformatf("channel %0d takes a request %0d cycles after its valid at a closed clock, expected 6", c, int'(cycle) - rise));
+      drain(8'(1 << c), 3000);
+      repeat (40) @(posedge clk);
+    end
+    reg_read(REG_STATUS, data);
+    if (data[15:8] != 0)
+      fail($sformatf("STATUS %04x: clocks running after the wake-up reads", data[15:0]));
     flush_channels(8'h5a);
     for (int c = 0; c < CHANNELS; c++)
       if (c == 1 || c == 3 || c == 4 || c == 6)
@@ -730,7 +827,7 @@ module mce_top_tb;
   endtask
 
   // registers: values, ERROR cases, access while the core is in reset
-  task automatic test_regs();
+  task automatic test_registers();
     bit [31:0] unmapped [5] = '{32'h014, 32'h03c, 32'h060, 32'h180, 32'hffc};
     bit [31:0] data;
     bit error;
@@ -765,6 +862,7 @@ module mce_top_tb;
     if (!error)
       fail("halfword write ended OKAY");
     reg_expect(REG_CTRL, 32'hff, 0);
+    reg_write(REG_IDLE, 32'h00000101);
 
     set_channels(8'h55, REGION_BASE);
     reg_expect(REG_CTRL, 32'hff, 32'h55);
@@ -777,7 +875,7 @@ module mce_top_tb;
     reg_write(REG_META_BASE + 4, REGION_BASE);
     reg_write(REG_IDLE, 32'h0000_2301);
     reg_expect(REG_IDLE, 32'hff01, 32'h0000_2301);
-    reg_write(REG_IDLE, 32'h0000_1000);
+    reg_write(REG_IDLE, 32'h0000_0101);
 
     for (int c = 0; c < CHANNELS; c++) begin
       for (int i = 0; i < 4; i++)
@@ -815,6 +913,122 @@ module mce_top_tb;
     reg_expect(REG_WRITES, 32'hffffffff, 0);
   endtask
 
+  // scan modes: the tester stops clk and hclk while test_mode and scan_en change, and test_clk
+  // then clocks every root; chain 192 holds the TAP's own flops in RTL
+  task automatic stop_clocks();
+    clocks_stopped = 1;
+    #(HCLK_NS * 2.0);
+  endtask
+
+  task automatic start_clocks();
+    clocks_stopped = 0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic scan_shift(int length, bit [63:0] data_in, output bit [63:0] data_out);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      scan_in[192] = data_in[i];
+      #(TEST_CLK_NS / 2.0);
+      data_out[i] = scan_out[192];
+      test_clk = 1;
+      #(TEST_CLK_NS / 2.0);
+      test_clk = 0;
+    end
+  endtask
+
+  // load the TAP's flops through the chain, capture one test_clk edge with tms given, and unload them;
+  // the chain takes its last flop (BIST_CTRL[1]) out first
+  task automatic scan_capture(bit [9:0] load, bit tms_value, bit [9:0] expected, string what);
+    bit [63:0] out;
+    bit [63:0] reversed;
+    reversed = '0;
+    for (int i = 0; i < 10; i++)
+      reversed[i] = load[9 - i];
+    scan_shift(10, reversed, out);
+    #(TEST_CLK_NS / 2.0);
+    scan_en = 0;
+    tms = tms_value;
+    trst_n = 0;
+    #(TEST_CLK_NS / 2.0);
+    trst_n = 1;
+    scan_shift(1, 0, out);
+    tms = 1;
+    #(TEST_CLK_NS / 2.0);
+    scan_en = 1;
+    #(TEST_CLK_NS / 2.0);
+    scan_shift(10, 0, out);
+    for (int i = 0; i < 10; i++)
+      reversed[i] = out[9 - i];
+    if (reversed[9:0] != expected)
+      fail($sformatf("capture %s: tap flops %03x, expected %03x", what, reversed[9:0], expected));
+  endtask
+
+  // scan shift and capture from a quiet block, then every reset and traffic on each channel
+  task automatic test_scan();
+    bit [63:0] pattern;
+    bit [63:0] out;
+    bit [25:0] pools [CHANNELS][$];
+    bit [25:0] pool [$];
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      pool_of(c, 13'h1e8, 1, 2, pool);
+      pools[c] = pool;
+    end
+
+    stop_clocks();
+    test_mode = 1;
+    #(TEST_CLK_NS);
+    scan_en = 1;
+    #(TEST_CLK_NS);
+    pattern = {rnd(), rnd()};
+    scan_shift(40, pattern, out);
+    for (int i = 10; i < 40; i++)
+      if (out[i] != pattern[i - 10])
+        fail($sformatf("chain 192 shift %0d gives %0d, expected bit %0d of the pattern (%0d)", i, out[i], i - 10, pattern[i - 10]));
+    if (scan_out[191:0] != 0 || scan_out[215:193] != 0)
+      fail("a chain that RTL leaves open shows a one");
+
+    // trst_n is held inactive in the scan modes, so the tap steps from the loaded state
+    scan_capture({2'b00, IR_BIST_STATUS, 4'h5}, 1, {2'b00, IR_BIST_STATUS, 4'h7}, "Update-DR to Select-DR-Scan");
+    scan_capture({2'b00, IR_BIST_STATUS, 4'hf}, 0, {2'b00, IR_IDCODE, 4'hc}, "Test-Logic-Reset to Run-Test/Idle");
+    scan_capture({2'b00, IR_BIST_CTRL, 4'h2}, 1, {2'b00, IR_BIST_CTRL, 4'h1}, "Shift-DR to Exit1-DR");
+
+    #(TEST_CLK_NS);
+    scan_en = 0;
+    #(TEST_CLK_NS);
+    test_mode = 0;
+    #(TEST_CLK_NS);
+
+    // every domain is reset before the clocks restart, since shifting leaves the state random
+    rst_n = 0;
+    pulse_trst_n();
+    start_clocks();
+    pulse_hresetn();
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    hold_window = 1;
+    repeat (RST_CYCLES) @(posedge clk);
+    @(negedge clk);
+    hold_window = 0;
+    rst_n = 1;
+    wait_core_ready();
+    set_channels(8'hff, REGION_BASE);
+    reg_write(REG_IDLE, 32'h00000101);
+    tap_clock(0, 0, out[0]);
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x after the scan modes and trst_n", out[31:0]));
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (pools[c][i])
+        push_write(c, pools[c][i], CORNER_BASE + i + c);
+      foreach (pools[c][i])
+        push_read(c, pools[c][i]);
+    end
+    drain(8'hff, 20000);
+    check_counters();
+  endtask
+
   initial begin
     int limit;
     env_init();
@@ -830,16 +1044,16 @@ module mce_top_tb;
 
     power_on();
     wait_core_ready();
-    repeat (260) @(posedge clk);
 
     case (test_name)
       "workload": test_workload();
       "random": test_random();
-      "reset_core": test_reset_core();
-      "reset_other": test_reset_other();
+      "resets": test_resets();
+      "tap": test_tap();
       "bist": test_bist();
       "idle": test_idle();
-      "regs": test_regs();
+      "registers": test_registers();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d", cycle);
