@@ -101,9 +101,9 @@ $(call layout_stage,$(1),2_2_scan,flow/scan_swap.tcl,$(1)/2_1_floorplan.odb,SCAN
 $(call layout_stage,$(1),2_3_pdn,flow/pdn.tcl,$(1)/2_2_scan.odb $($(notdir $(1))_PDN_SCRIPTS),MACRO_MASTERS MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE M5_STRAP_WIDTH M5_STRAP_PITCH M5_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_PITCH M6_STRAP_OFFSET M7_STRAP_WIDTH M7_STRAP_SPACING M7_STRAP_PITCH MESH_STRAP_WIDTH MESH_STRAP_SPACING MESH_STRAP_PITCH)
 $(1)/2_floorplan.odb: $(1)/2_3_pdn.odb
 	@touch $$@
-$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(1)/2_floorplan.odb $(wildcard $(dir $($(notdir $(1))_SDC))*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/3_1_global_place.tcl),GLOBAL_PLACEMENT_ARGS PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT LAYOUT_DONT_USE)
+$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(1)/2_floorplan.odb $(wildcard $(dir $($(notdir $(1))_SDC))*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/3_1_global_place.tcl) $($(notdir $(1))_PLACE_SCRIPTS),GLOBAL_PLACEMENT_ARGS PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT LAYOUT_DONT_USE PLACE_ANCHORS_TCL NORTH_ANCHOR_CELLS SOUTH_ANCHOR_CELLS STATION_ANCHOR_CELLS CHANNEL_INDEX_REGEXP PARTITION_CHANNEL MACRO_HALO_Y)
 $(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(1)/3_1_global_place.odb,SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_IN_PORT SCAN_OUT_PORT LOCKUP_LATCH_CELL)
-$(call layout_stage,$(1),3_3_resize,flow/resize.tcl,$(1)/3_2_scan_stitch.odb $(wildcard $(LAYOUT_HOOKS_DIR)/3_3_resize.tcl),SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_SEPARATION SETUP_SLACK_MARGIN TNS_END_PERCENT)
+$(call layout_stage,$(1),3_3_resize,flow/resize.tcl,$(1)/3_2_scan_stitch.odb $(wildcard $(LAYOUT_HOOKS_DIR)/3_3_resize.tcl),SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_SEPARATION SETUP_SLACK_MARGIN TNS_END_PERCENT PARTITION_MASTER PARTITION_PATTERN MAX_ROUTING_LAYER)
 $(call layout_stage,$(1),3_4_detail_place,flow/detail_place.tcl,$(1)/3_3_resize.odb flow/placed_stats.tcl $($(notdir $(1))_REPORT_SCRIPTS),CELL_PAD_IN_SITES_DETAIL_PLACEMENT PLACED_REPORT_TCL NORTH_STRIP_CELLS SOUTH_STRIP_CELLS CHANNEL_INDEX_REGEXP)
 $(1)/3_place.odb: $(1)/3_4_detail_place.odb
 	@touch $$@

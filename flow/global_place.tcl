@@ -9,5 +9,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 global_placement -timing_driven {*}$::env(GLOBAL_PLACEMENT_ARGS) -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+if {[info exists ::env(PLACE_ANCHORS_TCL)] && $::env(PLACE_ANCHORS_TCL) ne ""} {
+  source $::env(PLACE_ANCHORS_TCL)
+}
 
 save_stage 3_1_global_place

@@ -1,6 +1,7 @@
 mce_top_FLOORPLAN_SCRIPTS = flow/mce_top_outline.tcl flow/mce_top_blocks.tcl flow/mce_top_pins.tcl
 mce_top_PDN_SCRIPTS = flow/mce_top_pdn.tcl
 mce_top_REPORT_SCRIPTS = flow/mce_top_strips.tcl
+mce_top_PLACE_SCRIPTS = flow/mce_top_anchors.tcl
 
 $(TOP_DIR)/%: private DESIGN = mce_top
 
@@ -17,7 +18,7 @@ $(TOP_DIR)/%: private PARTITION_PATTERN = *u_channel*
 $(TOP_DIR)/%: private PARTITION_COUNT = 8
 $(TOP_DIR)/%: private WEST_COLUMN_WIDTH = 30.0
 $(TOP_DIR)/%: private PARTITION_CHANNEL = 12.0
-$(TOP_DIR)/%: private SOUTH_STRIP_HEIGHT = 16.0
+$(TOP_DIR)/%: private SOUTH_STRIP_HEIGHT = 24.0
 $(TOP_DIR)/%: private NORTH_STRIP_HEIGHT = 12.0
 $(TOP_DIR)/%: private CORE_MARGIN = 2.16 2.16
 $(TOP_DIR)/%: private MACRO_PLACEMENT_TCL = flow/mce_top_blocks.tcl
@@ -55,11 +56,16 @@ $(TOP_DIR)/%: private IR_WORKLOAD_FACTOR = 1.25
 $(TOP_DIR)/%: private IR_SUPPLY_V = 0.7
 
 # placement
-$(TOP_DIR)/%: private GLOBAL_PLACEMENT_ARGS =
+# buffers wait for the repair stage, which sees each long wire whole and prices it on its layers
+$(TOP_DIR)/%: private GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0
+$(TOP_DIR)/%: private PLACE_ANCHORS_TCL = flow/mce_top_anchors.tcl
+$(TOP_DIR)/%: private NORTH_ANCHOR_CELLS = *u_idle_controller.channel*.north_* *u_idle_controller.channel*.u_north_gate*
+$(TOP_DIR)/%: private SOUTH_ANCHOR_CELLS = *u_idle_controller.channel*
+$(TOP_DIR)/%: private STATION_ANCHOR_CELLS = *u_clock_reset.stage* *u_clock_reset.*_chain_q* *u_ahb_regs.station*
 $(TOP_DIR)/%: private PLACED_REPORT_TCL = flow/mce_top_strips.tcl
 $(TOP_DIR)/%: private PICTURE_HIDDEN_LAYERS = M8 M9 V7 V8
-$(TOP_DIR)/%: private NORTH_STRIP_CELLS = *u_fab_req_slice* *u_fab_rsp_slice*
-$(TOP_DIR)/%: private SOUTH_STRIP_CELLS = *u_pc_req_slice* *u_pc_rsp_slice*
+$(TOP_DIR)/%: private NORTH_STRIP_CELLS = *u_fab_req_slice* *u_fab_rsp_slice* *u_idle_controller.channel*.north_* *u_idle_controller.channel*.u_north_gate*
+$(TOP_DIR)/%: private SOUTH_STRIP_CELLS = *u_pc_req_slice* *u_pc_rsp_slice* *u_idle_controller.channel*
 $(TOP_DIR)/%: private CHANNEL_INDEX_REGEXP = \[([0-7])\\?\]
 $(TOP_DIR)/%: private MIN_ROUTING_LAYER = M2
 $(TOP_DIR)/%: private MIN_CLK_ROUTING_LAYER = M4
@@ -74,3 +80,7 @@ $(TOP_DIR)/%: private MAX_WIRE_LENGTH = 150
 $(TOP_DIR)/%: private TIE_SEPARATION = 5
 $(TOP_DIR)/%: private SETUP_SLACK_MARGIN = 0
 $(TOP_DIR)/%: private TNS_END_PERCENT = 100
+
+# the floorplan stage writes its DEF beside the database, which the bump sources read
+$(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.odb
+	@test -s $@

@@ -12,10 +12,13 @@ if {[llength $partitions] != $::env(PARTITION_COUNT)} {
 }
 set partition_boxes {}
 set y [expr {ceil(($core_ly + $::env(SOUTH_STRIP_HEIGHT)) / 0.048) * 0.048}]
+
+# one step on the 0.048 um grid for every partition, rounded down, so that no channel is wider than planned
+set first [expr {floor(($core_lx + $::env(WEST_COLUMN_WIDTH) + $channel) / 0.048) * 0.048}]
+set step [expr {floor(($partition_width + $channel) / 0.048) * 0.048}]
 foreach entry [lsort -integer -index 0 $partitions] {
   lassign $entry index inst
-  set x [expr {$core_lx + $::env(WEST_COLUMN_WIDTH) + $channel + $index * ($partition_width + $channel)}]
-  set x [expr {floor($x / 0.048) * 0.048}]
+  set x [expr {$first + $index * $step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   lappend partition_boxes [list $x $y [expr {$x + $partition_width}] [expr {$y + $partition_height}]]
 }

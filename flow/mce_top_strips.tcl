@@ -1,4 +1,4 @@
-# slices in the strips beside their own partition: fabric slices north, controller slices south
+# slice and idle cells in the strips beside their own partition
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set partitions {}
@@ -12,22 +12,27 @@ set half [expr {round($::env(PARTITION_CHANNEL) / 2 * $dbu)}]
 set counts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  foreach side {north south} patterns [list $::env(NORTH_STRIP_CELLS) $::env(SOUTH_STRIP_CELLS)] {
+  set side ""
+  foreach strip {north south} patterns [list $::env(NORTH_STRIP_CELLS) $::env(SOUTH_STRIP_CELLS)] {
     foreach pattern $patterns {
-      if {![string match $pattern $name] || ![regexp $::env(CHANNEL_INDEX_REGEXP) $name -> index]} continue
-      set box [dict get $partitions $index]
-      lassign [$inst getLocation] x y
-      set inside [expr {$x >= [$box xMin] - $half && $x <= [$box xMax] + $half}]
-      if {$side eq "north"} {
-        set inside [expr {$inside && $y >= [$box yMax]}]
-      } else {
-        set inside [expr {$inside && $y < [$box yMin]}]
+      if {[string match $pattern $name] && [regexp $::env(CHANNEL_INDEX_REGEXP) $name -> index]} {
+        set side $strip
+        break
       }
-      dict incr counts "$side [expr {$inside ? "beside" : "away"}]"
-      break
     }
+    if {$side ne ""} break
   }
+  if {$side eq ""} continue
+  set box [dict get $partitions $index]
+  lassign [$inst getLocation] x y
+  set inside [expr {$x >= [$box xMin] - $half && $x <= [$box xMax] + $half}]
+  if {$side eq "north"} {
+    set inside [expr {$inside && $y >= [$box yMax]}]
+  } else {
+    set inside [expr {$inside && $y < [$box yMin]}]
+  }
+  dict incr counts "$side [expr {$inside ? "beside" : "away"}]"
 }
 foreach key {"north beside" "north away" "south beside" "south away"} {
-  puts "strips: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] slice cells $key"
+  puts "strips: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] named cells $key"
 }

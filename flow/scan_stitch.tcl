@@ -113,9 +113,12 @@ if {$count < $chains} {
 }
 
 # within a domain, vertical strips from west to east, each up its west half and down its east
-# half, so that chain ends come back to the south edge
+# half, so that chain ends come back to the south edge; the smaller domains go first, so that
+# the chain that takes them in changes domain near the west edge and not across the die
 set ordered {}
-dict for {domain flops} $domains {
+set sizes [lmap domain [dict keys $domains] { list [llength [dict get $domains $domain]] $domain }]
+foreach entry [lsort -integer -index 0 $sizes] {
+  set flops [dict get $domains [lindex $entry 1]]
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
   for {set strip 0} {$strip < $chains} {incr strip} {

@@ -1,4 +1,4 @@
-include = "signoff/mce_top.limits.toml"
+include = ["signoff/mce_top.limits.toml", "signoff/mce_top.bumps.toml"]
 design = "designs/mce_top.json"
 
 # CI points layout at the placed database, as in -D layout=build/mce_top/3_4_detail_place
