@@ -30,7 +30,7 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
   case-flat-timing case-flat-timing-missing case-ir-drop
 
 # what sign-off runs, on the final netlists and sign-off's reports
-checks: check-reset-rtl check-reset-netlist check-scan check-bist-netlist check-slvt check-flat-timing check-ir-drop
+checks: check-reset-rtl check-reset-netlist check-scan check-bist-netlist check-slvt check-flat-timing check-ir-drop check-idle-power
 
 # what runs before there is a layout
 checks-rtl: check-reset-rtl check-bist-rtl
@@ -148,3 +148,4 @@ check-ir-drop:
 
 case-ir-drop:
 	@$(EXPECT_FAIL) 'FAIL ir_drop_sum: .* = 2.450%' $(CHECK_PYTHON) scripts/check_ir_drop.py tests/cases/ir_drop/mce_channel/report.json tests/cases/ir_drop/mce_top/report.json
+include power.mk
