@@ -132,7 +132,7 @@ Partition ports
    * - ``busy``
      - out
      - 1
-     - a request, command, response or flush is in flight in the partition
+     - a request, command, response or flush is in flight in the partition, or its tag array is being cleared after reset; 1 in reset
    * - ``clk_en``
      - in
      - 1
@@ -290,7 +290,7 @@ In the scan modes ``test_mode`` holds ``trst_n`` inactive.
 
 After each reset ends the interface behaves as follows:
 
-* After ``rst_n``, a channel's ``fab_req_ready`` and ``pc_rsp_ready`` at the top rise in the first cycle after its partition's reset ends. The slice takes up to two beats, and the partition takes them once it has cleared its tag array, 256 cycles after its functional units leave reset.
+* After ``rst_n``, a channel's ``fab_req_ready`` and ``pc_rsp_ready`` at the top rise in the first cycle after its partition's reset ends. The slice takes up to two beats, and the partition takes them once it has cleared its tag array, 256 cycles after its functional units leave reset. The partition reports itself busy while it clears, so idle gating cannot stop the clear.
 * After ``rst_n``, AHB-Lite accesses end with ERROR until the AHB-Lite side sees the core out of reset, about 2 ``hclk`` cycles after the core reset ends.
 * After ``hresetn``, an access may start in the first cycle. The AHB-Lite side takes ``hresetn`` directly, so that access is taken, and its request to ``clk`` is raised no earlier than the third ``hclk`` cycle after the reset, which adds wait states.
 * After ``trst_n``, the TAP leaves Test-Logic-Reset on the first rising edge of ``tck`` with ``tms`` low.

@@ -1118,7 +1118,7 @@ module mce_request_queue #(
       sts_write_line <= 1'b0;
       sts_raw_line <= 1'b0;
       sts_meta_miss <= 1'b0;
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else begin
       sts_read_line <= commit_read;
       sts_write_line <= commit_write;
@@ -1126,7 +1126,7 @@ module mce_request_queue #(
       sts_meta_miss <= miss_event;
       busy <= in_count != 2'd0 || rq_head != rq_tail || wq_head != wq_tail || !pipeline_empty
               || slot_count != 2'd0 || prefetch_valid || cmd_used != 3'd0 || cmd_valid
-              || words_used != 7'd0 || lines_used != 6'd0 || flush_busy || !link_idle;
+              || words_used != 7'd0 || lines_used != 6'd0 || flush_busy || !link_idle || clearing;
     end
   end
 
