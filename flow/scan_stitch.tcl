@@ -151,6 +151,8 @@ foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain 
     # that segment's last flop may sit on another branch: a lockup latch joins the two
     set head [add_lockup $block $lockup "scan_lockup_${chain}_0" $source]
     incr crossings
+    # the segment's net keeps the port's name otherwise, which a written netlist then drives twice
+    $out_net rename "scan_segment_$chain"
     puts "scan: chain $chain continues the segment of [$source getName]"
   } else {
     $output disconnect
