@@ -44,7 +44,7 @@ CHANNEL_VIEWS = $(CHANNEL_DIR)/views
 mce_channel_SDC = $(CHANNEL_SDC)
 mce_channel_VIEWS =
 mce_top_SDC = $(TOP_SDC)
-mce_top_VIEWS = $(CHANNEL_VIEWS)/mce_channel.lef $(CHANNEL_VIEWS)/mce_channel_slow.lib
+mce_top_VIEWS = $(CHANNEL_DIR)/routed_views/mce_channel.lef $(CHANNEL_DIR)/routed_views/mce_channel_slow.lib
 $(eval $(call level_settings,$(CHANNEL_DIR),$(mce_channel_SDC),$(mce_channel_VIEWS)))
 $(eval $(call level_settings,$(TOP_DIR),$(mce_top_SDC),$(mce_top_VIEWS)))
 
@@ -96,7 +96,7 @@ endef
 # $(1) level folder
 define placement_flow
 $(call synth_stage,$(1),$(MACRO_LIB_FILES) $($(notdir $(1))_VIEWS))
-$(call layout_stage,$(1),2_1_floorplan,flow/floorplan.tcl,$(1)/1_synth.v $($(notdir $(1))_SDC) $($(notdir $(1))_FLOORPLAN_SCRIPTS) $($(notdir $(1))_VIEWS),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACROS_NORTH_WEST MACROS_SOUTH_EAST NORTH_PINS SOUTH_PINS SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT IO_PLACER_H IO_PLACER_V PARTITION_MASTER PARTITION_PATTERN PARTITION_COUNT WEST_COLUMN_WIDTH PARTITION_CHANNEL SOUTH_STRIP_HEIGHT NORTH_STRIP_HEIGHT)
+$(call layout_stage,$(1),2_1_floorplan,flow/floorplan.tcl,$(1)/1_synth.v $($(notdir $(1))_SDC) $($(notdir $(1))_FLOORPLAN_SCRIPTS) $($(notdir $(1))_VIEWS),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACROS_NORTH_WEST MACROS_SOUTH_EAST NORTH_PINS SOUTH_PINS SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT IO_PLACER_H IO_PLACER_V PARTITION_MASTER PARTITION_PATTERN PARTITION_COUNT WEST_COLUMN_WIDTH PARTITION_CHANNEL SOUTH_STRIP_HEIGHT NORTH_STRIP_HEIGHT MACRO_STACK_GAP)
 $(call layout_stage,$(1),2_2_scan,flow/scan_swap.tcl,$(1)/2_1_floorplan.odb,SCAN_ENABLE_PORT)
 $(call layout_stage,$(1),2_3_pdn,flow/pdn.tcl,$(1)/2_2_scan.odb $($(notdir $(1))_PDN_SCRIPTS),MACRO_MASTERS MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE M5_STRAP_WIDTH M5_STRAP_PITCH M5_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_PITCH M6_STRAP_OFFSET M7_STRAP_WIDTH M7_STRAP_SPACING M7_STRAP_PITCH MESH_STRAP_WIDTH MESH_STRAP_SPACING MESH_STRAP_PITCH)
 $(1)/2_floorplan.odb: $(1)/2_3_pdn.odb
@@ -122,7 +122,7 @@ $(eval $(call placement_flow,$(CHANNEL_DIR)))
 $(eval $(call placement_flow,$(TOP_DIR)))
 
 # clock tree of the partition
-$(eval $(call layout_stage,$(CHANNEL_DIR),4_cts,flow/cts.tcl,$(CHANNEL_DIR)/3_place.odb $(wildcard sdc/mce_channel/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CLOCK_PORT ROOT_GATE CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
+$(eval $(call layout_stage,$(CHANNEL_DIR),4_cts,flow/cts.tcl,$(CHANNEL_DIR)/3_place.odb $(wildcard sdc/mce_channel/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CLOCK_PORT ROOT_GATE CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MACRO_CLOCK_REACH))
 cts-channel: $(CHANNEL_DIR)/4_cts.odb
 
 # routing, fill and the routed views of each level
@@ -181,8 +181,13 @@ $(TOP_DIR)/pictures/%.png: $(TOP_DIR)/%.odb flow/picture.tcl
 
 # the readme's picture: the top's latest layout, drawn small
 README_PICTURE_STAGE ?= 3_place
-readme-picture: doc/images/mce_top_layout.png
+readme-picture: doc/images/mce_top_layout.png doc/images/mce_channel_congestion.png
 doc/images/mce_top_layout.png: $(TOP_DIR)/pictures/$(README_PICTURE_STAGE)_small.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the partition's congestion at global route around the decoder's window
+doc/images/mce_channel_congestion.png: $(CHANNEL_DIR)/pictures/5_1_grt_congestion.png
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -49,7 +49,7 @@ $(CHECKS_DIR)/netlists/mce_channel/%.v: $(BUILD)/mce_channel/%.def scripts/def_n
 	  || { tail -20 $@.log; exit 1; }
 $(CHECKS_DIR)/netlists/mce_top/%.v: $(BUILD)/mce_top/%.def scripts/def_netlist.tcl
 	@mkdir -p $(@D)
-	@NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS='$(MACRO_LEFS) $(BUILD)/mce_channel/views/mce_channel.lef' \
+	@NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS='$(MACRO_LEFS) $(BUILD)/mce_channel/routed_views/mce_channel.lef' \
 	  openroad -exit -no_init scripts/def_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # four-state reset

@@ -10,7 +10,7 @@ POWER_TOP_NETLIST ?= $(TOP_NETLIST)
 POWER_CHANNEL_SPEF ?= $(CHANNEL_SPEF_SS)
 POWER_TOP_SPEF ?= $(TOP_SPEF_SS)
 POWER_PARASITICS ?= extracted from the routed layout
-POWER_CHANNEL_LIB ?= $(CHANNEL_VIEWS)/mce_channel_typical.lib
+POWER_CHANNEL_LIB ?= $(CHANNEL_DIR)/routed_views/mce_channel_typical.lib
 POWER_LIBS = $(TYPICAL_LIB_FILES) $(MACRO_LIB_FILES)
 POWER_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_idle_power.py --timer '$(CHECK_TIMER)' --jobs $(CHECK_THREADS) \
   --timeout $(CHECK_TIMEOUT) --instances $(CHANNEL_COPIES) --libs $(POWER_LIBS) --block-lib $(POWER_CHANNEL_LIB) \
@@ -33,7 +33,7 @@ $(POWER_PLACED)/mce_channel.v: $(CHANNEL_DIR)/$(POWER_STAGE).def scripts/idle_po
 
 $(POWER_PLACED)/mce_top.v: $(TOP_DIR)/$(POWER_STAGE).def scripts/idle_power.tcl
 	@mkdir -p $(@D)
-	@POWER_LABEL=mce_top POWER_DEF=$< POWER_LEFS='$(MACRO_LEFS) $(CHANNEL_VIEWS)/mce_channel.lef' POWER_NETLIST_OUT=$@ \
+	@POWER_LABEL=mce_top POWER_DEF=$< POWER_LEFS='$(MACRO_LEFS) $(CHANNEL_DIR)/routed_views/mce_channel.lef' POWER_NETLIST_OUT=$@ \
 	  POWER_SPEF_OUT=$(@:.v=.spef) $(POWER_ESTIMATE) > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
 
 POWER_PLACED_CHECK = $(POWER_CHECK) --top-netlist $(POWER_PLACED)/mce_top.v --block-netlist $(POWER_PLACED)/mce_channel.v \

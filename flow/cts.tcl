@@ -18,8 +18,15 @@ if {$::env(ROOT_GATE) ne ""} {
   if {$root_gate eq "NULL"} {
     error "no root gate $::env(ROOT_GATE)"
   }
-  if {[[$root_gate findITerm SE] getNet] ne [$block findNet $::env(SCAN_ENABLE_PORT)]} {
-    error "root gate test enable is not on $::env(SCAN_ENABLE_PORT)"
+  # the enable may come through the buffer tree that placement repair builds on scan_en
+  set net [[$root_gate findITerm SE] getNet]
+  set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
+  while {$net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      error "root gate test enable is not on $::env(SCAN_ENABLE_PORT)"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   lassign [core_box] core_lx core_ly core_ux core_uy
   set gate_y [expr {max($pin_y, round($core_ly * $dbu) + 270)}]
@@ -48,60 +55,139 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
-# each macro takes the nearest leaf buffer of its own clock net's tree
-proc tree_leaves {net} {
-  set leaves {}
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  foreach buffer $drivers {
-    set out [[lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
-    set below [tree_leaves $out]
-    set sinks 0
-    foreach iterm [$out getITerms] {
-      if {[$iterm isInputSignal] && ![regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr sinks
-      }
-    }
-    if {$sinks > 0} {
-      lappend leaves $out
-    }
-    lappend leaves {*}$below
-  }
-  return $leaves
-}
-
-foreach entry $macro_clocks {
-  lassign $entry iterm net
-  set leaves [tree_leaves $net]
-  if {$leaves eq ""} {
-    set leaves [list $net]
-  }
-  lassign [$iterm getAvgXY] found macro_x macro_y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-  }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its driver"
-}
-
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
+
+# midway between early and late arrival of the rising clock at a pin
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin] ($corner)"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set corners {slow fast}
+foreach corner $corners {
+  set mean_arrival($corner) [mean_clock_arrival $::env(CLOCK_PORT) $corner]
+}
+
+# nets below a clock net through tree buffers alone, with a register among their loads; clock gates
+# end the walk, since their branches stop with the enable
+proc register_leaves {net} {
+  set leaves {}
+  set register ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CLKBUF)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend leaves {*}[register_leaves [$output getNet]]
+        }
+      }
+    } elseif {$register eq "" && [regexp {^(DFF|SDF)} $master]} {
+      set register $iterm
+    }
+  }
+  if {$register ne ""} {
+    lappend leaves [list $net [[$net getFirstOutput] getInst]]
+  }
+  return $leaves
+}
+
+proc macro_clock_offset {pin corners} {
+  set offset 0.0
+  foreach corner $corners {
+    set offset [expr {max($offset, abs([clock_arrival $pin $corner] - $::mean_arrival($corner)))}]
+  }
+  return $offset
+}
+
+# a macro's clock pin loads a leaf like a dozen registers, so each macro gets a leaf buffer of its
+# own beside the pin, fed from the net above a nearby register leaf; the feed and size whose
+# arrival comes closest to the registers' mean at both corners are kept
+set reach [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  set macro [$iterm getInst]
+  set name [$macro getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set gap [expr {round(2.5 * $dbu)}]
+  set sides [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}]]
+  if {[lindex $sides 0] <= [lindex $sides 1]} {
+    set buffer_x [expr {[$box xMin] - $gap - round(1.0 * $dbu)}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  }
+
+  set feeds {}
+  foreach leaf [register_leaves $net] {
+    lassign $leaf leaf_net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} continue
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        dict set feeds [[$input getNet] getName] $distance
+      }
+    }
+  }
+  if {![dict size $feeds]} {
+    error "no register leaf within $::env(MACRO_CLOCK_REACH) um of $name"
+  }
+
+  set buffer_name [string map {. _} $name]_clock
+  set best ""
+  set best_offset 1e30
+  foreach feed [dict keys $feeds] {
+    foreach cell $::env(CTS_BUFFERS) {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $buffer_name]
+      $buffer setLocation $buffer_x $pin_y
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block clknet_$buffer_name]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $feed]
+      [$buffer findITerm Y] connect $leaf_net
+      $iterm connect $leaf_net
+      estimate_parasitics -placement
+      set offset [macro_clock_offset [get_pins $name/clk] $corners]
+      if {$offset < $best_offset} {
+        set best [list $feed $cell]
+        set best_offset $offset
+      }
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+
+  lassign $best feed cell
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $buffer_name]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_$buffer_name]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $feed]
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  puts "cts: $name clock by $cell from $feed, [format %.1f [expr {[dict get $feeds $feed] / double($dbu)}]] um away"
+}
+
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+  set name [[[lindex $entry 0] getInst] getName]
+  set line "cts: $name clock against the registers' mean:"
+  foreach corner $corners {
+    append line [format " %s %+.1f ps" $corner [expr {[clock_arrival [get_pins $name/clk] $corner] - $mean_arrival($corner)}]]
+  }
+  puts $line
+}
+
 report_clock_skew
 report_clock_latency
 report_corners cts

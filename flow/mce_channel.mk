@@ -16,6 +16,7 @@ $(CHANNEL_DIR)/%: private CORE_MARGIN = 1.08 2.16
 $(CHANNEL_DIR)/%: private MACRO_PLACEMENT_TCL = flow/mce_channel_macros.tcl
 $(CHANNEL_DIR)/%: private MACROS_NORTH_WEST = *u_meta_way0?u_macro *u_meta_way1?u_macro *u_tag?u_macro
 $(CHANNEL_DIR)/%: private MACROS_SOUTH_EAST = *u_read_staging?u_macro *u_write_staging?u_macro
+$(CHANNEL_DIR)/%: private MACRO_STACK_GAP = 0.288
 $(CHANNEL_DIR)/%: private IO_PLACEMENT_TCL = flow/mce_channel_pins.tcl
 $(CHANNEL_DIR)/%: private NORTH_PINS = fab_*
 $(CHANNEL_DIR)/%: private IO_PLACER_H = M4
@@ -67,5 +68,15 @@ $(CHANNEL_DIR)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 $(CHANNEL_DIR)/%: private CTS_CLUSTER_SIZE = 24
 $(CHANNEL_DIR)/%: private CTS_CLUSTER_DIAMETER = 20
 $(CHANNEL_DIR)/%: private CTS_MAX_SKEW = 25
+$(CHANNEL_DIR)/%: private MACRO_CLOCK_REACH = 40
 $(CHANNEL_DIR)/%: private HOLD_SLACK_MARGIN = 10
 $(CHANNEL_DIR)/%: private SHIFT_SDC_FILE = sdc/mce_channel/shift.sdc
+
+# routing
+$(CHANNEL_DIR)/%: private GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M6 0.15
+$(CHANNEL_DIR)/%: private GLOBAL_ROUTE_ITERATIONS = 100
+$(CHANNEL_DIR)/%: private ROUTE_HOLD_SLACK_MARGIN = 15
+$(CHANNEL_DIR)/%: private ANTENNA_RATIO_MARGIN = 10
+$(CHANNEL_DIR)/%: private FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach size,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(size)_ASAP7_75t_$(vt)))
+$(CHANNEL_DIR)/%: private CONGESTION_INSTANCES = u_decoder.window_q*
+$(CHANNEL_DIR)/%: private CONGESTION_MARGIN = 5

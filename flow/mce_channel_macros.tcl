@@ -1,5 +1,9 @@
 lassign [core_box] core_lx core_ly core_ux core_uy
 
+# stacked macros stand apart, because a pin at a macro's bottom corner lies closer to the
+# obstruction of an abutting macro than M4's wide-metal spacing allows
+set gap $::env(MACRO_STACK_GAP)
+
 # metadata ways and tag array at the north-west, pins facing east
 set y $core_uy
 foreach pattern $::env(MACROS_NORTH_WEST) {
@@ -10,6 +14,7 @@ foreach pattern $::env(MACROS_NORTH_WEST) {
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set y [expr {$y - $height}]
   place_macro -macro_name [$inst getName] -location [list $core_lx [expr {floor($y / 0.048) * 0.048}]] -orientation MY
+  set y [expr {$y - $gap}]
 }
 
 # staging buffers at the south-east, pins facing west
@@ -22,7 +27,7 @@ foreach pattern $::env(MACROS_SOUTH_EAST) {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_ux - $width}] [expr {ceil($y / 0.048) * 0.048}]] -orientation R0
-  set y [expr {$y + $height}]
+  set y [expr {$y + $height + $gap}]
 }
 
 foreach inst [[ord::get_db_block] getInsts] {

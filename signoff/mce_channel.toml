@@ -8,7 +8,7 @@ layout = "build/mce_channel/6_final"
 [files]
 synth = "build/mce_channel/1_synth.v"
 def = "$layout.def"
-gds = "build/mce_channel/6_final.gds"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -51,6 +51,11 @@ reason = "flops become scan flops after the floorplan and are stitched by placem
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each chain, so the top's route to the next stage sees half a cycle of hold margin"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the test_mode port of its test interface, but its only test structure, the root gate, takes scan_en as its test enable, and its clock comes from the top's root multiplexer"
 
 [[crossing]]
 scheme = "static"

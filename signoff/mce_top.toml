@@ -8,7 +8,7 @@ layout = "build/mce_top/6_final"
 [files]
 synth = "build/mce_top/1_synth.v"
 def = "$layout.def"
-gds = "build/mce_top/6_final.gds"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -54,9 +54,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "mce_channel"
-lef = "build/mce_channel/views/mce_channel.lef"
+lef = "build/mce_channel/routed_views/mce_channel.lef"
 gds = "build/mce_channel/6_final.gds"
-lib = { slow = "build/mce_channel/views/mce_channel_slow.lib", typical = "build/mce_channel/views/mce_channel_typical.lib", fast = "build/mce_channel/views/mce_channel_fast.lib" }
+lib = { slow = "build/mce_channel/routed_views/mce_channel_slow.lib", typical = "build/mce_channel/routed_views/mce_channel_typical.lib", fast = "build/mce_channel/routed_views/mce_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
