@@ -30,7 +30,7 @@ EQUIVALENCE_REMOVED_PORTS = scan_out
 
 # the partition is a box at the top, compared at its pins
 EQUIVALENCE_LIBS_mce_top = $(BUILD)/mce_channel/views/mce_channel_slow.lib
-EQUIVALENCE_LEFS_mce_top = $(BUILD)/mce_channel/views/mce_channel.lef
+EQUIVALENCE_LEFS_mce_top = $(BUILD)/mce_channel/routed_views/mce_channel.lef
 
 # The equivalence tool traces clocks through buffers, inverters and clock gates alone, so behind the
 # root clock multiplexers (AO22 kit cells) no register has a named clock, and no relation is found.
