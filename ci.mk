@@ -4,22 +4,26 @@ SIGNOFF_WORK = $(BUILD)/signoff-work
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_LEVELS = mce_channel mce_top
 
-# the flow as far as it goes; a later stage joins this list once it exists
-CI_FLOW_TARGETS ?= timing-channel views-channel timing-top
+# the flow as far as it goes at each level; a later stage joins this list once it exists
+CI_FLOW_TARGETS ?= timing-channel routed-timing-channel gds-channel routed-views-channel congestion-picture-channel timing-top
 
 # the last placed database of each level, as DEF
 CHANNEL_PLACED_DEF ?= $(CHANNEL_DIR)/3_4_detail_place.def
 TOP_PLACED_DEF ?= $(TOP_DIR)/3_4_detail_place.def
 
+# the last layout of each level, as DEF
+CHANNEL_LAYOUT_DEF ?= $(CHANNEL_DIR)/6_final.def
+TOP_LAYOUT_DEF ?= $(TOP_PLACED_DEF)
+
 # equivalence of the last netlist against the RTL, from tools/
 CI_EQUIVALENCE_TARGET ?= equivalence
 
-.PHONY: ci ci-design ci-mutants ci-flow ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
+.PHONY: ci ci-design ci-mutants ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
   floorplan-channel-check floorplan-top-check
 
 # every step runs, two chains side by side (sources, then layout), each step's log printed
 # whole at the end, and the run fails if any step failed
-CI_STEPS = ci-design ci-mutants ci-flow ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence
+CI_STEPS = ci-design ci-mutants ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence
 CI_PARALLEL ?= 4
 CI_LOGS = $(SIGNOFF_WORK)/ci-logs
 ci:
@@ -47,7 +51,7 @@ $(CI_LOGS)/%.status:
 
 # mutants follow the bench, and the layout checks follow the flow
 $(CI_LOGS)/ci-mutants.status: $(CI_LOGS)/ci-design.status
-$(foreach step,ci-early ci-layout ci-floorplan ci-equivalence,$(CI_LOGS)/$(step).status): $(CI_LOGS)/ci-flow.status
+$(foreach step,ci-slack ci-early ci-layout ci-floorplan ci-equivalence,$(CI_LOGS)/$(step).status): $(CI_LOGS)/ci-flow.status
 
 # design and bench of each level, away from the whole runs in build/signoff
 ci-design:
@@ -75,12 +79,12 @@ ci-early:
 	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) || status=1; \
 	exit $$status
 
-# legal placement, macros and supplies of each placed level
+# legal placement, macros and supplies of each level's last layout, and the routing where there is one
 ci-layout:
 	@status=0; \
-	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid -D layout=$(basename $(CHANNEL_PLACED_DEF)) \
+	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing -D layout=$(basename $(CHANNEL_LAYOUT_DEF)) \
 	  --out $(SIGNOFF_WORK)/ci/mce_channel.layout || status=1; \
-	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid -D layout=$(basename $(TOP_PLACED_DEF)) \
+	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid -D layout=$(basename $(TOP_LAYOUT_DEF)) \
 	  --out $(SIGNOFF_WORK)/ci/mce_top.layout || status=1; \
 	exit $$status
 
@@ -134,3 +138,16 @@ $(TOP_DIR)/reports/bumps.toml: $(TOP_DIR)/2_floorplan.def scripts/bump_sources.t
 	$(level_environment) BUMP_DEF=$< BUMP_TOML=$@ $(LAYOUT_RUN) scripts/bump_sources.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 	@tail -1 $@.log
+
+# routed slack of a level in every mode and corner; a negative figure passes CI only while
+# signoff/pending lists slack/LEVEL/MODE_CORNER
+ROUTED_SLACK_SUMMARY = scripts/routed_slack.sh
+.PHONY: ci-slack slack-channel-check
+ci-slack: slack-channel-check
+
+slack-channel-check: $(CHANNEL_DIR)/reports/routed_slack_check.txt
+	@grep -E '^(PASS|FAIL|slack check)' $<
+	@scripts/check_pending.sh slack/mce_channel $<
+
+$(CHANNEL_DIR)/reports/routed_slack_check.txt: $(foreach mode,$(ROUTED_TIMING_MODES),$(foreach corner,$(ROUTED_TIMING_CORNERS),$(CHANNEL_DIR)/reports/6_final_timing_$(mode)_$(corner).txt)) $(ROUTED_SLACK_SUMMARY)
+	@$(ROUTED_SLACK_SUMMARY) mce_channel $(filter %.txt,$^) > $@

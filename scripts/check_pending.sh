@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# a failing item of the floorplan check passes only while signoff/pending lists PREFIX/ITEM
+# a failing item of a project check passes only while signoff/pending lists PREFIX/ITEM
 set -u
 prefix=$1
 report=$2
@@ -9,7 +9,7 @@ if [[ ! -s $report ]]; then
   echo "pending: no report $report"
   exit 1
 fi
-if ! grep -q '^floorplan check of .*: [0-9]* items passed, [0-9]* failed$' "$report"; then
+if ! grep -q '^[a-z ]* check of .*: [0-9]* items passed, [0-9]* failed$' "$report"; then
   echo "pending: $report has no closing line, so the check did not finish"
   exit 1
 fi
