@@ -128,6 +128,19 @@ module mce_channel_tb;
     end
   end
 
+  // busy covers beats still queued for pc_req, and a flush ends only once they have left
+  logic pc_req_valid_q = 0;
+  logic monitor_live_q = 0;
+
+  always @(posedge clk) begin
+    pc_req_valid_q <= pc_req_valid[0];
+    monitor_live_q <= rst_n && clk_en && !bist_mode;
+    if (monitor_live_q && rst_n && pc_req_valid_q && !busy)
+      fail("busy low in the cycle after pc_req_valid");
+    if (rst_n && sts_flush_done && pc_req_valid[0])
+      fail("pc_req_valid while sts_flush_done is high");
+  end
+
   task automatic check_pulses();
     if (read_pulses != reads_accepted[0])
       fail($sformatf("%0d sts_read_line pulses for %0d reads", read_pulses, reads_accepted[0]));
@@ -220,6 +233,7 @@ module mce_channel_tb;
     bit [25:0] pool [$];
     real interval;
     real start_ns;
+    int misses;
 
     for (int i = 0; i < WORKLOAD_COUNT; i++)
       preload(0, workload_line(i), WORKLOAD_BASE + i);
@@ -242,10 +256,14 @@ module mce_channel_tb;
     $display("FIGURE decode_latency_cycles %0d", worst);
 
     measure_reads[0] = 1;
+    misses = miss_pulses;
     for (int i = 0; i < STREAM_LINES; i++)
       push_read(0, workload_line(i));
     settle(6000);
     measure_reads[0] = 0;
+    // the first read misses, and each group's first hit prefetches the next
+    if (miss_pulses - misses != 1)
+      fail($sformatf("read stream over %0d cold groups took %0d metadata misses, expected 1", STREAM_LINES / 32, miss_pulses - misses));
     interval = mean_interval(0);
     if (interval < 0)
       fail("read stream not measured");
@@ -266,6 +284,19 @@ module mce_channel_tb;
     rsp_ready_pct[0] = 100 - level;
     pc_req_ready_pct[0] = 100 - level;
     pc_rsp_valid_pct[0] = 100 - level / 2;
+  endfunction
+
+  // prefixes 0 to 7 span 9 bits and prefixes 8 to 10 span 7, so prefix 11 starts at bit 16
+  function automatic bit [1023:0] late_prefix_line(bit [10:0] base);
+    bit [10:0] exponent [16];
+    bit [1023:0] line;
+    exponent = '{base, base, base, base + 11'd3, base + 11'd3, base + 11'd3, base + 11'd3, base + 11'd3,
+                 base + 11'd500, base + 11'd600, base + 11'd600, base + 11'd2, base + 11'd2, base + 11'd2,
+                 base + 11'd2, base + 11'd2};
+    line = '0;
+    for (int i = 0; i < 16; i++)
+      line[64*i +: 64] = {1'b0, exponent[i], 52'(i)};
+    return line;
   endfunction
 
   // random traffic with backpressure, every corner line, raw and compressed
@@ -303,6 +334,7 @@ module mce_channel_tb;
     backpressure(seed % 2 == 0 ? 60 : 20);
     random_requests(0, 300, 50, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     settle(30000);
+
     flush();
     check_region_codes(0);
   endtask
@@ -684,6 +716,31 @@ module mce_channel_tb;
     push_read(0, data_line(13'h0c0, 30, 1));
     push_read(0, data_line(13'h0c1, 31, 4));
     push_read(0, data_line(13'h0c2, 31, 5));
+    settle(3000);
+
+    // 11: all 32 line slots held by committed reads, so a read of X cannot enter while a
+    // younger write of X is sized; once for each write queue entry
+    for (int i = 0; i < 8; i++)
+      push_write(0, data_line(13'h0c4, 32, i), CORNER_BASE + 20 + i);
+    push_write(0, data_line(13'h0c4, 33, 0), VEC_ZERO);
+    settle(3000);
+    for (int round = 0; round < 8; round++) begin
+      rsp_ready_hold[0] = 1;
+      for (int i = 0; i < 32; i++)
+        push_read(0, data_line(13'h0c4, 33, 0));
+      push_read(0, data_line(13'h0c4, 32, round));
+      push_write(0, data_line(13'h0c4, 32, round), CORNER_BASE + 30 + round);
+      repeat (200) @(posedge clk);
+      rsp_ready_hold[0] = 0;
+      push_read(0, data_line(13'h0c4, 32, round));
+      settle(3000);
+    end
+
+    // 12: a late prefix position through the encoder and decoder
+    for (int i = 0; i < 4; i++)
+      push_write_data(0, data_line(13'h0c6, 34, i), late_prefix_line(11'(900 + 37 * i)));
+    for (int i = 0; i < 4; i++)
+      push_read(0, data_line(13'h0c6, 34, i));
     settle(3000);
     flush();
     check_region_codes(0);
