@@ -125,20 +125,29 @@ foreach entry $macro_clocks {
     set buffer_x [expr {[$box xMax] + $gap}]
   }
 
-  set feeds {}
+  # leaves within reach, or the four nearest where the tree left none that close
+  set candidates {}
   foreach leaf [register_leaves $net] {
     lassign $leaf leaf_net driver
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $reach} continue
     foreach input [$driver getITerms] {
       if {[$input isInputSignal]} {
-        dict set feeds [[$input getNet] getName] $distance
+        lappend candidates [list $distance [[$input getNet] getName]]
       }
     }
   }
+  set candidates [lsort -integer -index 0 $candidates]
+  set feeds {}
+  foreach candidate $candidates {
+    lassign $candidate distance feed
+    if {$distance > $reach && [dict size $feeds] >= 4} break
+    if {![dict exists $feeds $feed]} {
+      dict set feeds $feed $distance
+    }
+  }
   if {![dict size $feeds]} {
-    error "no register leaf within $::env(MACRO_CLOCK_REACH) um of $name"
+    error "no register leaf on the clock of $name"
   }
 
   set buffer_name [string map {. _} $name]_clock
