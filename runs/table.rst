@@ -194,6 +194,58 @@ Runtimes are the sum of the stages on 4 threads.
      - 82.4%
      - 4.4%
      - 1 min 20 s
+   * - 008
+     - mce_channel
+     - 59,679, 17,216
+     - 105.73 x 291.60
+     - placement
+     - 0.0
+     - 0
+     -
+     - not routed
+     - not routed
+     - 56.9%
+     - 13.1%
+     - 1 min 30 s
+   * - 008
+     - mce_top
+     - 46,697, 16,038
+     - 976.21 x 332.64
+     - placement, strip logic anchored
+     - -3.0
+     - -4.5
+     -
+     - 401 tracks (trial global route)
+     - not routed
+     - 80.2%
+     - 4.0%
+     - 1 min 30 s
+   * - 009
+     - mce_channel
+     - 59,679, 17,216
+     - 105.73 x 291.60
+     - GDS
+     - +33.3 (routed, extracted)
+     - 0
+     - +9.0 (fast, bist)
+     - 0
+     - 0
+     - 59%
+     - 15.1%
+     - 6 min 30 s
+   * - 009
+     - mce_top
+     - 46,697, 16,038
+     - 976.21 x 332.64
+     - placement on the routed partition's views
+     - -15.7
+     - -41.7
+     -
+     - not routed
+     - not routed
+     - 80.2%
+     - 4.0%
+     - 1 min 30 s
 
 Paths for the RTL
 -----------------
