@@ -5,7 +5,7 @@ CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_LEVELS = mce_channel mce_top
 
 # the flow as far as it goes at each level; a later stage joins this list once it exists
-CI_FLOW_TARGETS ?= timing-channel routed-timing-channel gds-channel routed-views-channel congestion-picture-channel timing-top
+CI_FLOW_TARGETS ?= timing-channel routed-timing-channel gds-channel routed-views-channel congestion-picture-channel timing-top routed-timing-top gds-top
 
 # the last placed database of each level, as DEF
 CHANNEL_PLACED_DEF ?= $(CHANNEL_DIR)/3_4_detail_place.def
@@ -13,7 +13,7 @@ TOP_PLACED_DEF ?= $(TOP_DIR)/3_4_detail_place.def
 
 # the last layout of each level, as DEF
 CHANNEL_LAYOUT_DEF ?= $(CHANNEL_DIR)/6_final.def
-TOP_LAYOUT_DEF ?= $(TOP_PLACED_DEF)
+TOP_LAYOUT_DEF ?= $(TOP_DIR)/6_final.def
 
 # equivalence of the last netlist against the RTL, from tools/
 CI_EQUIVALENCE_TARGET ?= equivalence
@@ -142,8 +142,12 @@ $(TOP_DIR)/reports/bumps.toml: $(TOP_DIR)/2_floorplan.def scripts/bump_sources.t
 # routed slack of a level in every mode and corner; a negative figure passes CI only while
 # signoff/pending lists slack/LEVEL/MODE_CORNER
 ROUTED_SLACK_SUMMARY = scripts/routed_slack.sh
-.PHONY: ci-slack slack-channel-check
-ci-slack: slack-channel-check
+.PHONY: ci-slack slack-channel-check slack-top-check
+ci-slack:
+	@status=0; \
+	$(CI_MAKE) slack-channel-check || status=1; \
+	$(CI_MAKE) slack-top-check || status=1; \
+	exit $$status
 
 slack-channel-check: $(CHANNEL_DIR)/reports/routed_slack_check.txt
 	@grep -E '^(PASS|FAIL|slack check)' $<
@@ -151,3 +155,10 @@ slack-channel-check: $(CHANNEL_DIR)/reports/routed_slack_check.txt
 
 $(CHANNEL_DIR)/reports/routed_slack_check.txt: $(foreach mode,$(ROUTED_TIMING_MODES),$(foreach corner,$(ROUTED_TIMING_CORNERS),$(CHANNEL_DIR)/reports/6_final_timing_$(mode)_$(corner).txt)) $(ROUTED_SLACK_SUMMARY)
 	@$(ROUTED_SLACK_SUMMARY) mce_channel $(filter %.txt,$^) > $@
+
+slack-top-check: $(TOP_DIR)/reports/routed_slack_check.txt
+	@grep -E '^(PASS|FAIL|slack check)' $<
+	@scripts/check_pending.sh slack/mce_top $<
+
+$(TOP_DIR)/reports/routed_slack_check.txt: $(foreach run,$(TOP_ROUTED_TIMING),$(TOP_DIR)/reports/6_final_timing_$(run).txt) $(ROUTED_SLACK_SUMMARY)
+	@$(ROUTED_SLACK_SUMMARY) mce_top $(filter %.txt,$^) > $@
