@@ -246,6 +246,19 @@ Runtimes are the sum of the stages on 4 threads.
      - 80.2%
      - 4.0%
      - 1 min 30 s
+   * - 011
+     - mce_top
+     - 46,729, 16,038
+     - 976.21 x 332.64
+     - GDS
+     - -75.4 (routed, extracted)
+     - -36,900
+     - -93.0 (fast)
+     - 66 edges left to the router
+     - 0
+     - 80.7%
+     -
+     - about 35 min
 
 Paths for the RTL
 -----------------
