@@ -1,7 +1,7 @@
 Joinery-MCE integration notes
 =============================
 
-The block ``mce_top`` is a hard macro of 976.21 x 324.00 um that holds eight placed copies of the partition ``mce_channel`` in one row, with the link slices in a strip above and below them and the shared control in a column at the west end.
+The block ``mce_top`` is a hard macro of 976.21 x 332.64 um that holds eight placed copies of the partition ``mce_channel`` in one row, with the link slices in a strip above and below them and the shared control in a column at the west end.
 Fabric pins stand on the north edge above their channel's partition, controller pins on the south edge below it, and the AHB-Lite, TAP, test, clock and reset pins on the west edge.
 Signals use M1 to M7, and M8 and M9 carry power only.
 The ports, registers and reset behaviour are specified in the interface document, and the floorplan, power grid, clock tree and test structures in the specification.
@@ -220,7 +220,7 @@ The block has one supply, ``VDD`` and ``VSS``, with no power switches.
 A partition's supply pins are its M6 straps (0.288 um wide at a 5.4 um pitch).
 The top's M8 and M9 meshes (1.6 um straps at a 5.4 um pitch) carry power only, and its supply pins are on M9.
 Bumps stand on a 50 um pitch over the whole block, 16 um wide, with ``VDD`` and ``VSS`` alternating in both directions and ``VDD`` on the south-west bump at (25, 25) um.
-On the 976.21 x 324.00 um outline that gives 20 columns and 6 rows, 120 bumps, 60 for each rail.
+On the 976.21 x 332.64 um outline that gives 140 bumps, counted from the die's south-west corner (``signoff/mce_top.bumps.toml``, made by ``make power-sources``).
 
 Static drop is budgeted at 3% a rail at 1.25 times the sustained full-rate workload, 1.9% in the top and 0.5% in a partition.
 The early drop estimate spreads 1.5 W/mm\ :sup:`2` over the die at 1.25 times the workload, 593 mW in all, onto the partitions at 74.1 mW each. That density is planned and not yet measured.

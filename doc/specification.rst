@@ -809,7 +809,7 @@ Top floorplan
 
 The top's outline is built from the partition's own size.
 From west to east it holds a 2.16 um margin, a 30 um column for the control units and clock roots, a 12 um channel, the eight partitions with 12 um channels between them, and a 2.16 um margin.
-From south to north it holds a 2.16 um margin, a 16 um strip for the controller slices, the register bus and the idle decisions, the partitions, a 12 um strip for the fabric slices, and a 2.16 um margin.
+From south to north it holds a 2.16 um margin, a 24 um strip for the controller slices, the register bus and the idle decisions, the partitions, a 12 um strip for the fabric slices, and a 2.16 um margin.
 
 .. list-table::
    :header-rows: 1
@@ -821,27 +821,27 @@ From south to north it holds a 2.16 um margin, a 16 um strip for the controller 
      - 30 + 12 + 8 x 105.73 + 7 x 12, up to a pair of sites
      - 971.89 um
    * - core height
-     - 16 + 291.60 + 12, up to a group of eight rows
-     - 319.68 um
+     - 24 + 291.60 + 12, up to a group of eight rows
+     - 328.32 um
    * - die
      - the core and its margins
-     - 976.21 x 324.00 um (3.01 to 1)
+     - 976.21 x 332.64 um (2.93 to 1)
    * - placed utilization, partitions included
-     - run 005
-     - 82.4%
+     - run 009
+     - 80.2%
    * - SLVT share of the top's cells
-     - run 005
-     - 6.6%
+     - run 009
+     - 4.0%
 
-Channel ``c``'s partition is placed in ``R0`` at ``x = 42 + 117.73 c`` um from the core's west edge and 16 um above its bottom edge, each on the 0.048 um grid.
+Channel ``c``'s partition is placed in ``R0`` at one fixed step of 117.696 um, the partition's width and its channel rounded down to the 0.048 um grid, and 24 um above the core's bottom edge, so every channel is 11.96 um wide.
 The partitions have a halo of 6 um east and west, which cuts the rows in the channels, so the channels take no cells and the rows of the strips run the whole width.
-The channels are 12 um wide, the limit for plain channels between partitions, and carry the vertical legs of the clock tree.
+The channels stay within the 12 um limit for plain channels between partitions, and carry the vertical legs of the clock tree.
 Fabric pins stand on the north edge above their own partition, controller pins on the south edge below it, and the AHB-Lite, TAP, test, clock and reset pins on the west edge.
 Signals route on M2 to M7, and over a partition the top has M7 alone.
 
 The south strip's width is set by its wires.
 Every east-west wire of the top runs on M2, M4 or M6 inside a strip, because M7 over the partitions runs north and south.
-M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um, of which the router uses 75%, so a 16 um strip has 437 tracks for them.
+M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um, of which the router uses 75%, so a 16 um strip has 437 tracks for them and a 24 um strip 657.
 These wires cross the south strip at its west end:
 
 .. list-table::
@@ -866,8 +866,8 @@ These wires cross the south strip at its west end:
 
 Settings and status already share the one pipelined register bus, rather than a bus for each channel, to keep this count down.
 The strip was set at 16 um when a partition had ten chains and about 260 wires crossed it, 60% of its M4 and M6 tracks.
-With 24 chains a partition the count exceeds the 437 tracks by 18 to 29%, so the rest must take M2 between the strip's own cells or run through the north strip.
-The top has not been routed, and its first global route will show whether the strip holds these wires.
+With 24 chains a partition the count exceeds the 437 tracks of a 16 um strip by 18 to 29%, and trial global routes overflowed by 3,197 tracks at 16 um and 314 to 401 at 24 um (run 008), so the strip is 24 um.
+The first routed top still left 66 gcell edges over at global route, mostly where the hold buffers of its long register clock tree crowd the strip, and the detailed router cleared them (run 011).
 
 The north strip's width is set by its cells.
 A channel's two fabric slices hold 1,120 flops, which as scan flops of about 0.36 um\ :sup:`2` take about 410 um\ :sup:`2`.
@@ -924,7 +924,7 @@ M8 and M9 carry power alone, so their straps take 78% of the layer, and a 16 um 
 
 Bumps stand on a 50 um pitch over the whole block, 16 um wide, with ``VDD`` and ``VSS`` alternating in both directions and ``VDD`` at (25, 25) um.
 Each rail's nearest bumps are therefore 70.7 um apart.
-The 976.21 x 324.00 um outline holds 20 columns and 6 rows of bumps, 60 for each rail, and each bump feeds the M8 and M9 straps under its pad.
+The 976.21 x 332.64 um outline holds 140 bumps, counted from the die's south-west corner on the 50 um grid, and each bump feeds the M9 straps under its pad (``make power-sources``).
 
 An early static drop run on the top's floorplan (``make ir-top``) checks the top's share before placement.
 It loads an estimated 1.5 W/mm\ :sup:`2` over the whole die at 1.25 times the workload, 593 mW in all, and puts it on the partitions at 74.1 mW each, because the top's own cells are not placed at the floorplan.
@@ -970,11 +970,13 @@ The port-register window and each corner on its own were not checked, and the sh
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's clock tree is planned and not yet built.
-From the core root multiplexer in the west column a matched trunk runs along the south strip to the block's centre.
+The planned tree runs from the core root multiplexer in the west column along a matched trunk in the south strip to the block's centre.
 A three-level H-tree runs from there, with horizontal legs in the strips and vertical legs in the channels, on double-width, double-spaced wires on M4 and above.
 Its eight leaves drive each partition's ``clk`` pin and the slice clusters of its channel.
-Each partition's pin is driven early by that partition's own insertion delay, read from its timing view (about 280 ps in run 006), so that partition and strip registers see the clock together.
+Each partition's pin is driven early by that partition's own mean register arrival, measured on the routed partition (236 ps at the slow corner and 160 ps at the fast one, run 011), so that partition and strip registers see the clock together.
+
+The tree built so far (run 011) has the trunk and equal binary legs to the eight ``clk`` pins, but leaves the strips' registers to the tool's own tree from the root.
+That tree reaches 661 to 706 ps of latency, so 5% OCV on it costs about 35 ps on every path, and the top misses setup by 75 ps and hold by 93 ps; the H-tree's local taps for the strip registers are still to be built.
 Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
 
 Idle gating
