@@ -30,7 +30,8 @@ $(TOP_DIR)/%: private GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.05 M4 0 M6 0
 $(TOP_DIR)/%: private GLOBAL_ROUTE_ITERATIONS = 100
 # congested gcell edges that the detailed router is left to resolve; none in a finished run. The
 # top leaves up to 200, since the hold buffers of its long register tree crowd the south strip
-# (66 edges on M2 and M3 in the first routed run, which detailed routing cleared with no violation)
+# (66 edges on M2 and M3 in the first routed run, which detailed routing cleared there, but not in a
+# clean rebuild)
 $(TOP_DIR)/%: private GLOBAL_ROUTE_OVERFLOW_LIMIT = 200
 $(TOP_DIR)/%: private CONGESTION_INSTANCES = *u_pc_r*_slice*
 $(TOP_DIR)/%: private CONGESTION_MARGIN = 5

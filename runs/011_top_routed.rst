@@ -53,6 +53,10 @@ The fix is the plan's low-latency tree, an H-tree on M7 to local taps for each c
 tool building only below the taps, which should about halve the latency.
 Both misses stand in ``signoff/pending``.
 
+A rebuild of the same flow from a clean checkout (commit 46c4728, with the chain-end bound of
+commit 3e744c0) ended detailed routing with 1,371 violations left in the south strip, so the top's
+routing is not yet repeatable and CI stops at its placement.
+
 Not run: the shift, capture and bist modes at the top, sign-off on the top's layout, and flat
 timing.
 The clock tree stage's shift hold round reports no figure, since the functional mode's case
