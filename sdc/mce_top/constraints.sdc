@@ -155,10 +155,8 @@ if {$timing_mode in {shift flow}} {
 } else {
   set_output_delay -clock clk 0 $scan_outputs
 
-  # outside shift the chain ends are read only with the clocks stopped, so they keep no hold check and
-  # a bound of four core periods, the time that the tester leaves after a change of the test controls;
-  # the route from a partition's chain end to the west edge is up to 900 um long
-  set_max_delay 2856 -ignore_clock_latency -to $scan_outputs
+  # outside shift the chain ends are read only with the clocks stopped, so they keep a bound of one core period and no hold check
+  set_max_delay 714 -ignore_clock_latency -to $scan_outputs
   set_false_path -hold -to $scan_outputs
 }
 
