@@ -54,8 +54,14 @@ tool building only below the taps, which should about halve the latency.
 Both misses stand in ``signoff/pending``.
 
 A rebuild of the same flow from a clean checkout (commit 46c4728, with the chain-end bound of
-commit 3e744c0) ended detailed routing with 1,371 violations left in the south strip, so the top's
+commit 3e744c0, since withdrawn) ended detailed routing with 1,371 violations left in the south strip, so the top's
 routing is not yet repeatable and CI stops at its placement.
+
+The routed figures above were read with a bound of four core periods on the chain ends outside
+shift, which the locked limits do not allow (at most 714 ps); the bound is back at one period.
+At placement the far partitions' chain ends then miss it by up to 208 ps, because the routed
+partition's view carries its 236 ps of clock insertion into the arc, which the top's tree takes
+back by driving the partitions' clk pins early.
 
 Not run: the shift, capture and bist modes at the top, sign-off on the top's layout, and flat
 timing.

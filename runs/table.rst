@@ -238,8 +238,8 @@ Runtimes are the sum of the stages on 4 threads.
      - 46,697, 16,038
      - 976.21 x 332.64
      - placement on the routed partition's views
-     - -15.7
-     - -41.7
+     - -208.0 (chain ends; -9.2 on other paths)
+     - -9,631
      -
      - not routed
      - not routed
