@@ -1,7 +1,7 @@
 BUILD ?= build
 include tools/checks_tools.mk
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_CELLS = $(CHECKS_DIR)/cells
 CHECK_PYTHON ?= python3
 CHECK_TIMER ?= sta -no_init -no_splash -exit
