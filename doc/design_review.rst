@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was raised later from the same two documents.
+The findings below were raised against the plan before design work, from the requirements and the plan alone, and a second set was raised later from the same two documents.
 Each row gives the failing case, its severity, the fix taken into the specification and the RTL, and the test or run that covers it.
 Test names are bench runs (``mce_channel_tb`` or ``mce_top_tb`` with their ``+test=`` argument) or make targets.
-The status column says whether that test has been run on the current design and what it gave; the run records in ``runs/`` hold the details.
+The results of those tests on the current design stand in the run records in ``runs/`` and, for what is still open, in ``signoff/pending``.
 
 Plan review
 -----------
