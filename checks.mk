@@ -4,9 +4,8 @@ include tools/checks_tools.mk
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_CELLS = $(CHECKS_DIR)/cells
 CHECK_PYTHON ?= python3
-CHECK_TIMER ?= sta -no_init -no_splash -exit
 CHECK_TIMEOUT ?= 3600
-CHECK_THREADS ?= 4
+CHECK_THREADS ?= 3
 CHECK_RTL = $(sort $(wildcard rtl/*.sv))
 CHECK_ENV = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)'
 EXPECT_FAIL = scripts/expect_fail.sh
@@ -25,18 +24,72 @@ TOP_SPEF_FF ?= $(BUILD)/signoff/mce_top/parasitics/FF.spef
 FLAT_MODES = func shift capture bist
 CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channel5 u_channel6 u_channel7
 
-.PHONY: checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl check-bist-netlist \
-  check-slvt check-flat-timing check-ir-drop case-reset case-scan case-scan-netlist case-bist case-slvt \
-  case-flat-timing case-flat-timing-missing case-ir-drop
+.PHONY: signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
+  check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
+  case-scan-netlist case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan
 
-# what sign-off runs, on the final netlists and sign-off's reports
-checks: check-reset-rtl check-reset-netlist check-scan check-bist-netlist check-slvt check-flat-timing check-ir-drop check-idle-power
+# the own checks on what sign-off judged, those that run before there is a layout, and each check on its
+# bad input, where a case passes only when its check fails
+FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
+  check-flat-timing check-ir-drop check-idle-power
+RTL_CHECKS = check-reset-rtl check-bist-rtl
+CHECK_CASES = case-reset case-scan case-scan-netlist case-bist case-slvt case-flat-timing case-flat-timing-missing \
+  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power
 
-# what runs before there is a layout
-checks-rtl: check-reset-rtl check-bist-rtl
+# every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+define run_each
+@mkdir -p $(2); passed=0; failed=0; failures=; \
+for target in $(1); do \
+  start=$$(date +%s); \
+  if $(CHECK_MAKE) $$target > $(2)/$$target.log 2>&1; then result=passed; passed=$$((passed + 1)); \
+  else result=FAILED; failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+  echo "== $$target $$result in $$(( $$(date +%s) - start )) s, log $(2)/$$target.log"; \
+  grep -E '^(PASS|FAIL)' $(2)/$$target.log | sed 's/^/  /'; \
+done; \
+if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+echo "$(3): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
 
-# each check on its bad input; each target passes only when its check fails
-checks-cases: case-reset case-scan case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop
+checks:
+	$(call run_each,$(FINAL_CHECKS),$(CHECKS_DIR)/logs,checks)
+
+checks-rtl:
+	$(call run_each,$(RTL_CHECKS),$(CHECKS_DIR)/logs,checks-rtl)
+
+checks-cases:
+	$(call run_each,$(CHECK_CASES),$(CHECKS_DIR)/logs/cases,checks-cases)
+
+# the whole sign-off: both levels built to GDS, then each level's run of the sign-off command in the
+# background, the partition first because the top's level check reads its verdict, while the RTL checks
+# run; then every own check on the netlists, parasitics and reports that the runs left in build/signoff
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS = mce_channel mce_top
+SIGNOFF_BUILD ?= gds-channel routed-views-channel gds-top
+SIGNOFF_LOGS = $(CHECKS_DIR)/logs/signoff
+
+signoff:
+	$(CHECK_MAKE) $(SIGNOFF_BUILD)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(CHECK_MAKE) signoff-runs > $(SIGNOFF_LOGS)/runs.log 2>&1 & runs=$$!; \
+	$(CHECK_MAKE) checks-rtl; rtl=$$?; \
+	wait $$runs; levels=$$?; \
+	cat $(SIGNOFF_LOGS)/runs.log; \
+	$(CHECK_MAKE) checks; final=$$?; \
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null)"; done; \
+	test $$rtl -eq 0 && test $$levels -eq 0 && test $$final -eq 0
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  start=$$(date +%s); \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	  echo "signoff run signoff/$$level.toml in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; \
+	done; \
+	exit $$status
 
 # cell models for every threshold, made from the kit's into the build folder
 $(CHECK_CELLS)/four_state.f: scripts/cell_models.py
@@ -62,26 +115,30 @@ check-reset-rtl:
 	  --testbench tb/mce_top_reset_tb.sv --out $(CHECKS_DIR)/reset/mce_top_rtl
 
 check-reset-netlist: $(CHECK_CELLS)/four_state.f
-	@$(RESET_CHECK) --level mce_channel --view netlist --design $(CHANNEL_NETLIST) --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS) \
-	  --testbench tb/mce_channel_reset_tb.sv --out $(CHECKS_DIR)/reset/mce_channel_netlist
-	@$(RESET_CHECK) --level mce_top --view netlist --design $(TOP_NETLIST) $(CHANNEL_NETLIST) --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS) \
-	  --testbench tb/mce_top_reset_tb.sv --out $(CHECKS_DIR)/reset/mce_top_netlist
+	@status=0; \
+	$(RESET_CHECK) --level mce_channel --view netlist --design $(CHANNEL_NETLIST) --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS) \
+	  --testbench tb/mce_channel_reset_tb.sv --out $(CHECKS_DIR)/reset/mce_channel_netlist || status=1; \
+	$(RESET_CHECK) --level mce_top --view netlist --design $(TOP_NETLIST) $(CHANNEL_NETLIST) --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS) \
+	  --testbench tb/mce_top_reset_tb.sv --out $(CHECKS_DIR)/reset/mce_top_netlist || status=1; \
+	exit $$status
 
 case-reset:
 	@$(EXPECT_FAIL) 'FAIL reset_x mce_channel case: 1 of 15 control outputs unknown' $(RESET_CHECK) --level mce_channel --view case --design tests/cases/reset/mce_channel.sv \
 	  --testbench tb/mce_channel_reset_tb.sv --out $(CHECKS_DIR)/cases/reset
 
 # scan shift
-SCAN_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_scan.py --timeout $(CHECK_TIMEOUT) \
+SCAN_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_scan.py --timeout $(CHECK_TIMEOUT) --libs $(SLOW_LIB_FILES) \
   --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS)
 CHANNEL_CHAIN_LIST ?= $(wildcard $(BUILD)/mce_channel/chains*.txt)
 TOP_CHAIN_LIST ?= $(wildcard $(BUILD)/mce_top/chains*.txt)
 
 check-scan: $(CHECK_CELLS)/four_state.f
-	@$(SCAN_CHECK) --level mce_channel --netlist $(CHANNEL_NETLIST) $(if $(CHANNEL_CHAIN_LIST),--chain-list $(CHANNEL_CHAIN_LIST)) \
-	  --testbench tb/mce_channel_scan_tb.sv --out $(CHECKS_DIR)/scan/mce_channel
-	@$(SCAN_CHECK) --level mce_top --netlist $(TOP_NETLIST) --block $(CHANNEL_NETLIST) $(if $(TOP_CHAIN_LIST),--chain-list $(TOP_CHAIN_LIST)) \
-	  --testbench tb/mce_top_scan_tb.sv --out $(CHECKS_DIR)/scan/mce_top
+	@status=0; \
+	$(SCAN_CHECK) --level mce_channel --netlist $(CHANNEL_NETLIST) $(if $(CHANNEL_CHAIN_LIST),--chain-list $(CHANNEL_CHAIN_LIST)) \
+	  --testbench tb/mce_channel_scan_tb.sv --out $(CHECKS_DIR)/scan/mce_channel || status=1; \
+	$(SCAN_CHECK) --level mce_top --netlist $(TOP_NETLIST) --block $(CHANNEL_NETLIST) $(if $(TOP_CHAIN_LIST),--chain-list $(TOP_CHAIN_LIST)) \
+	  --testbench tb/mce_top_scan_tb.sv --out $(CHECKS_DIR)/scan/mce_top || status=1; \
+	exit $$status
 
 case-scan: $(CHECK_CELLS)/four_state.f
 	@$(EXPECT_FAIL) 'chain 4: pattern not returned' $(SCAN_CHECK) --level mce_channel --netlist tests/cases/scan/mce_channel_cut.v \
@@ -111,8 +168,10 @@ case-bist:
 
 # threshold mix
 check-slvt:
-	@$(CHECK_PYTHON) scripts/check_slvt.py --level mce_channel --netlist $(CHANNEL_NETLIST)
-	@$(CHECK_PYTHON) scripts/check_slvt.py --level mce_top --netlist $(TOP_NETLIST)
+	@status=0; \
+	$(CHECK_PYTHON) scripts/check_slvt.py --level mce_channel --netlist $(CHANNEL_NETLIST) || status=1; \
+	$(CHECK_PYTHON) scripts/check_slvt.py --level mce_top --netlist $(TOP_NETLIST) || status=1; \
+	exit $$status
 
 case-slvt:
 	@$(EXPECT_FAIL) 'FAIL slvt_share mce_channel: 40.0% SLVT' $(CHECK_PYTHON) scripts/check_slvt.py --level mce_channel --netlist tests/cases/slvt/mce_channel.v
@@ -147,5 +206,67 @@ check-ir-drop:
 	@$(CHECK_PYTHON) scripts/check_ir_drop.py $(CHANNEL_REPORT) $(TOP_REPORT)
 
 case-ir-drop:
-	@$(EXPECT_FAIL) 'FAIL ir_drop_sum: .* = 2.450%' $(CHECK_PYTHON) scripts/check_ir_drop.py tests/cases/ir_drop/mce_channel/report.json tests/cases/ir_drop/mce_top/report.json
+	@$(EXPECT_FAIL) 'FAIL ir_drop_sum: VDD .* = 2.450%; VSS .* = 2.300%' $(CHECK_PYTHON) scripts/check_ir_drop.py tests/cases/ir_drop/mce_channel/report.json tests/cases/ir_drop/mce_top/report.json
+
+# floorplan, scan and layer rules on the final layouts
+CHANNEL_DEF ?= $(BUILD)/signoff/mce_channel/layout/final.def
+TOP_DEF ?= $(BUILD)/signoff/mce_top/layout/final.def
+FLOORPLAN_CHECK = env LIB_FILES='$(SLOW_LIB_FILES)' $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
+CHANNEL_FLOORPLAN_SETTINGS = DESIGN=mce_channel MACRO_HALO_X=2.16 MACRO_HALO_Y=2.16 MAX_ROUTING_LAYER=M6 \
+  SCAN_ENABLE_PORT=scan_en SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out ADDITIONAL_LEFS='$(MACRO_LEFS)'
+TOP_FLOORPLAN_SETTINGS = DESIGN=mce_top MACRO_HALO_X=6.0 MACRO_HALO_Y=0.54 MAX_ROUTING_LAYER=M7 \
+  SCAN_ENABLE_PORT=scan_en SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out \
+  ADDITIONAL_LEFS='$(MACRO_LEFS) $(CHANNEL_DIR)/routed_views/mce_channel.lef'
+
+check-floorplan-final:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@status=0; \
+	for def in $(CHANNEL_PLACED_DEF) $(CHANNEL_DEF) $(TOP_DEF); do test -f $$def || { echo "FAIL floorplan: missing $$def"; status=1; }; done; \
+	test $$status -eq 0 || exit 1; \
+	env $(CHANNEL_FLOORPLAN_SETTINGS) CHECK_DEF=$(CHANNEL_PLACED_DEF) $(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan/mce_channel_placed.txt 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|floorplan check)' $(CHECKS_DIR)/floorplan/mce_channel_placed.txt; \
+	env $(CHANNEL_FLOORPLAN_SETTINGS) UTILIZATION_JUDGED=0 CHECK_DEF=$(CHANNEL_DEF) $(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan/mce_channel.txt 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|note utilization|floorplan check)' $(CHECKS_DIR)/floorplan/mce_channel.txt; \
+	env $(TOP_FLOORPLAN_SETTINGS) CHECK_DEF=$(TOP_DEF) $(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan/mce_top.txt 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|floorplan check)' $(CHECKS_DIR)/floorplan/mce_top.txt; \
+	exit $$status
+
+# clock-tree slew at every pin, each level in every mode at both corners, where the SDC limits it
+SLEW_CHECK = $(CHECK_PYTHON) scripts/check_clock_slew.py --timer '$(CHECK_TIMER)' --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+CHANNEL_VIEW_LIB_SS ?= $(CHANNEL_DIR)/routed_views/mce_channel_slow.lib
+CHANNEL_VIEW_LIB_FF ?= $(CHANNEL_DIR)/routed_views/mce_channel_fast.lib
+
+check-clock-slew:
+	@status=0; \
+	$(SLEW_CHECK) --level mce_channel --netlist $(CHANNEL_NETLIST) \
+	  --spef $(foreach corner,$(FLAT_CORNERS),$(corner)=$(CHANNEL_SPEF_$(corner))) \
+	  --libs $(foreach corner,$(FLAT_CORNERS),'$(corner)=$(strip $(FLAT_LIBS_$(corner)))') \
+	  --sdc $(foreach mode,$(FLAT_MODES),$(mode)=sdc/mce_channel/$(mode).sdc) --out $(CHECKS_DIR)/clock_slew/mce_channel || status=1; \
+	$(SLEW_CHECK) --level mce_top --netlist $(TOP_NETLIST) \
+	  --spef $(foreach corner,$(FLAT_CORNERS),$(corner)=$(TOP_SPEF_$(corner))) \
+	  --libs $(foreach corner,$(FLAT_CORNERS),'$(corner)=$(strip $(FLAT_LIBS_$(corner)) $(CHANNEL_VIEW_LIB_$(corner)))') \
+	  --sdc $(foreach mode,$(FLAT_MODES),$(mode)=sdc/mce_top/$(mode).sdc) --out $(CHECKS_DIR)/clock_slew/mce_top || status=1; \
+	exit $$status
+
+case-clock-slew:
+	@$(EXPECT_FAIL) 'over clock_buffer/Y' $(SLEW_CHECK) --level mce_channel --netlist tests/cases/clock_slew/mce_channel.v \
+	  --spef SS=tests/cases/clock_slew/mce_channel.spef --libs 'SS=$(FLAT_CASE_LIBS)' \
+	  --sdc func=tests/cases/clock_slew/func.sdc --out $(CHECKS_DIR)/cases/clock_slew
+
+# a small partition whose chains cross clocks with no lockup latch and end on a synchronizer, with a
+# wire above its top layer; its second chain runs through an asynchronous flop's mux and must trace
+FLOORPLAN_SCAN_CASE = tests/cases/floorplan/bad_scan.def
+FLOORPLAN_SCAN_CASE_FINDS = 'crosses from port clk to port test_clk at second with no lockup latch' \
+  'the first stage of a synchronizer' 'signal wire points on M7, such as net q3' '1 muxed flops traced'
+
+case-floorplan-scan:
+	@mkdir -p $(CHECKS_DIR)/cases/floorplan
+	@if env $(CHANNEL_FLOORPLAN_SETTINGS) CHECK_DEF=$(FLOORPLAN_SCAN_CASE) $(FLOORPLAN_CHECK) > $(CHECKS_DIR)/cases/floorplan/bad_scan.txt 2>&1; then \
+	  echo "FAIL bad case: the floorplan check passed $(FLOORPLAN_SCAN_CASE)"; exit 1; fi
+	@grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/cases/floorplan/bad_scan.txt
+	@for text in $(FLOORPLAN_SCAN_CASE_FINDS); do \
+	  grep -q -F -- "$$text" $(CHECKS_DIR)/cases/floorplan/bad_scan.txt || { echo "FAIL bad case: the floorplan check did not find '$$text'"; exit 1; }; \
+	done
+	@echo "PASS bad case: the floorplan check failed $(FLOORPLAN_SCAN_CASE) on its chains and layers"
+
 include power.mk

@@ -17,9 +17,11 @@ POWER_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_idle_power.py --timer '
   --top-sdc sdc/mce_top/func.sdc --block-sdc sdc/mce_channel/func.sdc \
   --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS) --testbench tb/mce_top_tb.sv
 
+POWER_FINAL_CHECK = $(POWER_CHECK) --top-netlist $(POWER_TOP_NETLIST) --block-netlist $(POWER_CHANNEL_NETLIST) \
+  --top-spef $(POWER_TOP_SPEF) --block-spef $(POWER_CHANNEL_SPEF) --parasitics '$(POWER_PARASITICS)'
+
 check-idle-power: $(CHECK_CELLS)/four_state.f
-	@$(POWER_CHECK) --top-netlist $(POWER_TOP_NETLIST) --block-netlist $(POWER_CHANNEL_NETLIST) \
-	  --top-spef $(POWER_TOP_SPEF) --block-spef $(POWER_CHANNEL_SPEF) --parasitics '$(POWER_PARASITICS)' --out $(POWER_OUT)/final
+	@$(POWER_FINAL_CHECK) --out $(POWER_OUT)/final
 
 # before routing: a placed stage's netlists, with parasitics estimated from placement
 POWER_STAGE ?= 3_4_detail_place
@@ -43,10 +45,11 @@ POWER_PLACED_CHECK = $(POWER_CHECK) --top-netlist $(POWER_PLACED)/mce_top.v --bl
 check-idle-power-placed: $(CHECK_CELLS)/four_state.f $(POWER_PLACED)/mce_channel.v $(POWER_PLACED)/mce_top.v
 	@$(POWER_PLACED_CHECK) --out $(POWER_PLACED)/check
 
-# every root gate held open over the idle window, against the placed run's workload
-POWER_CASE_WORKLOAD = $(POWER_PLACED)/check/figures.json
+# every root gate held open over the idle window of the final netlists, against the workload that
+# check-idle-power measured on them
+POWER_CASE_WORKLOAD = $(POWER_OUT)/final/figures.json
 
-case-idle-power: $(CHECK_CELLS)/four_state.f $(POWER_PLACED)/mce_channel.v $(POWER_PLACED)/mce_top.v
-	@test -f $(POWER_CASE_WORKLOAD) || { echo "case-idle-power: missing $(POWER_CASE_WORKLOAD), from make check-idle-power-placed"; exit 1; }
-	@$(EXPECT_FAIL) 'FAIL idle_power: idle .* forced by tests/cases/idle_power/gates_open.svh' $(POWER_PLACED_CHECK) \
-	  --force tests/cases/idle_power/gates_open.svh --workload-from $(POWER_CASE_WORKLOAD) --out $(POWER_PLACED)/case
+case-idle-power: $(CHECK_CELLS)/four_state.f
+	@test -f $(POWER_CASE_WORKLOAD) || { echo "FAIL bad case: missing $(POWER_CASE_WORKLOAD), from make check-idle-power"; exit 1; }
+	@$(EXPECT_FAIL) 'FAIL idle_power: idle .* forced by tests/cases/idle_power/gates_open.svh' $(POWER_FINAL_CHECK) \
+	  --force tests/cases/idle_power/gates_open.svh --workload-from $(POWER_CASE_WORKLOAD) --out $(POWER_OUT)/case

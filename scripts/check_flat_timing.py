@@ -104,19 +104,23 @@ def main():
 
     failures = 0
     worst = {"setup": None, "hold": None}
-    print(f"{'mode':8} {'corner':8} {'setup':>9} {'hold':>9} {'cross setup':>12} {'cross hold':>11}  (ps)")
+    table = [f"{'mode':8} {'corner':8} {'setup':>9} {'hold':>9} {'cross setup':>12} {'cross hold':>11}  (ps)"]
     for mode, corner, values, problem in results:
         if problem:
             failures += 1
-            print(f"{mode:8} {corner:8} cannot run: {problem}")
+            table.append(f"{mode:8} {corner:8} cannot run: {problem}")
             continue
         setup, hold, crossing_setup, crossing_hold = (number(value) for value in values)
-        print(f"{mode:8} {corner:8} {values[0]:>9} {values[1]:>9} {values[2]:>12} {values[3]:>11}")
+        table.append(f"{mode:8} {corner:8} {values[0]:>9} {values[1]:>9} {values[2]:>12} {values[3]:>11}  "
+                     f"paths in {mode}_{corner}.log")
         for kind, value in (("setup", setup), ("hold", hold)):
             if value is not None and (worst[kind] is None or value < worst[kind]):
                 worst[kind] = value
             if value is not None and value < 0:
                 failures += 1
+    print("\n".join(table))
+    with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:
+        handle.write("\n".join(table) + "\n")
     text = (f"worst setup {worst['setup']} ps, worst hold {worst['hold']} ps over {len(sdc)} modes at "
             f"{len(corners)} corners, {len(arguments.instances)} partition copies; paths in {arguments.out}")
     if failures or worst["setup"] is None or worst["hold"] is None:

@@ -43,6 +43,195 @@ proc output_nets {inst} {
   return $nets
 }
 
+# the clock that a register sees: its clock net traced back through buffers, inverters and clock
+# gates to a multiplexer, a port or a partition, which names the branch of the tree
+proc clock_branch {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "no clock"
+  }
+  set net [$iterm getNet]
+  for {set step 0} {$step < 100} {incr step} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return "port [$bterm getName]"
+      }
+      return "net [$net getName]"
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+      return [branch_name $source]
+    }
+    set input [$source findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [branch_name $source]
+    }
+    set net [$input getNet]
+  }
+  return "net [$net getName]"
+}
+
+# repair may clone a clock multiplexer in another size; a clone reads the same nets through buffers, so it
+# names the same branch
+proc branch_name {inst} {
+  global branch_names
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getMTerm] getName]=[net_root [$iterm getNet]]
+    }
+  }
+  regsub {x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} function
+  set key "$function [lsort $inputs]"
+  if {![info exists branch_names($key)] || [string match clone_* $branch_names($key)]} {
+    set branch_names($key) [$inst getName]
+  }
+  return $branch_names($key)
+}
+
+# a net traced back through buffers and inverters, with the inversions on the way
+proc net_root {net} {
+  set inversions 0
+  for {set step 0} {$step < 100} {incr step} {
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "NULL" || ![is_pass_cell [$source getMaster]]} break
+    set input [$source findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    if {[regexp {^(INV|CKINV)} [[$source getMaster] getName]]} {
+      incr inversions
+    }
+    set net [$input getNet]
+  }
+  return "[expr {$inversions % 2 ? "!" : ""}][$net getName]"
+}
+
+# a cell's Liberty function as a Tcl expression over the array p, read once for each cell and pin
+proc cell_function {master pin} {
+  global functions
+  set key "$master/$pin"
+  if {[info exists functions($key)]} {
+    return $functions($key)
+  }
+  load_libraries
+  set cell [sta::find_liberty_cell $master]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "no Liberty cell $master"
+  }
+  set text ""
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port bus_name] eq $pin} {
+      set text [$port function]
+    }
+  }
+  if {$text eq ""} {
+    error "no function for $master/$pin"
+  }
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$p(&)} text
+  set functions($key) [string map {* " && " + " || " ! " !" ^ " ^ "} $text]
+  return $functions($key)
+}
+
+proc load_libraries {} {
+  global libraries_loaded
+  if {[info exists libraries_loaded]} return
+  if {![info exists ::env(LIB_FILES)] || [string trim $::env(LIB_FILES)] eq ""} {
+    error "LIB_FILES is not set, and a muxed flop needs the cells' functions"
+  }
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  set libraries_loaded 1
+}
+
+# the nets on which a net depends with scan enable high: its cone of logic, up to eight cells deep,
+# evaluated with each leaf flipped under random values of the others; none where scan enable is not in it
+proc scan_leg {net enable_nets} {
+  set drivers {}
+  set leaves {}
+  set muxed 0
+  set waiting [list $net 0]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting current depth]
+    if {[dict exists $enable_nets $current]} {
+      set muxed 1
+      continue
+    }
+    if {[dict exists $drivers $current] || [dict exists $leaves $current]} continue
+    set driver NULL
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$inst eq "NULL" || $depth >= 8 || [dict size $drivers] >= 400 || [is_flop [$inst getMaster]] ||
+        [is_latch [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+      dict set leaves $current 1
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+        lappend waiting [$iterm getNet] [expr {$depth + 1}]
+      }
+    }
+    dict set drivers $current [list [[$inst getMaster] getName] [[$driver getMTerm] getName] $inputs]
+  }
+  if {!$muxed} {
+    return {}
+  }
+  set found {}
+  foreach leaf [dict keys $leaves] {
+    for {set trial 0} {$trial < 24} {incr trial} {
+      set values $enable_nets
+      foreach other [dict keys $leaves] {
+        dict set values $other [expr {int(rand() * 2)}]
+      }
+      dict set values $leaf 0
+      set low [net_value $net $drivers values]
+      set values [dict merge $values [dict create $leaf 1]]
+      foreach key [dict keys $drivers] {
+        dict unset values $key
+      }
+      if {[net_value $net $drivers values] != $low} {
+        lappend found $leaf
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc net_value {net drivers values_name} {
+  upvar $values_name values
+  if {[dict exists $values $net]} {
+    return [dict get $values $net]
+  }
+  lassign [dict get $drivers $net] master output inputs
+  foreach {pin input} $inputs {
+    set p($pin) [net_value $input $drivers values]
+  }
+  set value [expr "([cell_function $master $output]) ? 1 : 0"]
+  dict set values $net $value
+  return $value
+}
+
 # targets of each level
 set design [setting DESIGN]
 switch $design {
@@ -51,12 +240,14 @@ switch $design {
     set top_layer M6
     set top_supply_layer M6
     set pin_sides {fab_* north * south}
+    set chain_end_latch 1
   }
   mce_top {
     set target_utilization {}
     set top_layer M7
     set top_supply_layer M9
     set pin_sides {fab_* north pc_* south * west}
+    set chain_end_latch 0
   }
   default {
     error "no targets for design $design"
@@ -116,6 +307,9 @@ if {[catch {
   set utilization [expr {100.0 * $used / $core_area}]
   if {$target_utilization eq ""} {
     puts [format "note utilization: %.1f%% of a %.0f um2 core; the top has no utilization target" $utilization $core_area]
+  } elseif {[info exists ::env(UTILIZATION_JUDGED)] && $::env(UTILIZATION_JUDGED) == 0} {
+    puts [format "note utilization: %.1f%% (%.0f of %.0f um2) after routing; the target is judged on the placed layout" \
+      $utilization $used $core_area]
   } else {
     item utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
       [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.1f points" $utilization $used $core_area $target_utilization $utilization_tolerance]
@@ -236,38 +430,70 @@ if {[catch {
     "[llength $macros] macros, keep-out $halo_x x $halo_y um[expr {[llength $faults] ? "; [join [lrange $faults 0 9] {; }]" : ", no cell inside"}]"
 
   # scan chains
+  # scan enable and its buffered copies, with their value in shift
+  expr {srand(1)}
   set scan_enable [$block findNet [setting SCAN_ENABLE_PORT]]
   set enable_nets {}
   if {$scan_enable ne "NULL"} {
-    set waiting [list $scan_enable]
+    set waiting [list $scan_enable 1]
     while {[llength $waiting]} {
-      set net [lindex $waiting 0]
-      set waiting [lrange $waiting 1 end]
+      set waiting [lassign $waiting net value]
       if {[dict exists $enable_nets $net]} continue
-      dict set enable_nets $net 1
+      dict set enable_nets $net $value
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_pass_cell [[$iterm getInst] getMaster]]} {
-          lappend waiting {*}[output_nets [$iterm getInst]]
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [is_pass_cell $master]} {
+          set next_value [expr {[regexp {^(INV|CKINV)} [$master getName]] ? !$value : $value}]
+          foreach out [output_nets [$iterm getInst]] {
+            lappend waiting $out $next_value
+          }
         }
       }
     }
   }
 
-  # the next element after a net: a scan flop's SI, a mux in front of a non-scan flop, a partition's
-  # scan_in, or a scan output, through buffers, inverters and lockup latches
-  proc next_elements {net enable_nets} {
+  # a flop without a scan input takes its chain through a mux in front of D; the mux may be merged
+  # with the functional logic, so the leg is found by evaluating the cone of D with scan enable high
+  set muxed_sources {}
+  set unresolved {}
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {![is_flop $master] || [$master findMTerm SI] ne "NULL"} continue
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+      lappend unresolved "[$inst getName] has no D net"
+      continue
+    }
+    if {[catch {set sources [scan_leg [$d getNet] $enable_nets]} error]} {
+      lappend unresolved "[$inst getName]: $error"
+      continue
+    }
+    if {[llength $sources] == 0} continue
+    if {[llength $sources] > 1} {
+      lappend unresolved "[$inst getName] takes D from [llength $sources] nets in shift"
+      continue
+    }
+    dict lappend muxed_sources [lindex $sources 0] $inst
+  }
+
+  # the next scan elements after a net: a scan flop's SI, a muxed flop, a partition's scan_in, or a scan
+  # output, through buffers, inverters and latches; each with whether a latch was passed on the way
+  proc next_elements {start muxed_sources} {
     set found {}
     set seen {}
-    set muxed_found {}
-    set waiting [list $net]
+    set waiting [list $start 0]
     while {[llength $waiting] && [dict size $seen] < 4096} {
-      set net [lindex $waiting 0]
-      set waiting [lrange $waiting 1 end]
+      set waiting [lassign $waiting net latched]
       if {[dict exists $seen $net]} continue
       dict set seen $net 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match "[setting SCAN_OUT_PORT]*" [$bterm getName]]} {
-          lappend found [list port [$bterm getName]]
+          lappend found [list port [$bterm getName] {} $latched]
+        }
+      }
+      if {[dict exists $muxed_sources $net]} {
+        foreach inst [dict get $muxed_sources $net] {
+          lappend found [list flop $inst {} $latched]
         }
       }
       foreach iterm [$net getITerms] {
@@ -276,64 +502,35 @@ if {[catch {
         set master [$inst getMaster]
         set pin [[$iterm getMTerm] getName]
         if {[is_flop $master] && $pin eq "SI"} {
-          lappend found [list flop $inst]
+          lappend found [list flop $inst {} $latched]
         } elseif {[$master isBlock] && [string match scan_in* $pin]} {
-          lappend found [list block $inst $pin]
-        } elseif {[is_pass_cell $master] || ([is_latch $master] && $pin eq "D")} {
-          lappend waiting {*}[output_nets $inst]
-        } elseif {![is_flop $master] && ![$master isBlock]} {
-          # a mux counts only in front of a flop without a scan input
-          set muxed 0
-          foreach other [$inst getITerms] {
-            if {[$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $enable_nets [$other getNet]]} {
-              set muxed 1
-            }
+          lappend found [list block $inst $pin $latched]
+        } elseif {[is_pass_cell $master]} {
+          foreach out [output_nets $inst] {
+            lappend waiting $out $latched
           }
-          if {!$muxed} continue
-          # synthesis may split the mux into an and-or pair, so look one gate further
-          set first [output_nets $inst]
-          set second {}
-          foreach out $first {
-            foreach sink [$out getITerms] {
-              set sink_master [[$sink getInst] getMaster]
-              if {[$sink isInputSignal] && ![is_flop $sink_master] && ![$sink_master isBlock]} {
-                lappend second {*}[output_nets [$sink getInst]]
-              }
-            }
-          }
-          foreach out [concat $first $second] {
-            foreach sink [$out getITerms] {
-              set sink_master [[$sink getInst] getMaster]
-              if {[is_flop $sink_master] && [$sink_master findMTerm SI] eq "NULL" && [[$sink getMTerm] getName] eq "D"} {
-                lappend muxed_found [list flop [$sink getInst]]
-              }
-            }
+        } elseif {[is_latch $master] && $pin eq "D"} {
+          foreach out [output_nets $inst] {
+            lappend waiting $out 1
           }
         }
       }
-    }
-    # a scan input wired directly is the chain; a mux path counts only where there is none
-    if {![llength $found]} {
-      set found [lsort -unique $muxed_found]
     }
     return $found
   }
 
   set flops {}
-  foreach inst $cells {
-    if {[is_flop [$inst getMaster]]} {
-      dict set flops [$inst getName] 0
-    }
-  }
   set stitched 0
   foreach inst $cells {
     if {[is_flop [$inst getMaster]]} {
+      dict set flops [$inst getName] 0
       set si [$inst findITerm SI]
       if {$si ne "NULL" && [$si getNet] ne "NULL"} {
         incr stitched
       }
     }
   }
+  incr stitched [llength [concat {*}[dict values $muxed_sources]]]
   set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
     if {![string match "[setting SCAN_IN_PORT]*" [$bterm getName]]} continue
     $bterm getName
@@ -344,24 +541,43 @@ if {[catch {
   } else {
     set lengths {}
     set faults {}
+    set crossings 0
+    foreach text $unresolved {
+      lappend faults "no scan leg for $text"
+    }
     foreach name $inputs {
       set net [[$block findBTerm $name] getNet]
       set length 0
       set through {}
       set end ""
+      set branch ""
+      set last_flop ""
       while {$net ne "NULL" && $net ne ""} {
-        set next [next_elements $net $enable_nets]
+        set next [next_elements $net $muxed_sources]
         if {[llength $next] != 1} {
           lappend faults "$name breaks after $length flops ([llength $next] ways on)"
           break
         }
-        lassign [lindex $next 0] kind element pin
+        lassign [lindex $next 0] kind element pin latched
         if {$kind eq "port"} {
           set end $element
+          if {$chain_end_latch && $last_flop ne "" && !$latched} {
+            lappend faults "$name leaves the level at $element with no lockup latch after $last_flop"
+          }
+          if {[regexp {_sync\.stage\\?\[0\\?\]} $last_flop]} {
+            lappend faults "$name ends on $last_flop, the first stage of a synchronizer"
+          }
           break
         } elseif {$kind eq "block"} {
+          if {$last_flop ne "" && !$latched} {
+            lappend faults "$name enters [$element getName] after $last_flop with no lockup latch"
+          }
+          incr crossings
           set out [$element findITerm [string map {scan_in scan_out} $pin]]
           lappend through "[$element getName]/$pin"
+          # the partition's own check holds a lockup latch at the end of each of its chains
+          set branch "partition [$element getName]"
+          set last_flop ""
           set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
         } else {
           set flop_name [$element getName]
@@ -369,6 +585,15 @@ if {[catch {
             lappend faults "$name meets $flop_name twice"
             break
           }
+          set flop_branch [clock_branch $element]
+          if {$branch ne "" && $flop_branch ne $branch} {
+            incr crossings
+            if {!$latched} {
+              lappend faults "$name crosses from $branch to $flop_branch at $flop_name with no lockup latch"
+            }
+          }
+          set branch $flop_branch
+          set last_flop $flop_name
           dict set flops $flop_name 1
           incr length
           set net [lindex [output_nets $element] 0]
@@ -398,13 +623,12 @@ if {[catch {
       if {$shortest == 0 || 100.0 * ($longest - $shortest) / $shortest > $chain_spread_pct} {
         lappend faults "chains of $shortest to $longest flops differ by more than $chain_spread_pct%"
       }
-      set text "[llength $lengths] chains of $shortest to $longest flops"
+      set text "[llength $lengths] chains of $shortest to $longest flops, [dict size $muxed_sources] muxed flops traced, $crossings clock or level crossings"
     } else {
       set text "no chain of this level's own flops"
     }
-    item scan_chains [expr {[llength $lengths] && ![llength $faults]}] "$text[expr {[llength $faults] ? "; [join $faults {; }]" : ", every flop on a chain"}]"
+    item scan_chains [expr {[llength $lengths] && ![llength $faults]}] "$text[expr {[llength $faults] ? "; [join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? "; [llength $faults] faults in all" : ""}]" : ", every flop on a chain"}]"
   }
-
   # routing layers: the flow's settings, the pins, and any wires already drawn
   set faults {}
   set allowed [lsearch $layer_order $top_layer]
@@ -429,11 +653,28 @@ if {[catch {
     }
   }
   set wired 0
+  set wire_layers {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      incr wired
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    incr wired
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$operation in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} continue
+      set layer [[$decoder getLayer] getName]
+      if {![dict exists $wire_layers $layer]} {
+        dict set wire_layers $layer [list 0 [$net getName]]
+      }
+      dict set wire_layers $layer [list [expr {[lindex [dict get $wire_layers $layer] 0] + 1}] [lindex [dict get $wire_layers $layer] 1]]
     }
   }
+  foreach layer [dict keys $wire_layers] {
+    if {[lsearch $layer_order $layer] > $allowed} {
+      lassign [dict get $wire_layers $layer] count example
+      lappend faults "$count signal wire points on $layer, such as net $example"
+    }
+  }
+  set layer_text [join [lmap layer $layer_order { if {![dict exists $wire_layers $layer]} continue; format "%s %d" $layer [lindex [dict get $wire_layers $layer] 0] }] {, }]
   set supply_faults 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -451,7 +692,7 @@ if {[catch {
     lappend faults "$supply_faults supply shapes above $top_supply_layer"
   }
   item routing_layers [expr {![llength $faults]}] \
-    "signals on M1 to $top_layer by the settings and pins, supplies up to $top_supply_layer; $wired signal nets carry wires, which the sign-off routing check holds to the same layers[expr {[llength $faults] ? "; [join [lrange $faults 0 9] {; }]" : ""}]"
+    "signals on M1 to $top_layer, supplies up to $top_supply_layer; $wired signal nets carry wires[expr {$wired ? " ($layer_text wire points)" : ""}][expr {[llength $faults] ? "; [join [lrange $faults 0 9] {; }]" : ""}]"
 } error]} {
   puts "FAIL check: cannot run: $error"
   exit 1

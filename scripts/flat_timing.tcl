@@ -1,5 +1,5 @@
 # flat timing of the top with its partitions' netlists, one mode and one corner a session
-# sta -exit scripts/flat_timing.tcl, with the FLAT_* settings in the environment
+# run by the timer with -exit, with the FLAT_* settings in the environment
 
 proc stop {text} {
   puts "FAIL flat_timing $::mode $::corner: $text"

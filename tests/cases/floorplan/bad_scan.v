@@ -1,0 +1,34 @@
+// chain 0 crosses from clk to test_clk with no lockup latch and ends on a synchronizer's first stage;
+// chain 1 runs through an asynchronous flop by a mux merged into an and-or gate, as synthesis leaves it
+module mce_channel (clk, test_clk, scan_en, scan_in, scan_out, data_in, data_out);
+  input clk;
+  input test_clk;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input data_in;
+  output data_out;
+  wire q0;
+  wire q1;
+  wire q2;
+  wire q3;
+  wire q4;
+  wire q5;
+  wire scan_en_n;
+  wire async_d;
+  wire async_qn;
+  wire async_q;
+  wire tie_high;
+  SDFHx1_ASAP7_75t_R first (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+  SDFHx1_ASAP7_75t_R second (.CLK(test_clk), .D(q0), .SE(scan_en), .SI(q0), .QN(q1));
+  SDFHx1_ASAP7_75t_R \u_sync.stage[0]$_DFF_P_  (.CLK(test_clk), .D(q1), .SE(scan_en), .SI(q1), .QN(q2));
+  DLLx1_ASAP7_75t_R scan_lockup_0 (.CLK(test_clk), .D(q2), .Q(scan_out[0]));
+  INVx1_ASAP7_75t_R scan_enable_inverter (.A(scan_en), .Y(scan_en_n));
+  AO22x1_ASAP7_75t_R async_mux (.A1(scan_en), .A2(scan_in[1]), .B1(scan_en_n), .B2(q2), .Y(async_d));
+  TIEHIx1_ASAP7_75t_R tie (.H(tie_high));
+  DFFASRHQNx1_ASAP7_75t_R async_flop (.CLK(clk), .D(async_d), .RESETN(tie_high), .SETN(tie_high), .QN(async_qn));
+  INVx1_ASAP7_75t_R async_inverter (.A(async_qn), .Y(async_q));
+  SDFHx1_ASAP7_75t_R third (.CLK(clk), .D(async_q), .SE(scan_en), .SI(async_q), .QN(q3));
+  DLLx1_ASAP7_75t_R scan_lockup_1 (.CLK(clk), .D(q3), .Q(scan_out[1]));
+  BUFx2_ASAP7_75t_R out (.A(q3), .Y(data_out));
+endmodule
