@@ -4,4 +4,4 @@
 list=$1
 top=$2
 shift 2
-exec poppy sim -f "$list" --top "$top" --seed 1 -nospecify --threads 4 "$@"
+exec poppy sim -f "$list" --top "$top" --seed 1 -nospecify --threads 3 "$@"
