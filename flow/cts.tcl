@@ -107,6 +107,25 @@ proc macro_clock_offset {pin corners} {
   return $offset
 }
 
+# M5 supply straps, by the rows they cross
+proc supply_straps {layer_name} {
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "POWER"} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+        lappend straps [list [$box xCenter] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+set straps {}
+if {[info exists ::env(MACRO_CLOCK_STRAP_LAYER)] && $::env(MACRO_CLOCK_STRAP_LAYER) ne ""} {
+  set straps [supply_straps $::env(MACRO_CLOCK_STRAP_LAYER)]
+}
+
 # a macro's clock pin loads a leaf like a dozen registers, so each macro gets a leaf buffer of its
 # own beside the pin, fed from the net above a nearby register leaf; the feed and size whose
 # arrival comes closest to the registers' mean at both corners are kept
@@ -121,8 +140,25 @@ foreach entry $macro_clocks {
   set sides [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}]]
   if {[lindex $sides 0] <= [lindex $sides 1]} {
     set buffer_x [expr {[$box xMin] - $gap - round(1.0 * $dbu)}]
+    set toward -1
   } else {
     set buffer_x [expr {[$box xMax] + $gap}]
+    set toward 1
+  }
+
+  # The buffer would stand at the end of rows that the grid feeds from one side only, and its
+  # current there set the partition's worst static drop. It moves onto the first supply strap
+  # toward the logic, whose via stack then feeds it directly.
+  set strap_x ""
+  foreach strap $straps {
+    lassign $strap x y_min y_max
+    if {$pin_y < $y_min || $pin_y > $y_max || ($x - $buffer_x) * $toward < 0} continue
+    if {$strap_x eq "" || abs($x - $buffer_x) < abs($strap_x - $buffer_x)} {
+      set strap_x $x
+    }
+  }
+  if {$strap_x ne ""} {
+    set buffer_x [expr {$strap_x - round(0.5 * $dbu)}]
   }
 
   # leaves within reach, or the four nearest where the tree left none that close

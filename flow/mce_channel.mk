@@ -17,6 +17,7 @@ $(CHANNEL_DIR)/%: private MACRO_PLACEMENT_TCL = flow/mce_channel_macros.tcl
 $(CHANNEL_DIR)/%: private MACROS_NORTH_WEST = *u_meta_way0?u_macro *u_meta_way1?u_macro *u_tag?u_macro
 $(CHANNEL_DIR)/%: private MACROS_SOUTH_EAST = *u_read_staging?u_macro *u_write_staging?u_macro
 $(CHANNEL_DIR)/%: private MACRO_STACK_GAP = 0.288
+$(CHANNEL_DIR)/%: private MACRO_EDGE_WIDTH = 2.7
 $(CHANNEL_DIR)/%: private IO_PLACEMENT_TCL = flow/mce_channel_pins.tcl
 $(CHANNEL_DIR)/%: private NORTH_PINS = fab_*
 $(CHANNEL_DIR)/%: private IO_PLACER_H = M4
@@ -27,6 +28,10 @@ $(CHANNEL_DIR)/%: private SCAN_ENABLE_PORT = scan_en
 $(CHANNEL_DIR)/%: private SCAN_IN_PORT = scan_in
 $(CHANNEL_DIR)/%: private SCAN_OUT_PORT = scan_out
 $(CHANNEL_DIR)/%: private SCAN_CHAINS = 24
+$(CHANNEL_DIR)/%: private SCAN_ENABLE_LEAF_LOADS = 24
+$(CHANNEL_DIR)/%: private SCAN_ENABLE_BRANCHES = 4
+$(CHANNEL_DIR)/%: private SCAN_ENABLE_SPAN = 60
+$(CHANNEL_DIR)/%: private SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
 
 # taps and power grid
 $(CHANNEL_DIR)/%: private PDN_TCL = flow/mce_channel_pdn.tcl
@@ -55,6 +60,8 @@ $(CHANNEL_DIR)/%: private CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 $(CHANNEL_DIR)/%: private SLEW_MARGIN = 20
 $(CHANNEL_DIR)/%: private CAP_MARGIN = 20
 $(CHANNEL_DIR)/%: private MAX_WIRE_LENGTH =
+$(CHANNEL_DIR)/%: private BUFFER_PORTS = 1
+$(CHANNEL_DIR)/%: private PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 $(CHANNEL_DIR)/%: private TIE_SEPARATION = 5
 $(CHANNEL_DIR)/%: private SETUP_SLACK_MARGIN = 0
 $(CHANNEL_DIR)/%: private TNS_END_PERCENT = 100
@@ -69,6 +76,7 @@ $(CHANNEL_DIR)/%: private CTS_CLUSTER_SIZE = 24
 $(CHANNEL_DIR)/%: private CTS_CLUSTER_DIAMETER = 20
 $(CHANNEL_DIR)/%: private CTS_MAX_SKEW = 25
 $(CHANNEL_DIR)/%: private MACRO_CLOCK_REACH = 40
+$(CHANNEL_DIR)/%: private MACRO_CLOCK_STRAP_LAYER = M5
 $(CHANNEL_DIR)/%: private HOLD_SLACK_MARGIN = 10
 $(CHANNEL_DIR)/%: private SHIFT_SDC_FILE = sdc/mce_channel/shift.sdc
 

@@ -36,3 +36,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "macro [$inst getName] [$inst getOrient] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
   }
 }
+
+# The request queue crowds the pins of the north-west column, and its wires overflowed M3 at the
+# mouth of the column. A placement blockage keeps logic off the first sites of the rows beside the
+# column, so the wires from the pins fan out before they meet cells.
+set edge_width [expr {round($::env(MACRO_EDGE_WIDTH) * $dbu)}]
+set edge_halo [expr {round($::env(MACRO_HALO_X) * $dbu)}]
+set column_ux ""
+foreach pattern $::env(MACROS_NORTH_WEST) {
+  set box [[find_insts $pattern] getBBox]
+  if {$column_ux eq ""} {
+    lassign [list [$box xMax] [$box yMin] [$box yMax]] column_ux column_ly column_uy
+  }
+  set column_ux [expr {max($column_ux, [$box xMax])}]
+  set column_ly [expr {min($column_ly, [$box yMin])}]
+  set column_uy [expr {max($column_uy, [$box yMax])}]
+}
+
+# the end caps at the row starts stay outside it
+set edge_lx [expr {$column_ux + $edge_halo + round(0.3 * $dbu)}]
+odb::dbBlockage_create [ord::get_db_block] $edge_lx [expr {$column_ly - $edge_halo}] [expr {$edge_lx + $edge_width}] [expr {$column_uy + $edge_halo}]
+puts "macros: placement blockage [format %.2f [expr {$edge_lx / double($dbu)}]] to [format %.2f [expr {($edge_lx + $edge_width) / double($dbu)}]] um beside the north-west column"

@@ -51,7 +51,190 @@ if {[info exists ::env(PARTITION_MASTER)] && $::env(PARTITION_MASTER) ne ""} {
 }
 estimate_parasitics -placement
 
-# buffer trees on high fan-out nets (scan enable among them), slew and capacitance
+# scan enable tree
+# The enable is held by case analysis in every timed mode, so repair neither balances it nor minds
+# its slew. The buffers on it are replaced by a tree of equal depth from the port, built by bisecting
+# the placed loads, and kept from later repair.
+proc bisect_groups {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set lower_groups [expr {$groups / 2}]
+  set split [expr {round([llength $items] * double($lower_groups) / $groups)}]
+  return [concat [bisect_groups [lrange $sorted 0 [expr {$split - 1}]] $lower_groups] \
+    [bisect_groups [lrange $sorted $split end] [expr {$groups - $lower_groups}]]]
+}
+
+# a point inside a macro's halo moves to the nearest side outside it
+proc clear_of_macros {x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {![info exists ::macro_boxes]} {
+    set margin [expr {round(($::env(MACRO_HALO_X) + 1.0) * $dbu)}]
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box lx ly ux uy
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
+    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set x [expr {min(max($x, round($core_lx * $dbu)), round(($core_ux - 2.0) * $dbu))}]
+  set y [expr {min(max($y, round($core_ly * $dbu)), round(($core_uy - 0.3) * $dbu))}]
+  return [list $x $y]
+}
+
+if {[info exists ::env(SCAN_ENABLE_LEAF_LOADS)] && $::env(SCAN_ENABLE_LEAF_LOADS) ne ""} {
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
+  lassign $::env(SCAN_ENABLE_BUFFERS) leaf_cell branch_cell
+
+  # loads behind the buffers and inverter pairs already on the net
+  set loads {}
+  set old_insts {}
+  set pending [list [list $scan_enable 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend old_insts $inst
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      } elseif {$inverted} {
+        error "scan enable tree: [$inst getName] takes the inverted enable"
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach inst $old_insts {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
+  set items {}
+  foreach iterm $loads {
+    $iterm disconnect
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend items [list [expr {round($x)}] [expr {round($y)}] $iterm]
+  }
+
+  # levels from the leaves up to a single buffer
+  set level 0
+  set buffers 0
+  set tree {}
+  set size $::env(SCAN_ENABLE_LEAF_LOADS)
+  set cell $leaf_cell
+  while {[llength $items] > 1} {
+    set groups [expr {int(ceil([llength $items] / double($size)))}]
+    set next {}
+    set index 0
+    foreach group [bisect_groups $items $groups] {
+      set name scan_enable_${level}_$index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+      lassign [clear_of_macros $x $y] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $net
+      foreach item $group {
+        [lindex $item 2] connect $net
+      }
+      lappend tree $buffer $net
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    incr buffers $index
+    puts "resize: scan enable level $level, $index buffers of [[$buffer getMaster] getName] over [llength $items] loads"
+    set items $next
+    set size $::env(SCAN_ENABLE_BRANCHES)
+    set cell $branch_cell
+    incr level
+  }
+
+  # a trunk from the port buffer at the pin, repeated every SCAN_ENABLE_SPAN, which all loads share
+  lassign [lindex $items 0] top_x top_y top_input
+  lassign [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getFirstPinLocation] placed pin_x pin_y
+  lassign [clear_of_macros $pin_x $pin_y] pin_x pin_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set length [expr {(abs($top_x - $pin_x) + abs($top_y - $pin_y)) / double($dbu)}]
+  set repeaters [expr {int(ceil($length / $::env(SCAN_ENABLE_SPAN)))}]
+  set input [$block findNet $::env(SCAN_ENABLE_PORT)]
+  for {set index 0} {$index < $repeaters} {incr index} {
+    set fraction [expr {double($index) / $repeaters}]
+    set name scan_enable_trunk_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $buffer setLocation {*}[clear_of_macros [expr {round($pin_x + $fraction * ($top_x - $pin_x))}] [expr {round($pin_y + $fraction * ($top_y - $pin_y))}]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lappend tree $buffer $net
+    set input $net
+  }
+  $top_input connect $input
+  incr buffers $repeaters
+  foreach object $tree {
+    $object setDoNotTouch 1
+  }
+  puts "resize: scan enable tree of $buffers buffers in $level levels and a trunk of $repeaters to [llength $loads] pins, [llength $old_insts] old buffers removed"
+  estimate_parasitics -placement
+}
+
+# a buffer at every port that switches; buffer_ports leaves out inputs under case analysis
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$name in [list $::env(CLOCK_PORT) $::env(SCAN_ENABLE_PORT)]} continue
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        lappend cells [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[llength [lsearch -all -inline -not -regexp $cells {^BUF}]]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS)} {
+  buffer_ports -inputs -outputs
+  foreach name [unbuffered_ports] {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name port_buffer -net_name port_net
+    puts "resize: buffer inserted on $name"
+  }
+  estimate_parasitics -placement
+}
+
+# buffer trees on high fan-out nets, slew and capacitance
 set wire_options {}
 if {$::env(MAX_WIRE_LENGTH) ne ""} {
   set wire_options [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
@@ -68,5 +251,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_options
 connect_supplies
+
+if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS)} {
+  set unbuffered [unbuffered_ports]
+  if {[llength $unbuffered]} {
+    error "resize: [llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
+  }
+}
 
 save_stage 3_3_resize
