@@ -1,6 +1,9 @@
 include = ["signoff/mce_top.limits.toml", "signoff/mce_top.bumps.toml"]
 design = "designs/mce_top.json"
 
+# the coverage build of the top with its eight partitions outlasts the one-hour time-out
+patience = 3
+
 # CI points layout at the placed database, as in -D layout=build/mce_top/3_4_detail_place
 [vars]
 layout = "build/mce_top/6_final"

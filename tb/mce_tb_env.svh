@@ -80,8 +80,10 @@
   bit sb_unknown [bit [31:0]];
 
   // fabric request driver
+  bit [1023:0] given_lines [$];
   fab_request_t req_queue [SLOTS][$];
   fab_request_t drv_request [SLOTS];
+  bit [1023:0] drv_line_data [SLOTS];
   bit drv_active [SLOTS];
   int drv_beat [SLOTS];
   bit [7:0] next_id [SLOTS];
@@ -180,8 +182,8 @@
     fab_request_t request;
     request.write = 1;
     request.line = line;
-    request.data = vec_line[vec];
     request.vec = vec;
+    request.given = -1;
     req_queue[channel].push_back(request);
   endfunction
 
@@ -189,8 +191,9 @@
     fab_request_t request;
     request.write = 1;
     request.line = line;
-    request.data = data;
     request.vec = -1;
+    request.given = given_lines.size();
+    given_lines.push_back(data);
     req_queue[channel].push_back(request);
   endfunction
 
@@ -198,9 +201,17 @@
     fab_request_t request;
     request.write = 0;
     request.line = line;
-    request.data = '0;
     request.vec = -1;
+    request.given = -1;
     req_queue[channel].push_back(request);
+  endfunction
+
+  function automatic bit [1023:0] request_data(fab_request_t request);
+    if (request.given >= 0)
+      return given_lines[request.given];
+    if (request.vec >= 0)
+      return vec_line[request.vec];
+    return '0;
   endfunction
 
   function automatic void forget_line(int channel, bit [25:0] line);
@@ -238,7 +249,9 @@
   function automatic void accept_write(int channel, fab_request_t request);
     write_expect_t expect_write;
     bit raw_path;
-    sb_line[line_key(channel, request.line)] = request.data;
+    bit [1023:0] data;
+    data = request_data(request);
+    sb_line[line_key(channel, request.line)] = data;
     if (sb_unknown.exists(line_key(channel, request.line)))
       sb_unknown.delete(line_key(channel, request.line));
     raw_path = !env_compress[channel] || in_region(request.line, env_base[channel]);
@@ -248,7 +261,7 @@
     expect_write.vec = request.vec;
     if (raw_path) begin
       expect_write.bursts = 4;
-      expect_write.image = request.data;
+      expect_write.image = data;
     end else if (request.vec >= 0) begin
       expect_write.bursts = vec_bursts[request.vec];
       expect_write.image = vec_stored[request.vec];
@@ -364,6 +377,7 @@
         if (moved || !fab_req_valid[c]) begin
           if (!drv_active[c] && req_queue[c].size() > 0 && !chance(req_gap_pct[c])) begin
             drv_request[c] = req_queue[c].pop_front();
+            drv_line_data[c] = request_data(drv_request[c]);
             drv_active[c] = 1;
             drv_beat[c] = 0;
           end
@@ -372,7 +386,7 @@
             drv_write[c] <= drv_request[c].write;
             drv_addr[c*26 +: 26] <= drv_request[c].line;
             drv_id[c*8 +: 8] <= next_id[c];
-            drv_data[c*256 +: 256] <= drv_request[c].write ? drv_request[c].data[256*drv_beat[c] +: 256] : {8{rnd()}};
+            drv_data[c*256 +: 256] <= drv_request[c].write ? drv_line_data[c][256*drv_beat[c] +: 256] : {8{rnd()}};
           end else begin
             drv_valid[c] <= 0;
             drv_data[c*256 +: 256] <= {8{rnd()}};

@@ -49,11 +49,13 @@ package mce_tb_pkg;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
   localparam logic [31:0] IDCODE_VALUE = 32'h14d43001;
 
+  // a request names its data by vector or by an entry of the bench's list of given lines, which
+  // keeps the request small where the simulator inlines every push
   typedef struct {
     bit          write;
     bit [25:0]   line;
-    bit [1023:0] data;
     int          vec;
+    int          given;
   } fab_request_t;
 
   typedef struct {

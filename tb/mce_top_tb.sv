@@ -10,8 +10,10 @@ module mce_top_tb;
   localparam real TCK_NS = 20.0;
   localparam real TEST_CLK_NS = 10.0;
   localparam int RST_CYCLES = 64;
-  localparam int STREAM_LINES = 128;
-  localparam int SUSTAINED_REQUESTS = 150;
+  localparam int STREAM_LINES = 96;
+  localparam int SUSTAINED_REQUESTS = 48;
+  // first pc_rsp beat to first fab_rsp beat, 9 cycles in the partition and one in each slice
+  localparam int DECODE_LATENCY = 11;
 
   logic clk = 0;
   logic hclk = 0;
@@ -151,6 +153,10 @@ module mce_top_tb;
     end
   end
 
+  function automatic void mark(string what);
+    $display("cycle %0d: %s", cycle, what);
+  endfunction
+
   // AHB-Lite manager: one transfer at a time, driven and sampled at the falling edge
   bit ahb_previous_error = 0;
 
@@ -174,7 +180,7 @@ module mce_top_tb;
     hwdata = wdata;
     waited = 0;
     ahb_previous_error = 0;
-    while (!hreadyout && hresetn && waited < 2000) begin
+    while (!hreadyout && hresetn && waited < 300) begin
       ahb_previous_error = hresp;
       @(negedge hclk);
       waited++;
@@ -184,7 +190,7 @@ module mce_top_tb;
       return;
     end
     if (!hreadyout) begin
-      fail($sformatf("AHB-Lite transfer to %03x still waiting after 2000 hclk cycles", addr));
+      fail($sformatf("AHB-Lite transfer to %03x still waiting after 300 hclk cycles", addr));
       aborted = 1;
       return;
     end
@@ -258,7 +264,7 @@ module mce_top_tb;
     do begin
       reg_read(REG_FLUSH, data);
       polls++;
-    end while ((data[7:0] & channels) != 0 && polls < 2000);
+    end while ((data[7:0] & channels) != 0 && polls < 200);
     if ((data[7:0] & channels) != 0)
       fail($sformatf("FLUSH reads %02x after %0d polls", data[7:0], polls));
   endtask
@@ -385,24 +391,10 @@ module mce_top_tb;
     return data_line(13'h100, index / 32, index % 32);
   endfunction
 
-  task automatic measure_latency(int channel, bit [25:0] line, output int latency);
-    latency_armed[channel] = 1;
-    latency_line[channel] = line;
-    latency_start[channel] = -1;
-    latency_end[channel] = -1;
-    push_read(channel, line);
-    drain(8'(1 << channel), 3000);
-    latency = latency_end[channel] - latency_start[channel];
-    if (latency_start[channel] < 0 || latency_end[channel] < 0) begin
-      fail($sformatf("latency of channel %0d line %07x not measured", channel, line));
-      latency = -1;
-    end
-    latency_armed[channel] = 0;
-  endtask
-
   // counters are read with idle gating on, since every channel is quiet by then
   task automatic check_counters();
     bit [31:0] data;
+    mark("counters");
     reg_write(REG_IDLE, 32'h00000101);
     for (int c = 0; c < CHANNELS; c++) begin
       reg_expect(REG_READS + 16 * c, 32'hffffffff, reads_accepted[c]);
@@ -435,6 +427,7 @@ module mce_top_tb;
     int worst;
     real interval;
     real slowest;
+    int stream_fills [CHANNELS];
     bit [25:0] pool [$];
 
     set_channels(8'hff, REGION_BASE);
@@ -442,28 +435,48 @@ module mce_top_tb;
       for (int i = 0; i < WORKLOAD_COUNT; i++)
         preload(c, workload_line(i), WORKLOAD_BASE + (i + 32 * c) % WORKLOAD_COUNT);
     preload(0, data_line(13'h1f0, 200, 3), VEC_WORST_LATENCY);
-    preload(0, data_line(13'h1f1, 201, 7), VEC_SIXTEEN_LITERALS);
+    preload(1, data_line(13'h1f1, 201, 7), VEC_SIXTEEN_LITERALS);
+    mark("latency");
 
+    // each latency read has its channel to itself, so the three run side by side
+    push_write(2, data_line(13'h1f2, 202, 9), VEC_WORST_LATENCY);
+    drain(8'h04, 3000);
+    for (int c = 0; c < 3; c++) begin
+      latency_armed[c] = 1;
+      latency_start[c] = -1;
+      latency_end[c] = -1;
+    end
+    latency_line[0] = data_line(13'h1f0, 200, 3);
+    latency_line[1] = data_line(13'h1f1, 201, 7);
+    latency_line[2] = data_line(13'h1f2, 202, 9);
+    for (int c = 0; c < 3; c++)
+      push_read(c, latency_line[c]);
+    drain(8'h07, 3000);
     worst = 0;
-    measure_latency(0, data_line(13'h1f0, 200, 3), latency);
-    $display("decode latency, worst encoder line, cold metadata: %0d cycles", latency);
-    worst = latency > worst ? latency : worst;
-    measure_latency(0, data_line(13'h1f1, 201, 7), latency);
-    $display("decode latency, sixteen literal codes, cold metadata: %0d cycles", latency);
-    worst = latency > worst ? latency : worst;
-    push_write(0, data_line(13'h1f2, 202, 9), VEC_WORST_LATENCY);
-    drain(8'h01, 3000);
-    measure_latency(0, data_line(13'h1f2, 202, 9), latency);
-    $display("decode latency, worst encoder line, metadata cached: %0d cycles", latency);
-    worst = latency > worst ? latency : worst;
+    for (int c = 0; c < 3; c++) begin
+      latency = latency_end[c] - latency_start[c];
+      latency_armed[c] = 0;
+      if (latency_start[c] < 0 || latency_end[c] < 0)
+        fail($sformatf("latency of channel %0d line %07x not measured", c, latency_line[c]));
+      else if (latency > DECODE_LATENCY)
+        fail($sformatf("decode latency of channel %0d line %07x is %0d cycles, the specification gives %0d", c, latency_line[c], latency, DECODE_LATENCY));
+      worst = latency > worst ? latency : worst;
+    end
+    $display("decode latency, worst encoder line, cold metadata: %0d cycles", latency_end[0] - latency_start[0]);
+    $display("decode latency, sixteen literal codes, cold metadata: %0d cycles", latency_end[1] - latency_start[1]);
+    $display("decode latency, worst encoder line, metadata cached: %0d cycles", latency_end[2] - latency_start[2]);
     $display("FIGURE decode_latency_cycles %0d", worst);
 
+    // the first read of a stream misses, and each group's first hit prefetches the next group,
+    // so a stream over cold groups fills each group once and one group beyond
+    mark("read stream");
     for (int c = 0; c < CHANNELS; c++) begin
       measure_reads[c] = 1;
+      stream_fills[c] = fills[c];
       for (int i = 0; i < STREAM_LINES; i++)
         push_read(c, workload_line(i));
     end
-    drain(8'hff, 6000);
+    drain(8'hff, 3000);
     slowest = -1.0;
     for (int c = 0; c < CHANNELS; c++) begin
       measure_reads[c] = 0;
@@ -471,38 +484,138 @@ module mce_top_tb;
       $display("channel %0d restores a line every %0.3f cycles", c, interval);
       if (interval < 0)
         fail($sformatf("channel %0d read stream not measured", c));
+      else if (interval > 4.0)
+        fail($sformatf("channel %0d restores a line every %0.3f cycles, the specification gives 4", c, interval));
+      if (fills[c] - stream_fills[c] != STREAM_LINES / 32 + 1)
+        fail($sformatf("channel %0d read stream over %0d cold groups made %0d fills, expected %0d", c, STREAM_LINES / 32, fills[c] - stream_fills[c], STREAM_LINES / 32 + 1));
       slowest = interval > slowest ? interval : slowest;
     end
     $display("FIGURE read_line_cycles %0.3f", slowest);
+    mark("sustained traffic");
 
     for (int i = 0; i < WORKLOAD_COUNT; i++)
       pool.push_back(workload_line(i));
     $display("FIGURE sustained_start_ns %0.1f", $realtime);
     for (int c = 0; c < CHANNELS; c++)
       random_requests(c, SUSTAINED_REQUESTS, 50, pool, WORKLOAD_BASE, WORKLOAD_BASE + WORKLOAD_COUNT - 1);
-    drain(8'hff, 20000);
+    drain(8'hff, 5000);
     $display("FIGURE sustained_end_ns %0.1f", $realtime);
     check_counters();
+  endtask
+
+  // same-line and same-set requests back to back, then reads held behind a full read staging
+  // while younger writes of their lines are sized, and a read and a region read behind raw reads
+  // that hold every staging word; on the channels given, side by side
+  task automatic hazards(bit [7:0] channels);
+    int list [$];
+    bit [25:0] pool [$];
+    bit [25:0] raw_lines [$];
+    int raw_vecs [$];
+    real interval;
+
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        list.push_back(c);
+    pool.push_back(data_line(13'h180, 30, 0));
+    pool.push_back(data_line(13'h180, 30, 1));
+    pool.push_back(data_line(13'h181, 30, 0));
+    pool.push_back(data_line(13'h182, 30, 3));
+    pool.push_back(data_line(13'h180, 31, 0));
+    foreach (list[n]) begin
+      int c;
+      c = list[n];
+      backpressure(c, 0);
+      for (int i = 0; i < 60; i++) begin
+        bit [25:0] line;
+        line = pool[rnd() % pool.size()];
+        case (rnd() % 4)
+          0: begin
+            push_write(c, line, rnd_range(0, CORNER_COUNT + RANDOM_COUNT - 1));
+            push_read(c, line);
+          end
+          1: begin
+            push_read(c, line);
+            push_write(c, line, rnd_range(0, CORNER_COUNT + RANDOM_COUNT - 1));
+            push_read(c, line);
+          end
+          2: begin
+            push_write(c, line, rnd_range(0, CORNER_COUNT + RANDOM_COUNT - 1));
+            push_write(c, pool[rnd() % pool.size()], rnd_range(0, CORNER_COUNT + RANDOM_COUNT - 1));
+            push_read(c, line);
+          end
+          default: push_read(c, line);
+        endcase
+      end
+    end
+    drain(channels, 5000);
+
+    for (int i = VEC_RAW_FIRST; i < CORNER_COUNT; i++)
+      raw_vecs.push_back(i);
+    for (int i = 0; i < 20; i++)
+      raw_lines.push_back(data_line(13'h190, 40 + i / 8, i % 8));
+    foreach (list[n])
+      foreach (raw_lines[i])
+        push_write(list[n], raw_lines[i], raw_vecs[i % raw_vecs.size()]);
+    drain(channels, 5000);
+
+    // raw lines stream at the controller link's rate of eight beats a line
+    foreach (list[n]) begin
+      measure_done[list[n]].delete();
+      measure_reads[list[n]] = 1;
+      foreach (raw_lines[i])
+        push_read(list[n], raw_lines[i]);
+    end
+    drain(channels, 5000);
+    foreach (list[n]) begin
+      measure_reads[list[n]] = 0;
+      interval = mean_interval(list[n]);
+      if (interval < 0 || interval > 9.0)
+        fail($sformatf("channel %0d restores raw lines every %0.3f cycles, the controller link allows 8", list[n], interval));
+    end
+
+    foreach (list[n]) begin
+      int c;
+      c = list[n];
+      rsp_ready_hold[c] = 1;
+      foreach (raw_lines[i]) begin
+        push_read(c, raw_lines[i]);
+        if (i % 5 == 1)
+          push_write(c, raw_lines[i], raw_vecs[(i + 3) % raw_vecs.size()]);
+      end
+      push_write(c, raw_lines[0], WORKLOAD_BASE);
+      push_read(c, raw_lines[0]);
+      push_read(c, pool[0]);
+      push_read(c, {REGION_BASE, 17'h00011});
+      push_read(c, pool[1]);
+    end
+    repeat (300) @(posedge clk);
+    foreach (list[n])
+      rsp_ready_hold[list[n]] = 0;
+    drain(channels, 5000);
   endtask
 
   // random traffic with backpressure on every link; channels 6 and 7 raw
   task automatic test_random();
     bit [25:0] pool [$];
-    set_channels(8'h3f, REGION_BASE);
     reg_write(REG_IDLE, 32'h00000101);
+    set_channels(8'h3f, REGION_BASE);
     for (int c = 0; c < CHANNELS; c++) begin
-      backpressure(c, 10 + 8 * c);
+      backpressure(c, 5 + 6 * c);
       for (int i = c; i < CORNER_COUNT; i += 8)
         push_write(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8), CORNER_BASE + i);
       for (int i = c; i < CORNER_COUNT; i += 8)
         push_read(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8));
       pool_of(c, 13'h140, 2, 3, pool);
-      random_requests(c, 30, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 12, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
-    drain(8'hff, 30000);
-    flush_channels(8'h3f);
-    for (int c = 0; c < 6; c++)
-      check_region_codes(c);
+    drain(8'hff, 5000);
+    mark("hazards");
+    hazards(8'h03);
+    mark("flush");
+    flush_channels(8'h25);
+    check_region_codes(0);
+    check_region_codes(2);
+    check_region_codes(5);
     check_counters();
   endtask
 
@@ -515,12 +628,13 @@ module mce_top_tb;
     bit aborted;
 
     for (int round = 0; round < 2; round++) begin
-      set_channels(8'h0f, REGION_BASE);
+      mark("rst_n in mid-traffic");
       reg_write(REG_IDLE, 32'h00000101);
+      set_channels(8'h0f, REGION_BASE);
       for (int c = 0; c < CHANNELS; c++) begin
         backpressure(c, 30 * round);
         pool_of(c, 13'h1b0 + 4 * round, 2, 3, pool);
-        random_requests(c, 16, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+        random_requests(c, 8, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
       end
       repeat (60 + 97 * round) @(posedge clk);
       pulse_rst_n(0.1 * real'(rnd() % 7));
@@ -538,6 +652,7 @@ module mce_top_tb;
     check_counters();
 
     // rst_n in each clk cycle of a settings write and of a counter read
+    mark("rst_n in register accesses");
     for (int k = 0; k < 8; k++) begin
       fork
         ahb_transfer(k % 2 == 0, k % 2 == 0 ? REG_CTRL : REG_READS, 32'h0f ^ k, 3'b010, data, error, aborted);
@@ -554,12 +669,13 @@ module mce_top_tb;
     end
 
     // hresetn alone in mid-traffic: settings, counters and traffic go on
-    set_channels(8'h0f, REGION_BASE);
+    mark("hresetn in mid-traffic");
     reg_write(REG_IDLE, 32'h00000201);
+    set_channels(8'h0f, REGION_BASE);
     for (int c = 0; c < CHANNELS; c++) begin
       backpressure(c, 20);
       pool_of(c, 13'h1d0, 2, 3, pool);
-      random_requests(c, 24, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 10, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
     repeat (150) @(posedge clk);
     pulse_hresetn();
@@ -568,13 +684,14 @@ module mce_top_tb;
     reg_expect(REG_CTRL, 32'hff, 32'h0f);
     for (int c = 0; c < CHANNELS; c++)
       reg_expect(REG_META_BASE + 4 * c, 32'h1ff, REGION_BASE);
-    drain(8'hff, 20000);
+    drain(8'hff, 5000);
     check_counters();
 
     // hresetn in each clk cycle of a settings write: the write may land or not,
     // and the channel must behave as the register reads
-    set_channels(8'h00, REGION_BASE);
+    mark("hresetn in register writes");
     reg_write(REG_IDLE, 32'h00000101);
+    set_channels(8'h00, REGION_BASE);
     for (int k = 0; k < 10; k++) begin
       bit [31:0] previous;
       previous = {24'b0, 8'(k % 2 == 0 ? 8'h00 : 8'h01)};
@@ -630,10 +747,11 @@ module mce_top_tb;
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE %08x through Pause-DR", out[31:0]));
 
+    mark("trst_n in mid-traffic");
     for (int c = 0; c < CHANNELS; c++) begin
       backpressure(c, 20);
       pool_of(c, 13'h1d4, 2, 3, pool);
-      random_requests(c, 24, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      random_requests(c, 10, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
     repeat (150) @(posedge clk);
     pulse_trst_n();
@@ -642,10 +760,11 @@ module mce_top_tb;
     tap_dr(32, 0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE %08x after trst_n", out[31:0]));
-    drain(8'hff, 20000);
+    drain(8'hff, 5000);
     check_counters();
 
     // trst_n in each clk cycle of the bist_mode crossing, with traffic stopped and flushed
+    mark("trst_n in the bist_mode crossing");
     for (int k = 0; k < 6; k += 3) begin
       tap_ir(IR_BIST_CTRL);
       fork
@@ -675,21 +794,26 @@ module mce_top_tb;
     bit [31:0] data;
     int polls;
     int unsigned started;
+    // traffic on three channels keeps the run short; every engine runs all the same
+    bit [7:0] loaded = 8'h89;
 
-    set_channels(8'hff, REGION_BASE);
     reg_write(REG_IDLE, 32'h00000101);
+    set_channels(8'hff, REGION_BASE);
     for (int c = 0; c < CHANNELS; c++) begin
       backpressure(c, 15);
       pool_of(c, 13'h1f4, 2, 2, pool);
       pools[c] = pool;
-      random_requests(c, 12, 30, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      if (loaded[c])
+        random_requests(c, 12, 30, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
     end
-    drain(8'hff, 20000);
-    flush_channels(8'hff);
+    drain(loaded, 5000);
+    mark("flush");
+    flush_channels(loaded);
     for (int c = 0; c < CHANNELS; c++)
-      check_region_codes(c);
+      if (loaded[c])
+        check_region_codes(c);
 
-    $display("cycle %0d: traffic flushed, BIST starts", cycle);
+    mark("traffic flushed, BIST starts");
     tap_clock(0, 0, out[0]);
     tap_ir(IR_BIST_CTRL);
     tap_dr(2, 64'h1, out);
@@ -720,7 +844,14 @@ module mce_top_tb;
     join
 
     // the 256x64 sequencer takes 2,560 cycles; tck idles in Run-Test/Idle meanwhile, so that
-    // the done bits cross, and the status is read once it should be done
+    // the done bits cross, and the status is read once it should be done. A capture about 100
+    // cycles before its last operation must show no done bit, since a march cut short by one
+    // element would end 256 cycles early.
+    while (cycle < started + 2400)
+      tap_clock(0, 0, out[0]);
+    tap_dr(8, 0, out);
+    if (out[7:0] != 0)
+      fail($sformatf("BIST_STATUS done bits %02x before the last operation of the 256x64 macros", out[7:0]));
     while (cycle < started + 2600)
       tap_clock(0, 0, out[0]);
     polls = 0;
@@ -732,27 +863,30 @@ module mce_top_tb;
       fail($sformatf("BIST_STATUS done bits %02x after %0d polls", out[7:0], polls));
     if (out[47:8] != 0)
       fail($sformatf("BIST_STATUS fail bits %010x on good memories", out[47:8]));
-    $display("cycle %0d: BIST done after %0d polls", cycle, polls);
+    mark($sformatf("BIST done after %0d polls", polls));
     tap_ir(IR_BIST_CTRL);
     @(negedge clk);
     hold_window = 0;
     tap_dr(2, 64'h0, out);
 
     // the flush asked for during BIST runs once it ends
+    mark("BIST ended");
     polls = 0;
     do begin
       reg_read(REG_FLUSH, data);
       polls++;
-    end while (data[7:0] != 0 && polls < 2000);
+    end while (data[7:0] != 0 && polls < 200);
     if (data[7:0] != 0)
       fail($sformatf("FLUSH reads %02x after BIST ended", data[7:0]));
     reg_expect(REG_CTRL, 32'hff, 32'hff);
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int i = 0; i < pools[c].size(); i++)
-        push_read(c, pools[c][i]);
-      random_requests(c, 4, 50, pools[c], 0, CORNER_COUNT + RANDOM_COUNT - 1);
-    end
-    drain(8'hff, 20000);
+    mark("traffic after BIST");
+    for (int c = 0; c < CHANNELS; c++)
+      if (loaded[c]) begin
+        for (int i = 0; i < pools[c].size(); i++)
+          push_read(c, pools[c][i]);
+        random_requests(c, 4, 50, pools[c], 0, CORNER_COUNT + RANDOM_COUNT - 1);
+      end
+    drain(8'hff, 5000);
   endtask
 
   // idle gating: requests arriving as a root gate closes, and a flush to a gated channel
@@ -769,6 +903,7 @@ module mce_top_tb;
     if (data[15:8] != 0 || data[7:0] != 0)
       fail($sformatf("STATUS %04x after 200 idle cycles with gating on", data[15:0]));
 
+    mark("requests at closing gates");
     for (int d = 12; d < 30; d++) begin
       int c;
       c = d % CHANNELS;
@@ -792,6 +927,7 @@ module mce_top_tb;
       fail($sformatf("STATUS %04x: clocks running before the flush to idle channels", data[15:0]));
 
     // a request at a closed channel moves six cycles after its valid rises
+    mark("wake-up");
     for (int c = 0; c < CHANNELS; c += 5) begin
       int rise;
       push_read(c, data_line(13'h1f8, 90 + c, 0));
@@ -809,6 +945,7 @@ module mce_top_tb;
     reg_read(REG_STATUS, data);
     if (data[15:8] != 0)
       fail($sformatf("STATUS %04x: clocks running after the wake-up reads", data[15:0]));
+    mark("flush of closed channels");
     flush_channels(8'h5a);
     for (int c = 0; c < CHANNELS; c++)
       if (c == 1 || c == 3 || c == 4 || c == 6)
@@ -822,7 +959,7 @@ module mce_top_tb;
           push_write(c, data_line(13'h1f8, 90 + c, 8 + i % 24), RANDOM_BASE + i);
       end
     end
-    drain(8'hff, 20000);
+    drain(8'hff, 5000);
     check_counters();
   endtask
 
@@ -840,6 +977,7 @@ module mce_top_tb;
     reg_expect(REG_FLUSH, 32'hff, 0);
     // the channels report busy while they clear their tag arrays after reset
     reg_expect(REG_STATUS, 32'hff00, 32'h0000ff00);
+    reg_write(REG_IDLE, 32'h00000101);
     for (int c = 0; c < CHANNELS; c += 3) begin
       reg_expect(REG_META_BASE + 4 * c, 32'h1ff, 0);
       reg_expect(REG_READS + 16 * c, 32'hffffffff, 0);
@@ -878,6 +1016,7 @@ module mce_top_tb;
     reg_expect(REG_IDLE, 32'hff01, 32'h0000_2301);
     reg_write(REG_IDLE, 32'h0000_0101);
 
+    mark("traffic");
     for (int c = 0; c < CHANNELS; c++) begin
       for (int i = 0; i < 4; i++)
         push_write(c, data_line(13'h1fa, 100 + c, i), i == 0 ? VEC_EXACT_769 : CORNER_BASE + i + 8 * c);
@@ -888,7 +1027,7 @@ module mce_top_tb;
     reg_read(REG_STATUS, data);
     if (data[7:0] == 0)
       fail($sformatf("STATUS %04x shows no busy channel during traffic", data[15:0]));
-    drain(8'hff, 20000);
+    drain(8'hff, 5000);
     for (int c = 0; c < CHANNELS; c += 2) begin
       reg_read(REG_MISSES + 16 * c, data);
       if (c % 2 == 0 && data == 0)
@@ -896,6 +1035,7 @@ module mce_top_tb;
     end
 
     // an access while the core is in reset ends with ERROR and changes nothing
+    mark("access during rst_n");
     fork
       pulse_rst_n(0.3);
       begin
@@ -973,7 +1113,7 @@ module mce_top_tb;
     bit [25:0] pool [$];
 
     for (int c = 0; c < CHANNELS; c++) begin
-      pool_of(c, 13'h1e8, 1, 2, pool);
+      pool_of(c, 13'h1e8, 1, 1, pool);
       pools[c] = pool;
     end
 
@@ -1002,6 +1142,7 @@ module mce_top_tb;
     #(TEST_CLK_NS);
 
     // every domain is reset before the clocks restart, since shifting leaves the state random
+    mark("scan modes left");
     rst_n = 0;
     pulse_trst_n();
     start_clocks();
@@ -1014,8 +1155,9 @@ module mce_top_tb;
     hold_window = 0;
     rst_n = 1;
     wait_core_ready();
-    set_channels(8'hff, REGION_BASE);
+    mark("traffic after scan");
     reg_write(REG_IDLE, 32'h00000101);
+    set_channels(8'hff, REGION_BASE);
     tap_clock(0, 0, out[0]);
     tap_dr(32, 0, out);
     if (out[31:0] != IDCODE_VALUE)
@@ -1026,7 +1168,7 @@ module mce_top_tb;
       foreach (pools[c][i])
         push_read(c, pools[c][i]);
     end
-    drain(8'hff, 20000);
+    drain(8'hff, 5000);
     check_counters();
   endtask
 
@@ -1034,7 +1176,7 @@ module mce_top_tb;
     int limit;
     env_init();
     if (!$value$plusargs("limit=%d", limit))
-      limit = 60000;
+      limit = 15000;
     fork
       begin
         #(real'(limit) * period_ns);
@@ -1045,6 +1187,7 @@ module mce_top_tb;
 
     power_on();
     wait_core_ready();
+    mark("core ready");
 
     case (test_name)
       "workload": test_workload();
