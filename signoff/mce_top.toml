@@ -1,8 +1,9 @@
 include = ["signoff/mce_top.limits.toml", "signoff/mce_top.bumps.toml"]
 design = "designs/mce_top.json"
 
-# the coverage build of the top with its eight partitions outlasts the one-hour time-out
-patience = 3
+# the design rule check of the merged layout of eight partitions may outlast the one-hour time-out; the
+# coverage build of the whole top did not end within three (its figure stands in signoff/pending)
+patience = 2
 
 # CI points layout at the placed database, as in -D layout=build/mce_top/3_4_detail_place
 [vars]
