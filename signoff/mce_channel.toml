@@ -1,12 +1,13 @@
 include = "signoff/mce_channel.limits.toml"
 design = "designs/mce_channel.json"
 
-# CI points layout at the placed database, as in -D layout=build/mce_channel/3_4_detail_place
+# the build folder and the layout judged; -D build=... reads another build, -D layout=... another stage
 [vars]
-layout = "build/mce_channel/6_final"
+build = "build"
+layout = "$build/mce_channel/6_final"
 
 [files]
-synth = "build/mce_channel/1_synth.v"
+synth = "$build/mce_channel/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

@@ -5,12 +5,13 @@ design = "designs/mce_top.json"
 # coverage build of the whole top did not end within three (its figure stands in signoff/pending)
 patience = 2
 
-# CI points layout at the placed database, as in -D layout=build/mce_top/3_4_detail_place
+# the build folder and the layout judged; -D build=... reads another build, -D layout=... another stage
 [vars]
-layout = "build/mce_top/6_final"
+build = "build"
+layout = "$build/mce_top/6_final"
 
 [files]
-synth = "build/mce_top/1_synth.v"
+synth = "$build/mce_top/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -58,9 +59,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "mce_channel"
-lef = "build/mce_channel/routed_views/mce_channel.lef"
-gds = "build/mce_channel/6_final.gds"
-lib = { slow = "build/mce_channel/routed_views/mce_channel_slow.lib", typical = "build/mce_channel/routed_views/mce_channel_typical.lib", fast = "build/mce_channel/routed_views/mce_channel_fast.lib" }
+lef = "$build/mce_channel/routed_views/mce_channel.lef"
+gds = "$build/mce_channel/6_final.gds"
+lib = { slow = "$build/mce_channel/routed_views/mce_channel_slow.lib", typical = "$build/mce_channel/routed_views/mce_channel_typical.lib", fast = "$build/mce_channel/routed_views/mce_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
