@@ -6,8 +6,8 @@ EQUIVALENCE_LEVELS ?= mce_channel mce_top
 space := $(subst ,, )
 
 # the last netlist that the flow builds in CI at each level
-EQUIVALENCE_STAGE_mce_channel ?= 3_place
-EQUIVALENCE_STAGE_mce_top ?= 3_place
+EQUIVALENCE_STAGE_mce_channel ?= 6_final
+EQUIVALENCE_STAGE_mce_top ?= 6_final
 
 # wall budget of each proof; the proofs end in 20 to 90 s and the cases in 4 to 9 minutes
 EQUIVALENCE_WALL_S_mce_channel ?= 300
