@@ -10,10 +10,28 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set corners {slow fast}
 
+# partition insertion delay by corner, measured on its routed views
+foreach report $::env(PARTITION_CLOCK_REPORTS) {
+  regexp {partition_clock_([a-z]+)\.txt$} $report -> corner
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {insertion ([0-9.]+)} $text -> value]} {
+    error "no insertion delay in $report"
+  }
+  set insertion($corner) $value
+}
+foreach corner $corners {
+  if {![info exists insertion($corner)]} {
+    error "no partition insertion delay for the $corner corner"
+  }
+  puts [format "cts: partition insertion delay %.1f ps at the %s corner" $insertion($corner) $corner]
+}
+
 # midway between early and late arrival of the rising clock at a pin
 proc clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no clock arrival at [get_full_name $pin] ($corner)"
   }
   expr {($early + $late) / 2.0}
@@ -22,6 +40,9 @@ proc clock_arrival {pin corner} {
 proc place_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -34,170 +55,508 @@ proc clock_net {name} {
   return $net
 }
 
-# partition clock pins wait outside the register tree
+proc micron_xy {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# core root and partitions
 set core_mux [$block findInst $::env(CORE_CLOCK_MUX)]
 if {$core_mux eq "NULL"} {
   error "no core clock multiplexer $::env(CORE_CLOCK_MUX)"
 }
 set core_net [[$core_mux findITerm Y] getNet]
-set partition_pins {}
-foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend partition_pins $iterm
+set partitions {}
+foreach inst [find_insts $::env(PARTITION_PATTERN)] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+  set box [$inst getBBox]
+  lappend partitions [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $inst]
+}
+set partitions [lsort -real -index 0 $partitions]
+if {[llength $partitions] != $::env(PARTITION_COUNT)} {
+  error "[llength $partitions] partitions, not $::env(PARTITION_COUNT)"
+}
+set half_channel [expr {$::env(PARTITION_CHANNEL) / 2.0}]
+
+# the strip or column that a cell stands in: west, or a channel with its side
+proc cell_group {inst} {
+  global partitions half_channel
+  lassign [micron_xy $inst] x y
+  if {$x < [lindex $partitions 0 0] - $half_channel} {
+    return west
+  }
+  set index 0
+  foreach partition $partitions {
+    lassign $partition x1 y1 x2 y2
+    if {$x < $x2 + $half_channel || $index == [llength $partitions] - 1} {
+      return [list [expr {$y > ($y1 + $y2) / 2.0 ? "north" : "south"}] $index]
+    }
+    incr index
   }
 }
-if {[llength $partition_pins] != $::env(PARTITION_COUNT)} {
-  error "[llength $partition_pins] partition clock pins on [$core_net getName], not $::env(PARTITION_COUNT)"
-}
-foreach iterm $partition_pins {
-  $iterm disconnect
-}
-puts "cts: [llength $partition_pins] partition clock pins held out of the register tree"
 
-# register trees of clk, hclk and tck
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+# sinks of the core root by group; the enable register beside each partition pin goes with the pin
+set sinks {}
+set pin_count 0
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set index [lsearch -index 4 $partitions $inst]
+    dict lappend sinks [list pin $index] $iterm
+    incr pin_count
+    continue
+  }
+  set group [cell_group $inst]
+  if {[string match $::env(PARTITION_ENABLE_CELLS) [$inst getName]]} {
+    set group [list pin [lindex $group 1]]
+  }
+  dict lappend sinks $group $iterm
+}
+if {$pin_count != $::env(PARTITION_COUNT)} {
+  error "$pin_count partition clock pins on [$core_net getName], not $::env(PARTITION_COUNT)"
+}
+dict for {group iterms} $sinks {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+puts "cts: [llength [dict keys $sinks]] sink groups on [$core_net getName]"
+
+# repeated wire between two points, returning the net at the far end; inverters repeat it, and each
+# net's polarity is kept so that every leaf can be set upright
+set trunk_nets {}
+set trunk_cells {}
+set trunk_count 0
+set inverted {}
+proc repeated_leg {from_net x0 y0 x1 y1} {
+  global trunk_count trunk_nets trunk_cells inverted
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_STEP))))}]
+  set net $from_net
+  set polarity [expr {[dict exists $inverted [$net getName]] ? [dict get $inverted [$net getName]] : 0}]
+  for {set i 1} {$i <= $steps} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+    set cell [place_cell $::env(CLOCK_TRUNK_INVERTER) clock_trunk_[incr trunk_count] $x $y]
+    lappend trunk_cells $cell
+    [$cell findITerm A] connect $net
+    set net [clock_net clknet_trunk_$trunk_count]
+    [$cell findITerm Y] connect $net
+    lappend trunk_nets [$net getName]
+    set polarity [expr {1 - $polarity}]
+  }
+  dict set inverted [$net getName] $polarity
+  return $net
+}
+
+# the last repeater ahead of an inverted leaf becomes a buffer
+proc upright {net} {
+  global inverted
+  if {![dict get $inverted [$net getName]]} return
+  set driver [[$net getFirstOutput] getInst]
+  $driver swapMaster [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  dict set inverted [$net getName] 0
+}
+
+# a buffer at a point that drives a new net
+proc tap_driver {name from_net x y} {
+  global trunk_cells
+  set cell [place_cell $::env(CLOCK_TRUNK_BUFFER) $name $x $y]
+  lappend trunk_cells $cell
+  [$cell findITerm A] connect $from_net
+  set net [clock_net clknet_$name]
+  [$cell findITerm Y] connect $net
+  return $net
+}
+
+# H-tree: binary legs from a node at the middle of the leaves' span, so that every leaf lies behind
+# the same number of buffers and the same length of wire
+proc binary_legs {net x y leaves side} {
+  global leaf_nets
+  set half [expr {[llength $leaves] / 2}]
+  foreach part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] {
+    if {[llength $part] == 1} {
+      lassign [lindex $part 0] leaf_x index
+      set leaf [repeated_leg $net $x $y $leaf_x $y]
+      upright $leaf
+      dict set leaf_nets [list $side $index] $leaf
+      continue
+    }
+    set middle [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
+    binary_legs [repeated_leg $net $x $y $middle $y] $middle $y $part $side
+  }
+}
+
+# Trunks from a root buffer beside the multiplexer: east along the south strip to the middle of the
+# row, and up the west column and east along the north strip. Cells can't stand in the channels,
+# whose rows the partitions' halos cut, so the north slices take a buffered trunk of their own and
+# not an unbuffered leg up a channel.
+lassign [micron_xy $core_mux] mux_x mux_y
+set root_x [expr {$mux_x + 3.0}]
+set root [place_cell $::env(CLOCK_TRUNK_BUFFER) clock_trunk_root $root_x $mux_y]
+lappend trunk_cells $root
+[$root findITerm A] connect $core_net
+set root_net [clock_net clknet_trunk_root]
+[$root findITerm Y] connect $root_net
+lappend trunk_nets [$root_net getName]
+
+set leaves {}
+set index 0
+foreach partition $partitions {
+  set pin [lindex [dict get $sinks [list pin $index]] 0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lappend leaves [list [expr {$pin_x / double($dbu)}] $index]
+  set pin_at($index) [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  incr index
+}
+set centre [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2.0}]
+lassign [core_box] core_lx core_ly core_ux core_uy
+set south_y $::env(CLOCK_TRUNK_Y)
+set north_y [expr {$core_uy - $::env(CLOCK_TRUNK_Y)}]
+set leaf_nets {}
+foreach side {south north} y [list $south_y $north_y] {
+  set net [repeated_leg $root_net $root_x $mux_y $root_x $y]
+  binary_legs [repeated_leg $net $root_x $y $centre $y] $centre $y $leaves $side
+}
+puts "cts: trunks and H-trees of $trunk_count repeaters ($::env(CLOCK_TRUNK_INVERTER), a leaf's last upright $::env(CLOCK_TRUNK_BUFFER)) to [dict size $leaf_nets] leaves"
+
+# taps under each leaf: the partition pin with its enable register beside it, and the slices
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [micron_xy [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+set tap_nets {}
+set group_driver {}
+foreach partition $partitions {
+  lassign $partition x1 y1 x2 y2 inst
+  set index [lsearch -index 4 $partitions $inst]
+  lassign $pin_at($index) pin_x pin_y
+
+  set net [tap_driver clock_pin_$index [dict get $leaf_nets [list south $index]] $pin_x [expr {$y1 - 2.0}]]
+  foreach iterm [dict get $sinks [list pin $index]] {
+    $iterm connect $net
+  }
+  dict set group_driver [list pin $index] clock_pin_$index
+
+  foreach side {south north} {
+    if {![dict exists $sinks [list $side $index]]} continue
+    lassign [centroid [dict get $sinks [list $side $index]]] x y
+    set net [tap_driver clock_${side}_$index [dict get $leaf_nets [list $side $index]] $x $y]
+    foreach iterm [dict get $sinks [list $side $index]] {
+      $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+    dict set group_driver [list $side $index] clock_${side}_$index
+  }
+}
+
+# the west column's registers hang on the first leaf, whose leg back west is short
+if {[dict exists $sinks west]} {
+  lassign [centroid [dict get $sinks west]] x y
+  set net [repeated_leg [dict get $leaf_nets {south 0}] [lindex $leaves 0 0] $south_y $x $south_y]
+  set net [repeated_leg $net $x $south_y $x $y]
+  upright $net
+  set net [tap_driver clock_west $net $x $y]
+  foreach iterm [dict get $sinks west] {
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  dict set group_driver west clock_west
+}
+puts "cts: [llength $tap_nets] taps for the register trees"
+
+# register trees under the taps, behind every gate, and the hclk and tck trees
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    lappend found [$out getName] {*}[gated_nets $out]
+  }
+  return $found
+}
+set tree_nets {}
+foreach name $tap_nets {
+  lappend tree_nets $name {*}[gated_nets [$block findNet $name]]
+}
+# The hclk and tck trees get a root buffer of their own, so that they can be balanced against the
+# core tree: in shift every root runs on test_clk, and words that cross between the domains are then
+# timed as paths of one clock.
+set root_index 0
+foreach mux $::env(FUNCTION_CLOCK_MUXES) {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} {
+    error "no clock multiplexer $mux"
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  lassign [micron_xy $inst] x y
+  set name clock_root_[incr root_index]
+  set root_net [tap_driver $name $net [expr {$x + 3.0}] $y]
+  foreach iterm $loads {
+    $iterm connect $root_net
+  }
+  dict set group_driver [list root $root_index] $name
+  lappend tree_nets [$root_net getName] {*}[gated_nets $root_net]
+}
+puts "cts: trees on [llength $tree_nets] nets"
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
-foreach corner $corners {
-  set register_arrival($corner) [mean_clock_arrival clk $corner]
-  puts [format "cts: top registers' mean arrival at %s %.1f ps" $corner $register_arrival($corner)]
-}
 
-# partition trunk: from a root buffer beside the multiplexer along the south strip to the middle of the
-# row, then a binary tree of equal legs to the eight clock pins, with a leaf buffer under each pin
-set trunk_y $::env(CLOCK_TRUNK_Y)
-set leg_step $::env(CLOCK_TRUNK_STEP)
-set buffer $::env(CLOCK_TRUNK_BUFFER)
-set trunk_nets {}
-set pins_by_x {}
-foreach iterm $partition_pins {
-  lassign [$iterm getAvgXY] found x y
-  lappend pins_by_x [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
-}
-set pins_by_x [lsort -real -index 0 $pins_by_x]
-
-lassign [$core_mux getLocation] mux_x mux_y
-set root_x [expr {$mux_x / double($dbu) + 3.0}]
-set root_y [expr {$mux_y / double($dbu)}]
-set root [place_cell $buffer clock_trunk_root $root_x $root_y]
-[$root findITerm A] connect $core_net
-
-# a repeated wire between two points, leaving the net that arrives at the far end
-set trunk_count 0
-proc repeated_leg {from_net x0 y0 x1 y1} {
-  global trunk_count trunk_nets leg_step buffer
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / $leg_step)))}]
-  set net $from_net
-  for {set i 1} {$i <= $steps} {incr i} {
-    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
-    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
-    set cell [place_cell $buffer clock_trunk_[incr trunk_count] $x $y]
-    [$cell findITerm A] connect $net
-    set net [clock_net clknet_trunk_$trunk_count]
-    [$cell findITerm Y] connect $net
-    lappend trunk_nets [$net getName]
-  }
-  return $net
-}
-
-# binary legs over a sorted list of pins, from a node at the middle of their span; every pin then
-# lies behind the same number of buffers and the same length of wire
-proc binary_legs {net x pins} {
-  global trunk_y
-  set half [expr {[llength $pins] / 2}]
-  foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
-    if {[llength $part] == 1} {
-      lassign [lindex $part 0] pin_x pin_y iterm
-      set leaf_net [repeated_leg $net $x $trunk_y $pin_x [expr {$pin_y - 3.0}]]
-      $iterm connect $leaf_net
+# registers under a net, through buffers, inverters and gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp $::env(REGISTER_MASTERS) [$master getName]]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
       continue
     }
-    set middle [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
-    set child [repeated_leg $net $x $trunk_y $middle $trunk_y]
-    binary_legs $child $middle $part
-  }
-}
-
-set root_net [clock_net clknet_trunk_root]
-[$root findITerm Y] connect $root_net
-lappend trunk_nets [$root_net getName]
-set centre [expr {([lindex $pins_by_x 0 0] + [lindex $pins_by_x end 0]) / 2.0}]
-set corner_net [repeated_leg $root_net $root_x $root_y $root_x $trunk_y]
-set centre_net [repeated_leg $corner_net $root_x $trunk_y $centre $trunk_y]
-binary_legs $centre_net $centre $pins_by_x
-puts "cts: partition trunk of $trunk_count buffers ($buffer)"
-
-# the registers' mean less the partition's own insertion delay, against the pins' mean arrival
-proc partition_offsets {} {
-  global partition_pins corners register_arrival
-  foreach corner $corners {
-    set sum 0.0
-    foreach iterm $partition_pins {
-      set sum [expr {$sum + [clock_arrival [get_pins [[$iterm getInst] getName]/clk] $corner]}]
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[registers_below [$out getNet]]
+      }
     }
-    set mean [expr {$sum / [llength $partition_pins]}]
-    dict set offsets $corner [expr {$register_arrival($corner) - $::env(PARTITION_CLOCK_LATENCY_[string toupper $corner]) - $mean}]
   }
-  return $offsets
+  return $found
 }
 
-# a delay buffer after the driver of a net, taking over every load but those of the cells named
-set delay_count 0
-proc delay_after {net keep x y} {
-  global delay_count
-  set cell [place_cell $::env(CLOCK_DELAY_BUFFER) clock_delay_[incr delay_count] $x $y]
-  set late [clock_net clknet_delay_$delay_count]
+# Leaf nets: each net that drives register clock pins, with its registers. The tree builder gives
+# every gated net its own tree and does not balance them, so registers behind one or two gates came
+# 50 and 90 ps after the ungated ones of the same tap. Each leaf net whose registers are early gets
+# delay cells after its driver, for its registers alone, until it meets the tap's latest leaf.
+proc leaf_nets {net} {
+  set found {}
+  set registers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $keep} continue
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp $::env(REGISTER_MASTERS) [$master getName]]} {
+      lappend registers $iterm
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[leaf_nets [$out getNet]]
+      }
+    }
+  }
+  if {[llength $registers]} {
+    lappend found [list $net $registers]
+  }
+  return $found
+}
+
+proc mean_arrival {iterms corners} {
+  set step [expr {max(1, [llength $iterms] / 4)}]
+  set sum 0.0
+  set count 0
+  foreach corner $corners {
+    for {set i 0} {$i < [llength $iterms]} {incr i $step} {
+      set iterm [lindex $iterms $i]
+      set sum [expr {$sum + [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+# a delay cell after a net's driver that takes over the registers named
+set delay_count 0
+set delay_cells {}
+proc delay_registers {net registers} {
+  global delay_count delay_cells
+  lassign [micron_xy [[$net getFirstOutput] getInst]] x y
+  set cell [place_cell $::env(CLOCK_DELAY_BUFFER) clock_delay_[incr delay_count] [expr {$x + 0.5}] $y]
+  lappend delay_cells $cell
+  set late [clock_net clknet_delay_$delay_count]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $late
+  foreach iterm $registers {
     $iterm disconnect
     $iterm connect $late
   }
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $late
   return $late
 }
 
-# whichever side is early gets delay buffers at its root until the offset is within the tolerance at
-# the corner named
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![get_property [$pin instance] is_macro]} {
-    set reference $pin
-    break
-  }
-}
-estimate_parasitics -placement
-foreach corner $corners {
-  set reference_arrival($corner) [clock_arrival $reference $corner]
-}
-set offsets [partition_offsets]
-puts "cts: partition pins early by the registers' mean less their insertion delay: $offsets"
-set register_side $core_net
-set partition_side $root_net
-for {set round 0} {$round < $::env(CLOCK_DELAY_LIMIT)} {incr round} {
-  set offset [dict get $offsets $::env(CLOCK_BALANCE_CORNER)]
-  if {abs($offset) <= $::env(CLOCK_BALANCE_TOLERANCE)} break
-  if {$offset > 0} {
-    set partition_side [delay_after $partition_side {} [expr {$root_x + 1.0}] [expr {$root_y - 1.0 - 0.27 * $delay_count}]]
-  } else {
-    set register_side [delay_after $register_side {clock_trunk_root} [expr {$root_x + 3.0}] [expr {$root_y + 1.0 + 0.27 * $delay_count}]]
-  }
+set leaf_delays 0
+if {$::env(CLOCK_LEAF_BALANCE)} {
   estimate_parasitics -placement
-  foreach corner $corners {
-    set now [clock_arrival $reference $corner]
-    set register_arrival($corner) [expr {$register_arrival($corner) + $now - $reference_arrival($corner)}]
-    set reference_arrival($corner) $now
-  }
-  set offsets [partition_offsets]
-  puts "cts: after $delay_count delay buffers: $offsets"
 }
-puts "cts: $delay_count delay buffers ($::env(CLOCK_DELAY_BUFFER)), final offsets $offsets"
+dict for {group name} $group_driver {
+  if {!$::env(CLOCK_LEAF_BALANCE) || [lindex $group 0] eq "pin"} continue
+  set leaves [leaf_nets [[[$block findInst $name] findITerm Y] getNet]]
+  if {[llength $leaves] < 2} continue
+  set arrival {}
+  foreach leaf $leaves {
+    lassign $leaf net registers
+    lappend arrival [mean_arrival $registers $::env(CLOCK_BALANCE_CORNERS)]
+  }
+  set latest_leaf [tcl::mathfunc::max {*}$arrival]
+  foreach leaf $leaves gap [lmap value $arrival { expr {$latest_leaf - $value} }] {
+    set count [expr {int(($gap - $::env(CLOCK_BALANCE_TOLERANCE) / 2.0) / $::env(CLOCK_LEAF_UNIT))}]
+    if {$count <= 0} continue
+    lassign $leaf net registers
+    for {set i 0} {$i < $count} {incr i} {
+      set net [delay_registers $net $registers]
+    }
+    incr leaf_delays $count
+  }
+}
+puts "cts: $leaf_delays delay cells even out the leaf nets under the taps"
 
-# wider and farther spaced trunk wires
+# each group's mean register arrival, less the arrival at its driver's input; a partition's
+# registers lie its insertion delay behind the pin
+set sample $::env(CLOCK_BALANCE_SAMPLE)
+dict for {group name} $group_driver {
+  set driver [$block findInst $name]
+  set input [get_pins $name/A]
+  if {[lindex $group 0] eq "pin"} {
+    set pins [list "[[lindex $partitions [lindex $group 1] 4] getName]/clk"]
+  } else {
+    set pins [registers_below [[$driver findITerm Y] getNet]]
+  }
+  set step [expr {max(1, [llength $pins] / $sample)}]
+  foreach corner $corners {
+    set sum 0.0
+    set count 0
+    for {set i 0} {$i < [llength $pins]} {incr i $step} {
+      set sum [expr {$sum + [clock_arrival [get_pins [lindex $pins $i]] $corner]}]
+      incr count
+    }
+    set below [expr {$sum / $count - [clock_arrival $input $corner]}]
+    if {[lindex $group 0] eq "pin"} {
+      set below [expr {$below + $insertion($corner)}]
+    }
+    dict set offset_below $group $corner $below
+  }
+}
+
+# a delay buffer ahead of a group's driver
+proc delay_before {name} {
+  global delay_count delay_cells
+  set driver [[ord::get_db_block] findInst $name]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [micron_xy $driver] x y
+  set cell [place_cell $::env(CLOCK_DELAY_BUFFER) clock_delay_[incr delay_count] [expr {$x - 0.5}] $y]
+  lappend delay_cells $cell
+  set late [clock_net clknet_delay_$delay_count]
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $late
+  $input connect $late
+}
+
+proc group_arrivals {corner} {
+  global group_driver offset_below
+  set arrivals {}
+  dict for {group name} $group_driver {
+    dict set arrivals $group [expr {[clock_arrival [get_pins $name/A] $corner] + [dict get $offset_below $group $corner]}]
+  }
+  return $arrivals
+}
+
+# Delay buffers go ahead of each group's driver until its registers meet the latest group within the
+# tolerance. Each group's unit starts a little over one buffer's delay, so that no group passes the
+# latest, and then follows what its buffers gave.
+dict for {group name} $group_driver {
+  dict set unit $group $::env(CLOCK_DELAY_UNIT)
+}
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+foreach corner $corners {
+  set arrivals($corner) [group_arrivals $corner]
+  set latest($corner) [tcl::mathfunc::max {*}[dict values $arrivals($corner)]]
+  set line [format "cts: before balancing at %s, latest group %.1f ps, others behind by" $corner $latest($corner)]
+  dict for {group arrival} $arrivals($corner) {
+    append line [format " %s %.1f" [join $group _] [expr {$latest($corner) - $arrival}]]
+  }
+  puts $line
+}
+
+# a group's gap is its mean over the corners named, against targets that stay at the latest groups'
+# first arrivals, so that a buffer past them never raises them; the hclk and tck roots meet the core
+# tree only in shift, whose hold is judged at the fast corner
+proc group_gap {group} {
+  global arrivals latest
+  set corners [expr {[lindex $group 0] eq "root" ? $::env(ROOT_BALANCE_CORNERS) : $::env(CLOCK_BALANCE_CORNERS)}]
+  set sum 0.0
+  foreach corner $corners {
+    set sum [expr {$sum + $latest($corner) - [dict get $arrivals($corner) $group]}]
+  }
+  expr {$sum / [llength $corners]}
+}
+set balance_corners [lsort -unique [concat $::env(CLOCK_BALANCE_CORNERS) $::env(ROOT_BALANCE_CORNERS)]]
+for {set round 0} {$round < $::env(CLOCK_DELAY_LIMIT)} {incr round} {
+  set added {}
+  dict for {group name} $group_driver {
+    set gap [group_gap $group]
+    if {$gap <= $tolerance} continue
+    set count [expr {max(1, int(($gap - $tolerance / 2.0) / [dict get $unit $group]))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_before $name
+    }
+    dict set added $group [list $count $gap]
+  }
+  if {![dict size $added]} break
+  estimate_parasitics -placement
+  foreach corner $balance_corners {
+    set arrivals($corner) [group_arrivals $corner]
+  }
+  dict for {group entry} $added {
+    lassign $entry count gap
+    set gain [expr {($gap - [group_gap $group]) / $count}]
+    dict set unit $group [expr {max(3.0, $gain)}]
+  }
+  puts [format "cts: balance round %d, %d delay buffers" $round [tcl::mathop::+ {*}[lmap {group entry} $added { lindex $entry 0 }]]]
+}
+
+foreach corner $corners {
+  set now [group_arrivals $corner]
+  set last [tcl::mathfunc::max {*}[dict values $now]]
+  set line [format "cts: %s corner, latest group %.1f ps, others behind by" $corner $last]
+  dict for {group arrival} $now {
+    append line [format " %s %.1f" [join $group _] [expr {$last - $arrival}]]
+  }
+  puts $line
+}
+puts "cts: $delay_count delay buffers ($::env(CLOCK_DELAY_BUFFER))"
+
+# trunks and delay cells stay as built, and the trunks take wider, farther spaced wires
+foreach cell [concat $trunk_cells $delay_cells] {
+  set_dont_touch [get_cells [$cell getName]]
+}
 if {$::env(CLOCK_TRUNK_NDR)} {
   create_ndr -name clock_trunk -width *2 -spacing *2
   foreach name $trunk_nets {
@@ -206,8 +565,12 @@ if {$::env(CLOCK_TRUNK_NDR)} {
   puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
 }
 
+estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+foreach corner $corners {
+  puts [format "cts: top registers' mean arrival at %s %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
 report_corners cts
 
 # port budgets follow the tree; slews, then setup and hold at both corners
@@ -218,13 +581,20 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# the kit's delay cells, which the platform bars with every weak cell, serve hold repair: one of them
+# stands for three or four buffers
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners functional
 
-# shift hold through the chains
+# Shift hold is only reported here. A repair with the shift constraints alone put delay cells on
+# words that cross from clk to hclk and tck, whose functional bound of one core period they then
+# broke by up to 650 ps. The functional mode's case analysis on the scan controls and the test
+# clock comes off first, since a later read of constraints adds to it.
+unset_case_analysis [get_ports {test_mode scan_en test_clk}]
+unset_case_analysis [get_ports {scan_in[*]}]
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_corners shift
 
 # the shift mode's case analysis stays loaded, so no timing is reported after this point

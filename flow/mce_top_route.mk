@@ -1,11 +1,12 @@
-.PHONY: cts-top grt-top route-top final-top gds-top routed-timing-top congestion-picture-top
+.PHONY: cts-top grt-top route-top final-top gds-top routed-timing-top routed-views-top congestion-picture-top
 
 # the stages below read these settings from the environment, like those of mce_top.mk
 LEVEL_VARIABLES += $(shell sed -n 's/^.*: private \([A-Z_0-9]*\) =.*/\1/p' flow/mce_top_route.mk | sort -u)
 
-# clock tree
+# clock tree: trunks and H-trees of inverters, register trees under their taps, delay cells that
+# balance each group against the partitions' own insertion delay
 $(TOP_DIR)/%: private CORE_CLOCK_MUX = u_clock_reset.u_core_clock_mux.u_mux
-$(TOP_DIR)/%: private CLOCK_WIRE_LAYER = M5
+$(TOP_DIR)/%: private CLOCK_WIRE_LAYER = M6
 $(TOP_DIR)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 $(TOP_DIR)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 $(TOP_DIR)/%: private CTS_CLUSTER_SIZE = 24
@@ -14,35 +15,61 @@ $(TOP_DIR)/%: private CTS_MAX_SKEW = 25
 $(TOP_DIR)/%: private CLOCK_TRUNK_Y = 9.0
 $(TOP_DIR)/%: private CLOCK_TRUNK_STEP = 100
 $(TOP_DIR)/%: private CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+$(TOP_DIR)/%: private CLOCK_TRUNK_INVERTER = INVx11_ASAP7_75t_SL
 $(TOP_DIR)/%: private CLOCK_TRUNK_NDR = 1
-$(TOP_DIR)/%: private CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-$(TOP_DIR)/%: private CLOCK_DELAY_LIMIT = 40
-$(TOP_DIR)/%: private CLOCK_BALANCE_TOLERANCE = 10
-$(TOP_DIR)/%: private CLOCK_BALANCE_CORNER = slow
-# mean register arrival behind the routed partition's clk pin, by corner
-$(TOP_DIR)/%: private PARTITION_CLOCK_LATENCY_SLOW = 236
-$(TOP_DIR)/%: private PARTITION_CLOCK_LATENCY_FAST = 160
+$(TOP_DIR)/%: private FUNCTION_CLOCK_MUXES = u_clock_reset.u_ahb_clock_mux.u_mux u_clock_reset.u_tap_clock_mux.u_mux
+# the enable register of each partition's root gate takes the partition pin's early clock
+$(TOP_DIR)/%: private PARTITION_ENABLE_CELLS = *u_idle_controller.channel*root_enable_q*
+$(TOP_DIR)/%: private REGISTER_MASTERS = ^(DFF|SDF|DLL|DHL)
+$(TOP_DIR)/%: private CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+$(TOP_DIR)/%: private CLOCK_DELAY_UNIT = 20
+# Leaf nets behind gates are evened out only on request: it took the spread under a tap from 90 to
+# 25 ps for 4,638 delay cells, but the global route then missed setup by 60 ps (TNS -276 ns) and
+# left one congested edge
+$(TOP_DIR)/%: private CLOCK_LEAF_BALANCE = 0
+$(TOP_DIR)/%: private CLOCK_LEAF_UNIT = 13
+$(TOP_DIR)/%: private CLOCK_DELAY_LIMIT = 16
+$(TOP_DIR)/%: private CLOCK_BALANCE_TOLERANCE = 8
+$(TOP_DIR)/%: private CLOCK_BALANCE_CORNERS = slow fast
+$(TOP_DIR)/%: private ROOT_BALANCE_CORNERS = fast
+$(TOP_DIR)/%: private HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+$(TOP_DIR)/%: private CLOCK_BALANCE_SAMPLE = 40
+# the partition's insertion delay behind its clk pin, read from its routed views at each corner
+$(TOP_DIR)/%: private PARTITION_CLOCK_REPORTS = $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt
 $(TOP_DIR)/%: private HOLD_SLACK_MARGIN = 10
+$(TOP_DIR)/%: private HOLD_BUFFER_PERCENT = 40
 $(TOP_DIR)/%: private SHIFT_SDC_FILE = sdc/mce_top/shift.sdc
 
 # routing
-$(TOP_DIR)/%: private GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.05 M4 0 M6 0
+# M2 and M3 keep no reserve: in the strips the via stacks under each M7 strap leave one to three M3
+# tracks a gcell, and a reserve of 5% there left 42 edges over
+$(TOP_DIR)/%: private GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0 M3 0 M4 0 M6 0
 $(TOP_DIR)/%: private GLOBAL_ROUTE_ITERATIONS = 100
-# congested gcell edges that the detailed router is left to resolve; none in a finished run. The
-# top leaves up to 200, since the hold buffers of its long register tree crowd the south strip
-# (66 edges on M2 and M3 in the first routed run, which detailed routing cleared there, but not in a
-# clean rebuild)
-$(TOP_DIR)/%: private GLOBAL_ROUTE_OVERFLOW_LIMIT = 200
+# congested gcell edges that the detailed router would be left to resolve
+$(TOP_DIR)/%: private GLOBAL_ROUTE_OVERFLOW_LIMIT = 0
 $(TOP_DIR)/%: private CONGESTION_INSTANCES = *u_pc_r*_slice*
 $(TOP_DIR)/%: private CONGESTION_MARGIN = 5
+# the first call of the router on the top stopped at 1,137 violations in the west half of the south strip,
+# where the count fell too slowly; a second call gets this budget for further starts
+$(TOP_DIR)/%: private DETAIL_ROUTE_TIME_LIMIT = 1500
 $(TOP_DIR)/%: private FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach size,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(size)_ASAP7_75t_$(vt)))
 
-$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_NDR CLOCK_DELAY_BUFFER CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNER PARTITION_CLOCK_LATENCY_SLOW PARTITION_CLOCK_LATENCY_FAST HOLD_SLACK_MARGIN SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
+$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_INVERTER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS ROOT_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 cts-top: $(TOP_DIR)/4_cts.odb
+
+# insertion delay of the routed partition, one corner a session
+$(TOP_DIR)/reports/partition_clock_%.txt: $(CHANNEL_DIR)/routed_views/mce_channel_%.spef $(CHANNEL_DIR)/routed_views/mce_channel.v \
+  $(CHANNEL_VIEWS)/sdc/$(notdir $(CHANNEL_SDC)) flow/mce_top_partition_clock.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@$(level_environment) LIB_FILES='$(call corner_libs,$(view_corner_$*))' PARTITION_MACRO_LEFS='$(MACRO_LEFS)' \
+	  PARTITION_MACRO_LIBS='$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib' PARTITION_NETLIST=$(CHANNEL_DIR)/routed_views/mce_channel.v \
+	  PARTITION_SPEF=$(CHANNEL_DIR)/routed_views/mce_channel_$*.spef PARTITION_SDC=$(CHANNEL_VIEWS)/sdc/func.sdc CLOCK_REPORT=$@ \
+	  $(LAYOUT_RUN) flow/mce_top_partition_clock.tcl > $(TOP_DIR)/logs/partition_clock_$*.log 2>&1 || { tail -30 $(TOP_DIR)/logs/partition_clock_$*.log; exit 1; }
+	@echo "partition clock at the $* corner: $$(cat $@)"
 
 # global route, detailed route and fill
 $(eval $(call layout_stage,$(TOP_DIR),5_1_grt,flow/mce_top_global_route.tcl,$(TOP_DIR)/4_cts.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_1_grt.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
-$(eval $(call layout_stage,$(TOP_DIR),5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS))
+$(eval $(call layout_stage,$(TOP_DIR),5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT))
 $(eval $(call layout_stage,$(TOP_DIR),6_final,flow/final.tcl,$(TOP_DIR)/5_2_route.odb $(wildcard sdc/mce_top/*.sdc),FILL_CELLS TAP_CELL_NAME))
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
@@ -66,8 +93,8 @@ $(TOP_DIR)/pictures/5_1_grt_congestion.png: $(TOP_DIR)/5_1_grt.odb flow/congesti
 	@grep '^congestion:' $(TOP_DIR)/logs/5_1_grt_congestion_map.log
 	@$(PYTHON_EXE) flow/congestion_picture.py $(TOP_DIR)/reports/5_1_grt_congestion_map.csv $@
 
-# routed timing with extracted parasitics: functional setup at the slow corner and hold at the fast one
-TOP_ROUTED_TIMING = func_slow func_fast
+# routed timing with extracted parasitics, one session for each mode and corner
+TOP_ROUTED_TIMING = $(foreach mode,$(ROUTED_TIMING_MODES),$(foreach corner,$(ROUTED_TIMING_CORNERS),$(mode)_$(corner)))
 routed-timing-top: $(foreach run,$(TOP_ROUTED_TIMING),$(TOP_DIR)/reports/6_final_timing_$(run).txt)
 
 $(TOP_DIR)/reports/6_final_timing_%.txt: $(TOP_DIR)/6_final.odb flow/routed_timing.tcl $(wildcard sdc/mce_top/*.sdc)
@@ -79,3 +106,40 @@ $(TOP_DIR)/reports/6_final_timing_%.txt: $(TOP_DIR)/6_final.odb flow/routed_timi
 	  TIMING_SDC=$(dir $(TOP_SDC))$$mode.sdc $(LAYOUT_RUN) flow/routed_timing.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	@mv $@.log $@
 	@echo "$*: $$(grep -E '^routed:' $@ | tr '\n' ' ')"
+
+# hand-off views of the routed top: abstract, timing model and parasitics a corner a session, the
+# netlist, and the constraints of each mode as read on the routed layout
+TOP_ROUTED_VIEWS = $(TOP_DIR)/routed_views
+TOP_VIEW_MODES = func shift capture bist
+routed-views-top: $(TOP_ROUTED_VIEWS)/mce_top.lef $(TOP_ROUTED_VIEWS)/mce_top.v \
+  $(foreach corner,$(ROUTED_VIEW_CORNERS),$(TOP_ROUTED_VIEWS)/mce_top_$(corner).lib $(TOP_ROUTED_VIEWS)/mce_top_$(corner).spef) \
+  $(foreach mode,$(TOP_VIEW_MODES),$(TOP_ROUTED_VIEWS)/mce_top_$(mode).sdc)
+
+$(TOP_ROUTED_VIEWS)/mce_top.lef: $(TOP_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@$(level_environment) VIEW=lef VIEW_STAGE=6_final VIEW_DIR=$(@D) $(LAYOUT_RUN) flow/views.tcl > $(TOP_DIR)/logs/routed_views_lef.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/routed_views_lef.log; exit 1; }
+
+$(TOP_ROUTED_VIEWS)/mce_top.v: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	@cp $(TOP_DIR)/6_final.v $@
+
+# the timing views read constraints without set_driving_cell, which would count the clock port's
+# driver into every arc
+$(TOP_ROUTED_VIEWS)/sdc/func.sdc: $(wildcard sdc/mce_top/*.sdc)
+	@mkdir -p $(@D)
+	@for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(TOP_ROUTED_VIEWS)/mce_top_%.spef: $(TOP_ROUTED_VIEWS)/mce_top_%.lib
+	@test -s $@
+
+$(TOP_ROUTED_VIEWS)/mce_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_ROUTED_VIEWS)/sdc/func.sdc flow/views.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@$(level_environment) VIEW=$* VIEW_STAGE=6_final VIEW_DIR=$(@D) VIEW_SDC=$(TOP_ROUTED_VIEWS)/sdc/func.sdc \
+	  LIB_FILES='$(call corner_libs,$(view_corner_$*))' ADDITIONAL_LIBS='$(MACRO_LIB_FILES) $(CHANNEL_DIR)/routed_views/mce_channel_$*.lib' \
+	  $(LAYOUT_RUN) flow/views.tcl > $(TOP_DIR)/logs/routed_views_$*.log 2>&1 || { tail -30 $(TOP_DIR)/logs/routed_views_$*.log; exit 1; }
+
+$(TOP_ROUTED_VIEWS)/mce_top_%.sdc: $(TOP_DIR)/6_final.odb $(TOP_ROUTED_VIEWS)/mce_top_slow.spef flow/mce_top_mode_sdc.tcl $(wildcard sdc/mce_top/*.sdc)
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@$(level_environment) MODE_SDC=$(dir $(TOP_SDC))$*.sdc MODE_SPEF=$(TOP_ROUTED_VIEWS)/mce_top_slow.spef OUTPUT_SDC=$@ \
+	  $(LAYOUT_RUN) flow/mce_top_mode_sdc.tcl > $(TOP_DIR)/logs/routed_views_$*_sdc.log 2>&1 || { tail -30 $(TOP_DIR)/logs/routed_views_$*_sdc.log; exit 1; }
