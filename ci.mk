@@ -4,10 +4,9 @@ SIGNOFF_WORK = $(BUILD)/signoff-work
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_LEVELS = mce_channel mce_top
 
-# the flow as far as it goes at each level; a later stage joins this list once it exists. The top's
-# routing (routed-timing-top gds-top) stays out until its detailed route ends clean on every build:
-# one left 1,371 violations where an earlier one had ended with none
-CI_FLOW_TARGETS ?= timing-channel routed-timing-channel gds-channel routed-views-channel congestion-picture-channel timing-top
+# both levels through detailed routing, fill and the GDS merge, with routed timing and hand-off views
+CI_FLOW_TARGETS ?= timing-channel routed-timing-channel gds-channel routed-views-channel congestion-picture-channel \
+  timing-top routed-timing-top gds-top routed-views-top congestion-picture-top
 
 # the last placed database of each level, as DEF
 CHANNEL_PLACED_DEF ?= $(CHANNEL_DIR)/3_4_detail_place.def
@@ -15,7 +14,7 @@ TOP_PLACED_DEF ?= $(TOP_DIR)/3_4_detail_place.def
 
 # the last layout of each level, as DEF
 CHANNEL_LAYOUT_DEF ?= $(CHANNEL_DIR)/6_final.def
-TOP_LAYOUT_DEF ?= $(TOP_PLACED_DEF)
+TOP_LAYOUT_DEF ?= $(TOP_DIR)/6_final.def
 
 # equivalence of the last netlist against the RTL, from tools/
 CI_EQUIVALENCE_TARGET ?= equivalence
@@ -86,15 +85,17 @@ ci-layout:
 	@status=0; \
 	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing -D layout=$(basename $(CHANNEL_LAYOUT_DEF)) \
 	  --out $(SIGNOFF_WORK)/ci/mce_channel.layout || status=1; \
-	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid -D layout=$(basename $(TOP_LAYOUT_DEF)) \
+	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing -D layout=$(basename $(TOP_LAYOUT_DEF)) \
 	  --out $(SIGNOFF_WORK)/ci/mce_top.layout || status=1; \
 	exit $$status
 
-# the project's own floorplan and scan check; a failing item passes CI only while signoff/pending lists it
+# the project's own floorplan and scan check on each placed level (a failing item passes CI only while
+# signoff/pending lists it), then on the routed layouts, where every item must pass
 ci-floorplan:
 	@status=0; \
 	$(CI_MAKE) floorplan-channel-check || status=1; \
 	$(CI_MAKE) floorplan-top-check || status=1; \
+	$(CI_MAKE) check-floorplan-final CHANNEL_DEF=$(CHANNEL_LAYOUT_DEF) TOP_DEF=$(TOP_LAYOUT_DEF) || status=1; \
 	exit $$status
 
 floorplan-channel-check: $(CHANNEL_DIR)/reports/floorplan_check.txt
@@ -145,7 +146,7 @@ $(TOP_DIR)/reports/bumps.toml: $(TOP_DIR)/2_floorplan.def scripts/bump_sources.t
 # signoff/pending lists slack/LEVEL/MODE_CORNER
 ROUTED_SLACK_SUMMARY = scripts/routed_slack.sh
 .PHONY: ci-slack slack-channel-check slack-top-check
-ci-slack: slack-channel-check
+ci-slack: slack-channel-check slack-top-check
 
 slack-channel-check: $(CHANNEL_DIR)/reports/routed_slack_check.txt
 	@grep -E '^(PASS|FAIL|slack check)' $<
