@@ -180,9 +180,14 @@ $(TOP_DIR)/pictures/%.png: $(TOP_DIR)/%.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 DEF=$(TOP_DIR)/$*.def PICTURE=$@ $(level_environment) openroad -exit -no_init -threads $(NUM_THREADS) flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # the readme's picture: the top's latest layout, drawn small
-README_PICTURE_STAGE ?= 3_place
-readme-picture: doc/images/mce_top_layout.png doc/images/mce_channel_congestion.png
+README_PICTURE_STAGE ?= 6_final
+readme-picture: doc/images/mce_top_layout.png doc/images/mce_channel_congestion.png doc/images/mce_top_congestion.png
 doc/images/mce_top_layout.png: $(TOP_DIR)/pictures/$(README_PICTURE_STAGE)_small.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the top's congestion at global route, the south strip among it
+doc/images/mce_top_congestion.png: $(TOP_DIR)/pictures/5_1_grt_congestion.png
 	@mkdir -p $(@D)
 	cp $< $@
 
