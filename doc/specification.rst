@@ -868,14 +868,15 @@ These wires cross the south strip at its west end:
 Settings and status already share the one pipelined register bus, rather than a bus for each channel, to keep this count down.
 The strip was set at 16 um when a partition had ten chains and about 260 wires crossed it, 60% of its M4 and M6 tracks.
 With 24 chains a partition the count exceeds the 437 tracks of a 16 um strip by 18 to 29%, and trial global routes overflowed by 3,197 tracks at 16 um and 314 to 401 at 24 um (run 008), so the strip is 24 um.
-The first routed top still left 66 gcell edges over at global route, mostly where the hold buffers of its long register clock tree crowd the strip, and the detailed router cleared them (run 011).
+The first routed top still left 66 gcell edges over at global route, mostly where the hold buffers of its long register clock tree crowd the strip (run 011).
+With no routing reserve on M2 and M3, where the via stacks under each M7 strap leave one to three M3 tracks a gcell, the global route of run 013 has no overflow (``doc/images/mce_top_congestion.png``).
 
 The north strip's width is set by its cells.
 A channel's two fabric slices hold 1,120 flops, which as scan flops of about 0.36 um\ :sup:`2` take about 410 um\ :sup:`2`.
 That is 29% of the 1,413 um\ :sup:`2` of strip above a partition and its channel, before the slices' multiplexers, clock gate and repeaters.
 At a placement density of 0.8 the slices stay beside their own partition (13,866 of 13,872 slice cells in run 004), while at 0.6 about 9% of them spill out of the strip.
 The west column's 30 um is planned, and its fill has not been measured.
-Both levels have been placed (run 005), and neither has been routed.
+Both levels are routed to GDS (runs 012 and 013).
 
 Power grid
 ----------
@@ -965,19 +966,26 @@ After the tree the port budgets are read again, so that they follow it, and setu
      - +10.0 ps, with 1,929 hold buffers
 
 These figures are the worst over the slow and fast corners, with clock wires estimated on M5.
-The tree has not been routed.
-The port-register window and each corner on its own were not checked, and the shift figures of that run are void.
+That tree had not been routed, and the shift figures of that run are void.
+Routed and extracted, the partition's mean register arrival is 248.0 ps at the slow corner and 162.7 ps at the fast one (run 012), and sign-off's clocks check, which holds the port registers to 30 ps of the mean at every corner, passes.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The planned tree runs from the core root multiplexer in the west column along a matched trunk in the south strip to the block's centre.
-A three-level H-tree runs from there, with horizontal legs in the strips and vertical legs in the channels, on double-width, double-spaced wires on M4 and above.
-Its eight leaves drive each partition's ``clk`` pin and the slice clusters of its channel.
-Each partition's pin is driven early by that partition's own mean register arrival, measured on the routed partition (236 ps at the slow corner and 160 ps at the fast one, run 011), so that partition and strip registers see the clock together.
+The core clock leaves the root multiplexer in the west column on two trunks of SLVT ``INVx11`` repeaters, one east along the south strip and one up the west column and east along the north strip.
+Each trunk ends in a three-level H-tree from the block's centre, 60 repeaters in all, and every leaf is set upright by an even number of inverters.
+The north slices have a trunk of their own because the 12 um channels between partitions hold no rows (the partitions' halos cut them), so a vertical leg there would run 300 um unbuffered.
+Inverters are used because a buffer stage costs 28.5 ps at the slow corner, and the leaves then arrive about 150 ps earlier.
+The trunk nets are given a double-width, double-spacing rule, but the router writes them at default width (as tapered wire), so the trunks are routed at single width.
 
-The tree built so far (run 011) has the trunk and equal binary legs to the eight ``clk`` pins, but leaves the strips' registers to the tool's own tree from the root.
-That tree reaches 661 to 706 ps of latency, so 5% OCV on it costs about 35 ps on every path, and the top misses setup by 75 ps and hold by 93 ps; the H-tree's local taps for the strip registers are still to be built.
+Under each leaf three taps serve the channel: the partition's ``clk`` pin together with the enable register of its root gate, the south slices, and the north slices.
+The tree builder makes the local trees under the taps (1,343 nets, every gated net among them), and hclk and tck have root buffers of their own.
+Delay cells then balance the groups against the partition's insertion delay, which the flow reads from the routed partition's netlist and parasitics a corner at a time (233.4 ps at the slow corner and 158.5 ps at the fast one for the partition of run 009), so that each partition pin is driven early by that delay and partition and strip registers see the clock together.
+The groups lie within 17 ps of each other at the fast corner and about 25 ps at the slow one.
+
+Routed, the top's registers have a mean latency of 662 ps at the slow corner and 462 ps at the fast one (run 013).
+The tree builder does not balance gated nets against ungated ones under one tap, and registers behind one or two gates arrive 50 to 90 ps late; that causes the remaining setup misses.
+Port budgets count from the mean arrival with a minimum of 0, and with 5% derates on that latency and no common-path credit for a referenced input delay, every port end needs about 45 to 55 ps of hold delay, so the top carries about 15,800 hold cells.
 Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
 
 Idle gating
