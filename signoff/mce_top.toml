@@ -70,6 +70,11 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by placement after global placement; chains 0 to 191 pass straight to the partitions, 24 each, and 192 holds the tap's own chain"
 
 [[allow]]
+what = "unread_input"
+names = ["haddr*", "hburst*", "hprot*", "htrans[0]"]
+reason = "the AHB-Lite slave decodes only haddr[11:2] of its 4 KiB window and treats every transfer alone, so the upper and byte address bits, the burst type, the protection attributes and the NONSEQ/SEQ distinction (htrans[0]; htrans[1] marks a transfer) are not used"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each chain and where a chain passes between clock branches"
