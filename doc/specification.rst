@@ -11,6 +11,9 @@ Compression saves link bandwidth, not capacity: every line keeps its four 32-byt
 
 The link protocol, the ports of the partition and the top, and the AHB-Lite, TAP and BIST registers are specified in the interface document (*Joinery-MCE interface*), which uses the names given here.
 
+The RTL is frozen at commit 74dfbde, after the sign-off runs of both levels (runs 012 and 013) called for no change to it.
+An RTL change after the freeze needs a reason from a report, a review or a failing test, named in its commit message.
+
 Line format
 -----------
 
