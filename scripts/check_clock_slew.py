@@ -6,8 +6,9 @@ import concurrent.futures
 import os
 import re
 import shlex
-import subprocess
 import sys
+
+import timer_session
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_slew.tcl")
 SUMMARY = re.compile(r"^clock_slew (\S+) (\S+) pins (\d+) worst (\S+) at (\S+) limit (\S+) over (\d+)$")
@@ -19,32 +20,20 @@ def fail(name, text):
 
 
 def pairs(name, entries, what):
-    found = {}
-    for entry in entries:
-        if "=" not in entry:
-            fail(name, f"{what} {entry!r} is not NAME=VALUE")
-        key, value = entry.split("=", 1)
-        found[key] = value
+    found, error = timer_session.pairs(entries, what)
+    if error:
+        fail(name, error)
     return found
 
 
 def run(job):
     mode, corner, environment, command, log, timeout = job
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=timeout)
-    except FileNotFoundError:
-        return mode, corner, None, f"timer {command[0]} not found"
-    except subprocess.TimeoutExpired:
-        return mode, corner, None, f"timed out after {timeout} s, see {log}"
-    with open(log, errors="replace") as handle:
-        lines = handle.read().splitlines()
-    for line in lines:
-        if line.startswith("FAIL clock_slew"):
-            return mode, corner, None, line.split(": ", 1)[-1]
+    lines, returncode, error = timer_session.session(command, environment, log, timeout, "FAIL clock_slew")
+    if error:
+        return mode, corner, None, error
     summaries = [match for match in map(SUMMARY.match, lines) if match]
-    if result.returncode != 0 or len(summaries) != 1:
-        return mode, corner, None, f"timer exited {result.returncode} without a summary line, see {log}"
+    if returncode != 0 or len(summaries) != 1:
+        return mode, corner, None, f"timer exited {returncode} without a summary line, see {log}"
     over = [line for line in lines if line.startswith("over ")]
     return mode, corner, (summaries[0].groups()[2:], over), None
 

@@ -6,41 +6,30 @@ import concurrent.futures
 import os
 import re
 import shlex
-import subprocess
 import sys
+
+import timer_session
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 SUMMARY = re.compile(r"flat_timing (\S+) (\S+) setup_wns (\S+) hold_wns (\S+) crossing_setup (\S+) crossing_hold (\S+)$")
 
 
 def pairs(entries, what):
-    found = {}
-    for entry in entries:
-        if "=" not in entry:
-            sys.exit(f"FAIL flat_timing: {what} {entry!r} is not NAME=VALUE")
-        key, value = entry.split("=", 1)
-        found[key] = value
+    found, error = timer_session.pairs(entries, what)
+    if error:
+        sys.exit(f"FAIL flat_timing: {error}")
     return found
 
 
 def run(job):
     mode, corner, environment, command, log, timeout = job
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=timeout)
-    except FileNotFoundError:
-        return mode, corner, None, f"timer {command[0]} not found"
-    except subprocess.TimeoutExpired:
-        return mode, corner, None, f"timed out after {timeout} s, see {log}"
-    with open(log, errors="replace") as handle:
-        lines = handle.read().splitlines()
-    for line in lines:
-        if line.startswith("FAIL flat_timing"):
-            return mode, corner, None, line.split(": ", 1)[-1]
+    lines, returncode, error = timer_session.session(command, environment, log, timeout, "FAIL flat_timing")
+    if error:
+        return mode, corner, None, error
     summaries = [SUMMARY.match(line) for line in lines if line.startswith("flat_timing ")]
     summaries = [match for match in summaries if match]
-    if result.returncode != 0 or len(summaries) != 1:
-        return mode, corner, None, f"timer exited {result.returncode} without a summary line, see {log}"
+    if returncode != 0 or len(summaries) != 1:
+        return mode, corner, None, f"timer exited {returncode} without a summary line, see {log}"
     return mode, corner, summaries[0].groups()[2:], None
 
 
