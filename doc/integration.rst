@@ -35,26 +35,34 @@ The flow runs at present from synthesis to detailed placement at the top, and to
      - ``views-channel``
      - ``build/mce_channel/views/mce_channel_slow.lib`` and the same with ``typical`` and ``fast``
      - built from placement with estimated wires and ideal clocks, so its delays are estimates
-   * - top LEF and Liberty
-     - none
-     - none
-     - not built yet
-   * - routed netlist and SPEF
-     - none
-     - none
-     - not built yet; the flow has no clock tree or routing stage
+   * - routed partition views: LEF, Liberty for each corner, netlist, SPEF for each corner
+     - ``routed-views-channel``
+     - ``build/mce_channel/routed_views/``
+     - built, each corner's Liberty in a session of its own from an SDC without driving cells; the top reads these
+   * - routed top views: LEF, Liberty and SPEF for each corner, netlist, SDC for each mode
+     - ``routed-views-top``
+     - ``build/mce_top/routed_views/``
+     - built the same way
+   * - routed databases, netlists and SPEF
+     - ``final-channel``, ``final-top``
+     - ``build/LEVEL/6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+     - built, with fill; the flow stops on a router violation or an unrouted net
    * - GDS
-     - none
-     - ``build/mce_channel/6_final.gds`` and ``build/mce_top/6_final.gds``, where the sign-off configuration expects them
-     - not built yet
+     - ``gds-channel``, ``gds-top``
+     - ``build/mce_channel/6_final.gds`` and ``build/mce_top/6_final.gds`` (the partition's layout merged in), where the sign-off configuration expects them
+     - built; the memories have no layout in the kit and stay empty cells
    * - SDC per mode
      - none (source files)
      - ``sdc/mce_channel/{func,shift,capture,bist}.sdc`` and ``sdc/mce_top/{func,shift,capture,bist}.sdc``
      - in the repository; ``flow.sdc`` at each level holds every clock at once for the layout stages, and ``views-channel`` writes a copy of the partition's without driving cells to ``build/mce_channel/views/sdc/``
    * - chain lists
-     - none
-     - none
-     - not written yet; scan stitching prints each chain's length to ``build/LEVEL/logs/3_2_scan_stitch.log``, and the order is held only in the placed database
+     - ``place-channel``, ``place-top``
+     - ``build/LEVEL/scan_chains.txt``
+     - written by scan stitching: each chain's ports and flop count, then every cell from ``scan_in`` to ``scan_out`` with its lockup latches; chain 192 of the top begins with the TAP's own segment, and chains 0 to 191 of the top run straight through the partitions
+   * - routed timing
+     - ``routed-timing-channel``, ``routed-timing-top``
+     - ``build/LEVEL/reports/6_final_timing_MODE_CORNER.txt``
+     - built on extracted parasitics, one mode and corner a session
    * - placed timing
      - ``timing-channel``, ``timing-top``
      - ``build/LEVEL/reports/3_place_timing.txt``

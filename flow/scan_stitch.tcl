@@ -139,6 +139,7 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
 set ports [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ports]] { lindex $entry 2 }]
 
 set crossings 0
+set chain_list {}
 foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain - $first_chain} }]] {
   set members [lrange $ordered [expr {$position * $count / $chains}] [expr {($position + 1) * $count / $chains - 1}]]
 
@@ -154,13 +155,16 @@ foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain 
     # the segment's net keeps the port's name otherwise, which a written netlist then drives twice
     $out_net rename "scan_segment_$chain"
     puts "scan: chain $chain continues the segment of [$source getName]"
+    set order [list "segment([$source getName])" "scan_lockup_${chain}_0"]
   } else {
+    set order {}
     $output disconnect
   }
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   $output connect $out_net
 
   [[lindex $members 0] findITerm SI] connect $head
+  lappend order [[lindex $members 0] getName]
   for {set index 1} {$index < [llength $members]} {incr index} {
     set from [lindex $members [expr {$index - 1}]]
     set to [lindex $members $index]
@@ -168,8 +172,10 @@ foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain 
     if {[dict get $domain_of $from] ne [dict get $domain_of $to]} {
       set net [add_lockup $block $lockup "scan_lockup_${chain}_$index" $from]
       incr crossings
+      lappend order "scan_lockup_${chain}_$index"
     }
     [$to findITerm SI] connect $net
+    lappend order [$to getName]
   }
 
   # a lockup latch ends every chain, so the next level's first flop can take any branch
@@ -183,7 +189,21 @@ foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain 
   }
   odb::dbNet_destroy $net
   puts "scan: chain $chain has [llength $members] flops"
+  lappend order "scan_lockup_$chain"
+  lappend chain_list [list $chain [llength $members] $order]
 }
+
+# the chains in shift order, from scan_in to scan_out, for the tester
+set list_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $list_file "# chain, flops stitched here, then every cell from scan_in to scan_out; segment() is logic the design already drives into the chain"
+foreach entry [lsort -integer -index 0 $chain_list] {
+  lassign $entry chain flops order
+  puts $list_file "chain $chain $flops $::env(SCAN_IN_PORT)\[$chain\] $::env(SCAN_OUT_PORT)\[$chain\]"
+  foreach cell $order {
+    puts $list_file "  $cell"
+  }
+}
+close $list_file
 puts "scan: $crossings lockup latches between clock domains"
 
 remove_dangling $block
