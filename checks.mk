@@ -32,9 +32,9 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
 # bad input, where a case passes only when its check fails
 FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
   check-flat-timing check-ir-drop check-idle-power
-RTL_CHECKS = check-reset-rtl check-bist-rtl
+RTL_CHECKS = check-reset-rtl check-bist-rtl check-coverage-top
 CHECK_CASES = case-reset case-scan case-scan-netlist case-bist case-slvt case-flat-timing case-flat-timing-missing \
-  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power
+  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -270,3 +270,4 @@ case-floorplan-scan:
 	@echo "PASS bad case: the floorplan check failed $(FLOORPLAN_SCAN_CASE) on its chains and layers"
 
 include power.mk
+include coverage.mk

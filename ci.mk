@@ -19,12 +19,12 @@ TOP_LAYOUT_DEF ?= $(TOP_DIR)/6_final.def
 # equivalence of the last netlist against the RTL, from tools/
 CI_EQUIVALENCE_TARGET ?= equivalence
 
-.PHONY: ci ci-design ci-mutants ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
+.PHONY: ci ci-design ci-mutants ci-coverage ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
   floorplan-channel-check floorplan-top-check
 
 # every step runs, two chains side by side (sources, then layout), each step's log printed
 # whole at the end, and the run fails if any step failed
-CI_STEPS = ci-design ci-mutants ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence
+CI_STEPS = ci-design ci-mutants ci-coverage ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence
 CI_PARALLEL ?= 4
 CI_LOGS = $(SIGNOFF_WORK)/ci-logs
 ci:
@@ -59,6 +59,14 @@ ci-design:
 	@status=0; for level in $(CI_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_WORK)/ci/$$level || status=1; \
 	done; exit $$status
+
+# coverage, from the RTL freeze on: sign-off's check on the partition, and the project's own check of the
+# top's own modules, since sign-off's coverage build of the whole top does not end in its time
+ci-coverage:
+	@status=0; \
+	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_WORK)/ci/mce_channel.coverage || status=1; \
+	$(CI_MAKE) check-coverage-top || status=1; \
+	exit $$status
 
 # mutants once a level's bench passes
 ci-mutants:

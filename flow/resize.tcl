@@ -224,7 +224,7 @@ proc unbuffered_ports {} {
   return $found
 }
 
-if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS)} {
+if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS) eq "1"} {
   buffer_ports -inputs -outputs
   foreach name [unbuffered_ports] {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
@@ -252,7 +252,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_options
 connect_supplies
 
-if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS)} {
+if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS) eq "1"} {
   set unbuffered [unbuffered_ports]
   if {[llength $unbuffered]} {
     error "resize: [llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
