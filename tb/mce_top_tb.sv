@@ -1,6 +1,32 @@
 `timescale 1ns / 1ps
 `include "tb/mce_tb_pkg.sv"
 
+// one bit flipped in one word of a 256x64 macro, bound to the macro model and picked by its
+// instance path, which reads the same in RTL and in a flattened netlist
+module mce_tb_ram_fault #(
+  parameter string TARGET = "",
+  parameter int ADDRESS = 0,
+  parameter int BIT = 0
+) ();
+
+  initial begin
+    string path;
+    string target;
+    bit chosen;
+    path = $sformatf("%m");
+    target = TARGET;
+    chosen = 0;
+    for (int i = 0; i + target.len() <= path.len(); i++)
+      if (path.substr(i, i + target.len() - 1) == target)
+        chosen = 1;
+    if (chosen) begin
+      wait (mce_top_tb.ram_fault);
+      fakeram_256x64.mem[ADDRESS][BIT] = ~fakeram_256x64.mem[ADDRESS][BIT];
+    end
+  end
+
+endmodule
+
 module mce_top_tb;
   import mce_tb_pkg::*;
 
@@ -28,6 +54,7 @@ module mce_top_tb;
   logic trst_n = 1;
   logic model_rst_n;
   real period_ns = 0.714;
+  bit ram_fault = 0;
 
   logic tms = 1;
   logic tdi = 0;
@@ -121,6 +148,10 @@ module mce_top_tb;
   );
 
   `include "tb/mce_tb_env.svh"
+
+  // metadata way 0 of channel 1 (BIST index 0, BIST_STATUS bit 13)
+  bind fakeram_256x64 mce_tb_ram_fault #(.TARGET("u_channel1.u_meta_way0."), .ADDRESS(200), .BIT(21)) u_fault ();
+  localparam int FAULT_STATUS_BIT = 8 + 5 * 1 + 0;
 
   // clocks: clk from the run, hclk with a phase from the seed; tck runs only inside a TAP scan,
   // and test_clk only in the scan modes, while the tester holds clk and hclk low
@@ -573,15 +604,24 @@ module mce_top_tb;
         fail($sformatf("channel %0d restores raw lines every %0.3f cycles, the controller link allows 8", list[n], interval));
     end
 
+    // write queue entries follow the count of accepted writes, so filler writes put the fifth
+    // write below into entry 6, behind a held read of its line. Held reads of other lines must
+    // not wait for it, and the read behind it must.
     foreach (list[n]) begin
       int c;
       c = list[n];
+      for (int i = 0; i < (10 - writes_accepted[c] % 8) % 8; i++)
+        push_write(c, data_line(13'h191, 50, i), CORNER_BASE + i);
       rsp_ready_hold[c] = 1;
       foreach (raw_lines[i]) begin
         push_read(c, raw_lines[i]);
-        if (i % 5 == 1)
+        if (i % 5 == 1) begin
           push_write(c, raw_lines[i], raw_vecs[(i + 3) % raw_vecs.size()]);
+          push_read(c, raw_lines[i]);
+        end
       end
+      push_write(c, raw_lines[19], raw_vecs[0]);
+      push_read(c, raw_lines[19]);
       push_write(c, raw_lines[0], WORKLOAD_BASE);
       push_read(c, raw_lines[0]);
       push_read(c, pool[0]);
@@ -786,7 +826,8 @@ module mce_top_tb;
   endtask
 
   // traffic, flush, BIST with settings and a flush requested while it runs, traffic again;
-  // the slices refuse every transfer while BIST holds the partitions in reset
+  // the slices refuse every transfer while BIST holds the partitions in reset, and one word
+  // of one macro of channel 1 goes bad during the march
   task automatic test_bist();
     bit [25:0] pools [CHANNELS][$];
     bit [25:0] pool [$];
@@ -825,8 +866,13 @@ module mce_top_tb;
     tap_dr(2, 64'h3, out);
     started = cycle;
 
-    // while the engines run: IDCODE through the TAP, and settings and a flush through AHB-Lite
+    // while the engines run: IDCODE through the TAP, settings and a flush through AHB-Lite, and
+    // the bad bit, set once the first element has written every word and read by the second
     fork
+      begin
+        repeat (300) @(posedge clk);
+        ram_fault = 1;
+      end
       begin
         tap_ir(IR_IDCODE);
         tap_dr(32, 0, out);
@@ -846,12 +892,15 @@ module mce_top_tb;
     // the 256x64 sequencer takes 2,560 cycles; tck idles in Run-Test/Idle meanwhile, so that
     // the done bits cross, and the status is read once it should be done. A capture about 100
     // cycles before its last operation must show no done bit, since a march cut short by one
-    // element would end 256 cycles early.
+    // element would end 256 cycles early. Channel 1 has failed by then, but its fail bits stay
+    // hidden until its done bit is set, and the scan stops after them to keep the run short.
     while (cycle < started + 2400)
       tap_clock(0, 0, out[0]);
-    tap_dr(8, 0, out);
+    tap_dr(18, 0, out);
     if (out[7:0] != 0)
       fail($sformatf("BIST_STATUS done bits %02x before the last operation of the 256x64 macros", out[7:0]));
+    if (out[17:8] != 0)
+      fail($sformatf("BIST_STATUS fail bits %03x of channels 0 and 1 before their done bits", out[17:8]));
     while (cycle < started + 2600)
       tap_clock(0, 0, out[0]);
     polls = 0;
@@ -861,8 +910,8 @@ module mce_top_tb;
     end while (out[7:0] != 8'hff && polls < 4);
     if (out[7:0] != 8'hff)
       fail($sformatf("BIST_STATUS done bits %02x after %0d polls", out[7:0], polls));
-    if (out[47:8] != 0)
-      fail($sformatf("BIST_STATUS fail bits %010x on good memories", out[47:8]));
+    if (out[47:8] != 40'(1) << (FAULT_STATUS_BIT - 8))
+      fail($sformatf("BIST_STATUS fail bits %010x, expected only bit %0d for the bad word of channel 1", out[47:8], FAULT_STATUS_BIT));
     mark($sformatf("BIST done after %0d polls", polls));
     tap_ir(IR_BIST_CTRL);
     @(negedge clk);
