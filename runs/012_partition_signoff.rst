@@ -90,3 +90,7 @@ The equivalence proof of the same routed netlist against the RTL (``make equival
 the bench passed (gatesim, 16 of 16), so these registers are listed under ``[[retimed]]`` in
 ``signoff/mce_channel.toml``.
 Why the register comparison differs on them has not been traced.
+
+A second whole run with the row changes and the ``[[retimed]]`` entry, ``signoff run
+signoff/mce_channel.toml -j 4 -D build=build/chanfix --record`` (about 95 minutes on a loaded
+machine), ended ``SIGNOFF PASS mce_channel: 28 passed``; its figures stand in ``runs/signoff.csv``.
