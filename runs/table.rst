@@ -3,11 +3,13 @@ Runs
 
 Placed timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates
 (10% on the memories) and 25 ps of setup uncertainty, with ideal clocks and estimated wires.
-WNS and TNS are those of the functional mode (``func.sdc``); hold is before the clock tree and so no
-figure for sign-off.
-Routing has not been run, so overflow and DRC counts are not known yet.
+WNS and TNS are those of the functional mode (``func.sdc``); hold at placement is before the clock
+tree and so no figure for sign-off.
+Routed rows (009 and later) give timing on extracted parasitics, setup at the slow corner and hold
+at the fast one unless named, with the global route's overflow and the router's violations.
 Utilization counts cells, taps and macros over the core.
-Runtimes are the sum of the stages on 4 threads.
+Runtimes are the sum of the stages on 4 threads unless named.
+Run 014 (flat timing of the top of run 013 with its partition) has no row; its figures are in its record.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,32 @@ Runtimes are the sum of the stages on 4 threads.
      - 80.7%
      -
      - about 35 min
+   * - 012
+     - mce_channel
+     - 59,679, 17,216
+     - 105.73 x 291.60
+     - GDS, sign-off PASS
+     - +19.8 (routed, extracted); sign-off +26.8
+     - 0
+     - +9.7 (fast); sign-off +9.9
+     - 0
+     - 0
+     - 57.3% placed, 59.1% routed
+     - 11.2%
+     - about 6 min to GDS; sign-off 95 min
+   * - 013
+     - mce_top
+     - 46,697, 16,038
+     - 976.21 x 332.64
+     - GDS
+     - -44.3 (routed, extracted)
+     - -48,900
+     - -97.8 (fast), -316.4 (shift, slow)
+     - 0
+     - 0
+     -
+     - 5.4%
+     - about 20 min from placement on 6 threads
 
 Paths for the RTL
 -----------------
