@@ -9,8 +9,8 @@ space := $(subst ,, )
 EQUIVALENCE_STAGE_mce_channel ?= 6_final
 EQUIVALENCE_STAGE_mce_top ?= 6_final
 
-# wall budget of each proof; the proofs end in 20 to 90 s, and the top's case took 4 to 9 minutes on a quiet
-# machine but ran out of 900 s on one loaded to about 30
+# wall budget of each proof; the proofs end in 20 to 90 s, and the partition's case in about 3.5 minutes
+# on a machine loaded to about 8
 EQUIVALENCE_WALL_S_mce_channel ?= 300
 EQUIVALENCE_WALL_S_mce_top ?= 300
 EQUIVALENCE_WALL_S_case ?= 2400
@@ -94,9 +94,6 @@ echo "exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: equivalence equivalence-case $(addprefix equivalence-,$(EQUIVALENCE_LEVELS))
-# The case with one gate changed stands apart: on the top's placed netlist of the current flow it had not
-# ended after 18 minutes on a quiet machine (it took 4 to 9 in earlier builds), too long and too
-# uncertain for CI, so CI runs the proofs alone
 equivalence: $(addprefix equivalence-,$(EQUIVALENCE_LEVELS))
 
 # a proof that ends without an answer passes only while signoff/pending lists equivalence/LEVEL,
@@ -119,12 +116,11 @@ $(foreach level,$(EQUIVALENCE_LEVELS),$(eval $(call equivalence_level,$(level)))
 # each level's job on its netlist with one gate changed must find the difference (exit 1): the
 # first two-input NAND that drives one of the level's case ports, or the first of all where none are
 # named, becomes a NOR
-# The partition drives its ports from buffers since they were added after placement, so no NAND
-# drives one at any stage, and a port buffer turned into an inverter left the routed partition's
-# job undecided after its 900 s budget (22 minutes in all); the top's placed netlist serves as the
-# case, as it did before
-EQUIVALENCE_CASE_LEVELS ?= mce_top
-EQUIVALENCE_CASE_STAGE_mce_channel ?= 3_place
+# The partition's synthesized netlist serves: its ports get buffers only after placement, so a NAND
+# still drives them there. A port buffer turned into an inverter in the routed partition left the job
+# undecided after 900 s, and the top's placed netlist had not ended after 18 minutes.
+EQUIVALENCE_CASE_LEVELS ?= mce_channel
+EQUIVALENCE_CASE_STAGE_mce_channel ?= 1_synth
 EQUIVALENCE_CASE_STAGE_mce_top ?= 3_place
 EQUIVALENCE_CASE_PORTS_mce_channel = (pc_req|fab_rsp)_[a-z]+
 EQUIVALENCE_CASE_PORTS_mce_top =
