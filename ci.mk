@@ -16,8 +16,8 @@ TOP_PLACED_DEF ?= $(TOP_DIR)/3_4_detail_place.def
 CHANNEL_LAYOUT_DEF ?= $(CHANNEL_DIR)/6_final.def
 TOP_LAYOUT_DEF ?= $(TOP_DIR)/6_final.def
 
-# equivalence of the last netlist against the RTL, from tools/
-CI_EQUIVALENCE_TARGET ?= equivalence
+# equivalence of the last netlists against the RTL, and the case with one gate changed, from tools/
+CI_EQUIVALENCE_TARGET ?= equivalence equivalence-case
 
 .PHONY: ci ci-design ci-mutants ci-coverage ci-flow ci-slack ci-early ci-layout ci-floorplan check-floorplan-case ci-equivalence \
   floorplan-channel-check floorplan-top-check
