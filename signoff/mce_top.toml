@@ -129,12 +129,12 @@ reason = "BIST_CTRL mode and start, levels from the tap synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done"]
+from = ["u_channel*.bist_done"]
 reason = "done of each channel, a level synchronized into tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bist_fail"]
+from = ["u_channel*.bist_fail"]
 reason = "fail bits held on clk, stable while their channel's done is 1, taken on tck only with the synchronized done"
 
 [[crossing]]
