@@ -660,8 +660,11 @@ Top
 
 Synthesis of the top, with the partitions as black boxes, gives 46,870 cells and 15,982 flops (run 005), against the early estimate of about 28,000 cells and within the top's sign-off limit of 56,000.
 The slices hold 13,872 of those flops.
-Each channel's four slices keep two entries of their link's payload (291 bits on ``fab_req``, 265 on ``fab_rsp``, 174 on ``pc_req`` and 129 on ``pc_rsp``) and four handshake flops each.
-The control bits of the main entry (``write`` on ``fab_req``, ``last`` on ``fab_rsp`` and ``pc_rsp``, and both on ``pc_req``) are control outputs and are reset with the handshake flops, while the rest of the payload is loaded only while the entry is free and has no reset.
+Each channel's four slices keep two entries of their link's payload (291 bits on ``fab_req``, 265 on ``fab_rsp``, 174 on ``pc_req`` and 129 on ``pc_rsp``) and six handshake flops each: a two-bit count, a write and a read pointer, and the registered ready and valid.
+Beats leave in arrival order, and the output shows the entry under the read pointer.
+The control bits of both entries (``write`` on ``fab_req``, ``last`` on ``fab_rsp`` and ``pc_rsp``, and both on ``pc_req``) are control outputs and are reset with the handshake flops, while the rest of the payload has no reset.
+The entry under the write pointer loads every cycle while the slice is not full, so the link's valid and ready reach only the handshake flops and never an enable.
+An earlier slice with a main and a spare entry loaded its main entry on the outgoing ready, so each ready port reached 174 to 265 enables; with the port budgets counted from the mean clock arrival, those paths had no room for the hold delay that a 640 ps tree with 5% derates asks for (run 016).
 
 Every channel's settings, status and counters live in its station of the register bus, in the ``clk`` domain.
 The bus is pipelined through the stations of channels 0, 2, 4, 6, 7, 5, 3 and 1 in that order, so it leaves the west column and returns to it.

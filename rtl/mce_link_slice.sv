@@ -17,38 +17,33 @@ module mce_link_slice #(
 
   localparam int PAYLOAD = WIDTH - CONTROL;
 
-  logic               main_valid_q;
-  logic               spare_valid_q;
-  logic [CONTROL-1:0] main_control_q;
-  logic [PAYLOAD-1:0] main_payload_q;
-  logic [WIDTH-1:0]   spare_data_q;
-  logic [WIDTH-1:0]   main_data_d;
+  logic [1:0]         count_q;
+  logic [1:0]         count_d;
+  logic               write_entry_q;
+  logic               read_entry_q;
+  logic [CONTROL-1:0] control_q [2];
+  logic [PAYLOAD-1:0] payload_q [2];
   logic               in_ready_q;
   logic               out_valid_q;
   logic               take;
   logic               give;
-  logic               main_free;
-  logic               main_valid_d;
-  logic               spare_valid_d;
+  logic               full;
 
   assign in_ready = in_ready_q;
   assign out_valid = out_valid_q;
   assign take = in_valid & in_ready_q;
   assign give = out_valid_q & out_ready;
-  assign main_free = ~main_valid_q | give;
-  assign main_data_d = spare_valid_q ? spare_data_q : in_data;
-  assign out_data = {main_control_q, main_payload_q};
-  assign occupied = main_valid_q;
+  assign full = count_q[1];
+  assign out_data = {control_q[read_entry_q], payload_q[read_entry_q]};
+  assign occupied = |count_q;
 
-  // next state; ready is registered, so the spare entry is empty whenever a beat is taken
+  // entries in arrival order; ready is registered, so a beat is taken only while an entry is free
   always_comb begin
-    main_valid_d = main_valid_q;
-    spare_valid_d = spare_valid_q;
-    if (main_free) begin
-      main_valid_d = spare_valid_q | take;
-      spare_valid_d = 1'b0;
-    end else if (take) begin
-      spare_valid_d = 1'b1;
+    count_d = count_q;
+    if (take && !give) begin
+      count_d = count_q + 2'd1;
+    end else if (give && !take) begin
+      count_d = count_q - 2'd1;
     end
   end
 
@@ -57,35 +52,39 @@ module mce_link_slice #(
   // the stopped registers keep that value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
+      count_q <= 2'd0;
+      write_entry_q <= 1'b0;
+      read_entry_q <= 1'b0;
       in_ready_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
-      main_valid_q <= main_valid_d;
-      spare_valid_q <= spare_valid_d;
-      in_ready_q <= ~spare_valid_d & ~hold & ~block;
-      out_valid_q <= main_valid_d & ~hold & ~block;
+      count_q <= count_d;
+      write_entry_q <= write_entry_q ^ take;
+      read_entry_q <= read_entry_q ^ give;
+      in_ready_q <= ~count_d[1] & ~hold & ~block;
+      out_valid_q <= (|count_d) & ~hold & ~block;
     end
   end
 
-  // the top CONTROL bits of a beat (last, write) are control outputs, so they are reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      main_control_q <= '0;
-    end else if (main_free) begin
-      main_control_q <= main_data_d[WIDTH-1 -: CONTROL];
-    end
-  end
+  // The free entry loads every cycle, so that neither link's valid nor ready reaches an enable: the
+  // ports' budgets leave no room for hold delay ahead of a few hundred enables. The top CONTROL bits of
+  // a beat (last, write) are control outputs, so they are reset.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
 
-  // payload, loaded while empty so that in_valid reaches no enable
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_payload_q <= main_data_d[PAYLOAD-1:0];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        control_q[entry] <= '0;
+      end else if (!full && write_entry_q == entry[0]) begin
+        control_q[entry] <= in_data[WIDTH-1 -: CONTROL];
+      end
     end
-    if (!spare_valid_q) begin
-      spare_data_q <= in_data;
+
+    always_ff @(posedge clk) begin
+      if (!full && write_entry_q == entry[0]) begin
+        payload_q[entry] <= in_data[PAYLOAD-1:0];
+      end
     end
+
   end
 
 endmodule
