@@ -287,6 +287,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      -
      - 5.4%
      - about 20 min from placement on 6 threads
+   * - 015
+     - mce_top
+     - 46,697, 16,038
+     - 976.21 x 332.64
+     - sign-off, stopped for memory after 18 checks
+     - -39.0 (sign-off, SS)
+     - -50,060
+     - -102.6 (FF), -150.8 (SS), -299.3 (shift, SS)
+     - 0
+     - 0
+     -
+     - 5.4%
+     - 96 min of sign-off (-j 3)
 
 Paths for the RTL
 -----------------
