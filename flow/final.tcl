@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_corners 5_2_route $::env(SDC_FILE)
+# the routed database, or that of a later repair when the level names one
+set routed 5_2_route
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
+  set routed $::env(ROUTED_STAGE)
+}
+load_corners $routed $::env(SDC_FILE)
 
 check_placement -verbose
 connect_supplies

@@ -1,0 +1,265 @@
+source $::env(FLOW_DIR)/load.tcl
+set_thread_count $::env(ECO_THREADS)
+set ::clock_tree_built 1
+# Repairs go by the functional mode. Its crossing bounds of one core period then stay in force, which a
+# hold repair with the shift constraints alone would break (delay cells on words from clk to hclk and tck).
+load_corners 5_2_route $::env(PLACE_SDC_FILE)
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# parasitics of the routed layout; the kit's rules hold one corner, which both corners read
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  file delete $spef
+}
+
+proc report_eco {label} {
+  report_corners $label
+  report_tns -min
+  puts "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold violations"
+  puts "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
+    and [sta::max_fanout_violation_count] fanout violations"
+}
+
+extract_routed 5_3_eco_before
+report_eco before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# fill goes out, and comes back once the new cells are placed
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "eco: $fill_count fill cells removed"
+
+# master, place and connections of every instance, to find what the repairs touch
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+set before [instance_state]
+
+global_route -start_incremental
+
+# On a long wire sign-off reads the slew at the far load up to half as high again as this session
+# (364 against 240 ps on a scan input 200 um from its first buffer), and the session's repairs leave
+# it. An input port's net that reaches that far gets a buffer halfway to its farthest load.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  lassign [$bterm getFirstPinLocation] placed x y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$distance > $reach} {
+      set reach $distance
+      set middle [list [expr {($x + [$box xCenter]) / 2.0 / $dbu}] [expr {($y + [$box yCenter]) / 2.0 / $dbu}]]
+    }
+  }
+  if {$reach <= $::env(ECO_PORT_REACH) * $dbu} continue
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) -location $middle \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "eco: $port_buffers long input port nets buffered halfway"
+
+# slew, capacitance and fanout
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+report_eco repair_design
+
+# Hold at both corners. A delay cell costs about twice at the slow corner what it gains at the fast
+# one, so where the clock tree has opened a wide skew the hold repair also takes setup slack that
+# is not there. Buffers that this stage added on a path that now misses setup are taken out again.
+proc new_buffers_on_late_paths {before} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL"} continue
+      set name [get_full_name $inst]
+      if {![dict exists $before $name] && [get_property $cell is_buffer]} {
+        dict set names $name 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+proc remove_late_buffers {before label} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [new_buffers_on_late_paths $before]
+    if {![llength $names]} break
+    puts "$label: round $round takes out [llength $names] new buffers on paths that miss setup"
+    remove_buffers {*}[get_cells $names]
+  }
+  report_eco $label
+}
+
+# Ends whose setup slack at the slow corner can't pay for the delay that their hold needs are left
+# to the clock tree: a repair there only moves the miss from hold to setup. They are kept out of the
+# repair by a false path on their hold checks, which is taken back after it.
+set hold_slack {}
+set ends {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    dict set hold_slack $name $corner [get_property $path slack]
+    dict set ends $name $end
+  }
+}
+set out_of_reach {}
+if {[dict size $ends]} {
+  set setup_slack {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [dict values $ends] \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set setup_slack [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  dict for {name slacks} $hold_slack {
+    if {![dict exists $setup_slack $name]} continue
+    set cost 0.0
+    dict for {corner slack} $slacks {
+      set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+      if {$corner eq "fast"} {
+        set need [expr {$need * $::env(ECO_HOLD_DELAY_RATIO)}]
+      }
+      set cost [expr {max($cost, $need)}]
+    }
+    if {$cost > [dict get $setup_slack $name] - $::env(ECO_SETUP_MARGIN)} {
+      lappend out_of_reach [dict get $ends $name]
+    }
+  }
+}
+puts "eco: [llength $out_of_reach] of [dict size $ends] ends under the hold margin are out of reach of a data path repair"
+if {[llength $out_of_reach]} {
+  set_false_path -hold -to $out_of_reach
+}
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count -hold_missed_only -skip_cell_moves -skip_placing_again
+if {[llength $out_of_reach]} {
+  unset_path_exceptions -hold -to $out_of_reach
+}
+report_eco repair_hold
+remove_late_buffers $before repair_hold_kept
+
+# setup where it can, by sizing and buffering in place
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_cell_moves -skip_placing_again
+report_eco repair_setup
+remove_late_buffers $before repair_setup_kept
+
+# Shift gets slews only. Its timing is otherwise only reported, after the functional repairs, and
+# its scan chain nets are constants in the functional mode, so their slews show only here. The
+# functional case analysis comes off first, since a later read of constraints adds to it.
+unset_case_analysis [get_ports {test_mode scan_en test_clk}]
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $::env(SHIFT_SDC_FILE)
+report_eco shift_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+report_eco shift_repaired
+
+# new and changed cells are placed legally around the others, which stay where they stand
+set repaired [instance_state]
+set locked {}
+set moving 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr moving
+  }
+}
+puts "eco: $moving new or changed instances placed, [llength $locked] held"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net whose pins changed or moved is routed again
+set nets {}
+dict for {name state} [instance_state] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $nets] nets touched, $destroyed of them still had wires"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+connect_supplies
+
+source_hook 5_3_eco
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0 && [info exists ::env(DETAIL_ROUTE_TIME_LIMIT)] && $::env(DETAIL_ROUTE_TIME_LIMIT) ne ""} {
+  puts "eco: $violations violations after the first call"
+  source_hook 5_3_eco_retry
+  set violations [detailed_route_num_drvs]
+}
+puts "eco: $violations violations left by the router"
+puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt] antenna violations"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted unrouted nets"
+
+extract_routed 5_3_eco_after
+# the shift constraints are still loaded; the functional figures come from the final stage's timing
+report_eco shift_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 5_3_eco
+if {$violations > 0 || $unrouted > 0} {
+  error "eco: $violations violations left by the router, $unrouted unrouted nets"
+}
