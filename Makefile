@@ -103,7 +103,7 @@ $(1)/2_floorplan.odb: $(1)/2_3_pdn.odb
 	@touch $$@
 $(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(1)/2_floorplan.odb $(wildcard $(dir $($(notdir $(1))_SDC))*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/3_1_global_place.tcl) $($(notdir $(1))_PLACE_SCRIPTS),GLOBAL_PLACEMENT_ARGS PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT LAYOUT_DONT_USE PLACE_ANCHORS_TCL NORTH_ANCHOR_CELLS SOUTH_ANCHOR_CELLS STATION_ANCHOR_CELLS CHANNEL_INDEX_REGEXP PARTITION_CHANNEL MACRO_HALO_Y)
 $(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(1)/3_1_global_place.odb,SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_IN_PORT SCAN_OUT_PORT LOCKUP_LATCH_CELL)
-$(call layout_stage,$(1),3_3_resize,flow/resize.tcl,$(1)/3_2_scan_stitch.odb $(wildcard $(LAYOUT_HOOKS_DIR)/3_3_resize.tcl),SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_SEPARATION SETUP_SLACK_MARGIN TNS_END_PERCENT PARTITION_MASTER PARTITION_PATTERN MAX_ROUTING_LAYER)
+$(call layout_stage,$(1),3_3_resize,flow/resize.tcl,$(1)/3_2_scan_stitch.odb $(wildcard $(LAYOUT_HOOKS_DIR)/3_3_resize.tcl),SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_SEPARATION SETUP_SLACK_MARGIN TNS_END_PERCENT PARTITION_MASTER PARTITION_PATTERN MAX_ROUTING_LAYER BUFFER_PORTS PORT_BUFFER_CELL)
 $(call layout_stage,$(1),3_4_detail_place,flow/detail_place.tcl,$(1)/3_3_resize.odb flow/placed_stats.tcl $($(notdir $(1))_REPORT_SCRIPTS),CELL_PAD_IN_SITES_DETAIL_PLACEMENT PLACED_REPORT_TCL NORTH_STRIP_CELLS SOUTH_STRIP_CELLS CHANNEL_INDEX_REGEXP)
 $(1)/3_place.odb: $(1)/3_4_detail_place.odb
 	@touch $$@

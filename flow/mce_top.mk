@@ -7,7 +7,10 @@ $(TOP_DIR)/%: private DESIGN = mce_top
 
 # synthesis
 $(TOP_DIR)/%: private SYNTH_EFFORT = medium
-$(TOP_DIR)/%: private CLOCK_GATE_MIN_BITS = 4
+# No enable at the top reaches this many registers, so synthesis infers no gates there and only the
+# idle gates of the source stay. Inferred gates put most slice registers behind one or two gates, whose
+# branches the tree builder does not balance against the free registers of the same tap.
+$(TOP_DIR)/%: private CLOCK_GATE_MIN_BITS = 100000
 $(TOP_DIR)/%: private BLACKBOX_MODULES = mce_channel
 
 # floorplan: margin, west column, channel, partitions, margin from west to east, and
@@ -78,9 +81,30 @@ $(TOP_DIR)/%: private SLEW_MARGIN = 20
 $(TOP_DIR)/%: private CAP_MARGIN = 20
 $(TOP_DIR)/%: private MAX_WIRE_LENGTH = 150
 $(TOP_DIR)/%: private TIE_SEPARATION = 5
+# a buffer beside every port, as at the partition; without one, 705 ports met logic or a delay cell first
+$(TOP_DIR)/%: private BUFFER_PORTS = 1
+$(TOP_DIR)/%: private PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 $(TOP_DIR)/%: private SETUP_SLACK_MARGIN = 0
 $(TOP_DIR)/%: private TNS_END_PERCENT = 100
 
 # the floorplan stage writes its DEF beside the database, which the bump sources read
 $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.odb
 	@test -s $@
+
+# clock tree
+# the corners whose mean gap sets the delay ahead of the hclk and tck roots
+$(TOP_DIR)/%: private SHIFT_ROOT_CORNERS = slow fast
+# setup slack that the shift hold repair leaves in hand for global routing (ps)
+$(TOP_DIR)/%: private SHIFT_HOLD_SETUP_MARGIN = 50
+# link ports, whose registers must lie within this window of the mean arrival (ps)
+$(TOP_DIR)/%: private CLOCK_PORT_PATTERNS = fab_* pc_*
+$(TOP_DIR)/%: private CLOCK_PORT_WINDOW = 30
+
+# the tree stage also reads these, which its own list of inputs leaves out
+TOP_CLOCK_FILES = flow/mce_top_clock_spread.tcl
+TOP_CLOCK_SETTINGS = SHIFT_ROOT_CORNERS SHIFT_HOLD_SETUP_MARGIN CLOCK_PORT_PATTERNS CLOCK_PORT_WINDOW
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/sums/4_cts_clock.sum
+$(TOP_DIR)/sums/4_cts_clock.sum: $(TOP_CLOCK_FILES) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(TOP_CLOCK_FILES); printf '%s\n' $(foreach name,$(TOP_CLOCK_SETTINGS),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi

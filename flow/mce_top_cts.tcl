@@ -235,6 +235,28 @@ proc centroid {iterms} {
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+# A tap's clock gates and its free registers get a driver each. Behind a gate the registers come a
+# gate and a tree later than free ones on the same tap, and the tree builder does not even them out;
+# as two groups, the free side gets delay buffers ahead of its driver like any early group.
+proc tap_groups {side index from_net iterms} {
+  global tap_nets group_driver
+  set parts {}
+  foreach iterm $iterms {
+    set part [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "${side}_gates" : $side}]
+    dict lappend parts $part $iterm
+  }
+  dict for {part members} $parts {
+    set name [expr {$index eq "" ? "clock_$part" : "clock_${part}_$index"}]
+    lassign [centroid $members] x y
+    set net [tap_driver $name $from_net $x $y]
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+    dict set group_driver [concat $part $index] $name
+  }
+}
+
 set tap_nets {}
 set group_driver {}
 foreach partition $partitions {
@@ -250,13 +272,7 @@ foreach partition $partitions {
 
   foreach side {south north} {
     if {![dict exists $sinks [list $side $index]]} continue
-    lassign [centroid [dict get $sinks [list $side $index]]] x y
-    set net [tap_driver clock_${side}_$index [dict get $leaf_nets [list $side $index]] $x $y]
-    foreach iterm [dict get $sinks [list $side $index]] {
-      $iterm connect $net
-    }
-    lappend tap_nets [$net getName]
-    dict set group_driver [list $side $index] clock_${side}_$index
+    tap_groups $side $index [dict get $leaf_nets [list $side $index]] [dict get $sinks [list $side $index]]
   }
 }
 
@@ -266,12 +282,7 @@ if {[dict exists $sinks west]} {
   set net [repeated_leg [dict get $leaf_nets {south 0}] [lindex $leaves 0 0] $south_y $x $south_y]
   set net [repeated_leg $net $x $south_y $x $y]
   upright $net
-  set net [tap_driver clock_west $net $x $y]
-  foreach iterm [dict get $sinks west] {
-    $iterm connect $net
-  }
-  lappend tap_nets [$net getName]
-  dict set group_driver west clock_west
+  tap_groups west "" $net [dict get $sinks west]
 }
 puts "cts: [llength $tap_nets] taps for the register trees"
 
@@ -506,18 +517,20 @@ foreach corner $corners {
 }
 
 # a group's gap is its mean over the corners named, against targets that stay at the latest groups'
-# first arrivals, so that a buffer past them never raises them; the hclk and tck roots meet the core
-# tree only in shift, whose hold is judged at the fast corner
+# first arrivals, so that a buffer past them never raises them. The hclk and tck roots meet the core
+# tree only in shift. Their delay buffers gain about 1.65 times as much at the slow corner as at the
+# fast one, against 1.4 along the core trunk, so one corner alone left the core groups 100 to 119 ps
+# behind them at the other; on the mean of both the gap splits into opposite halves.
 proc group_gap {group} {
   global arrivals latest
-  set corners [expr {[lindex $group 0] eq "root" ? $::env(ROOT_BALANCE_CORNERS) : $::env(CLOCK_BALANCE_CORNERS)}]
+  set corners [expr {[lindex $group 0] eq "root" ? $::env(SHIFT_ROOT_CORNERS) : $::env(CLOCK_BALANCE_CORNERS)}]
   set sum 0.0
   foreach corner $corners {
     set sum [expr {$sum + $latest($corner) - [dict get $arrivals($corner) $group]}]
   }
   expr {$sum / [llength $corners]}
 }
-set balance_corners [lsort -unique [concat $::env(CLOCK_BALANCE_CORNERS) $::env(ROOT_BALANCE_CORNERS)]]
+set balance_corners [lsort -unique [concat $::env(CLOCK_BALANCE_CORNERS) $::env(SHIFT_ROOT_CORNERS)]]
 for {set round 0} {$round < $::env(CLOCK_DELAY_LIMIT)} {incr round} {
   set added {}
   dict for {group name} $group_driver {
@@ -571,6 +584,16 @@ report_clock_latency
 foreach corner $corners {
   puts [format "cts: top registers' mean arrival at %s %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
+
+# arrival spread under each leaf's taps, and the port registers against the mean
+source $::env(FLOW_DIR)/mce_top_clock_spread.tcl
+set taps {}
+dict for {group name} $group_driver {
+  if {[lindex $group 0] eq "pin"} continue
+  dict lappend taps [join [list [string map {_gates ""} [lindex $group 0]] {*}[lrange $group 1 end]] _] $name
+}
+report_tap_spread $taps $corners
+report_port_registers clk $::env(CLOCK_PORT_PATTERNS) $corners $::env(CLOCK_PORT_WINDOW)
 report_corners cts
 
 # port budgets follow the tree; slews, then setup and hold at both corners
@@ -587,17 +610,35 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners functional
 
-# Shift hold is only reported here. A repair with the shift constraints alone put delay cells on
-# words that cross from clk to hclk and tck, whose functional bound of one core period they then
-# broke by up to 650 ps. The functional mode's case analysis on the scan controls and the test
-# clock comes off first, since a later read of constraints adds to it.
-unset_case_analysis [get_ports {test_mode scan_en test_clk}]
-unset_case_analysis [get_ports {scan_in[*]}]
-read_sdc $::env(SHIFT_SDC_FILE)
+# Shift hold is repaired with the functional mode loaded beside it, as scenes of their own, so that
+# the delay cells keep to the functional bound of one core period on the words that cross from clk to
+# hclk and tck. A repair with the shift constraints alone broke that bound by up to 650 ps. The
+# first named mode takes over the session's corners and drops the constraints read so far.
+set_mode func
+read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
-report_corners shift
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]]
+read_sdc $::env(SHIFT_SDC_FILE)
 
-# the shift mode's case analysis stays loaded, so no timing is reported after this point
+# The link ports keep the same budgets in shift as in the functional mode, whose repair weighs their
+# hold against setup. Repaired again here, they took delay cells at the controller outputs that left
+# the functional mode 16 ps and 17 ns in total further behind at the first global route, so the shift
+# repair leaves them to that one and takes the scan paths and the crossing words alone.
+set link_ports [get_ports $::env(CLOCK_PORT_PATTERNS)]
+set_false_path -hold -from [get_ports $link_ports -filter "direction == input"]
+set_false_path -hold -to [get_ports $link_ports -filter "direction == output"]
+set_mode func
+estimate_parasitics -placement
+report_scenes shift_before {slow fast shift_slow shift_fast}
+
+# The repair may not take the setup slack that global routing will need: without a margin, its cells
+# left the functional mode 45 ps further behind at the first global route.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SHIFT_HOLD_SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_scenes shift_repaired {slow fast shift_slow shift_fast}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -36,3 +36,28 @@ foreach inst [$block getInsts] {
 foreach key {"north beside" "north away" "south beside" "south away"} {
   puts "strips: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] named cells $key"
 }
+
+# standard cell area against row area in each strip
+set top [tcl::mathfunc::min {*}[lmap box [dict values $partitions] { $box yMin }]]
+set bottom [tcl::mathfunc::max {*}[lmap box [dict values $partitions] { $box yMax }]]
+set used {north 0.0 south 0.0}
+set rows {north 0.0 south 0.0}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set strip [expr {[$box yMin] >= $bottom ? "north" : ([$box yMax] <= $top ? "south" : "")}]
+  if {$strip eq ""} continue
+  dict set rows $strip [expr {[dict get $rows $strip] + double([$box dx]) * [$box dy]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  lassign [$inst getLocation] x y
+  set strip [expr {$y >= $bottom ? "north" : ($y < $top ? "south" : "")}]
+  if {$strip eq ""} continue
+  dict set used $strip [expr {[dict get $used $strip] + double([$master getWidth]) * [$master getHeight]}]
+}
+foreach strip {north south} {
+  set area [expr {[dict get $rows $strip] / $dbu / $dbu}]
+  puts [format "strips: %s strip %.1f um2 of cells in %.1f um2 of rows, %.1f%%" $strip \
+    [expr {[dict get $used $strip] / $dbu / $dbu}] $area [expr {100.0 * [dict get $used $strip] / [dict get $rows $strip]}]]
+}
