@@ -80,7 +80,7 @@
       "+test=random +seed=1",
       "+test=resets",
       "+test=tap",
-      "+test=bist",
+      "+test=bist +mem_fault=u_channel1.u_write_staging +mem_fault_bit=37",
       "+test=idle",
       "+test=registers",
       "+test=scan"

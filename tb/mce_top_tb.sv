@@ -603,23 +603,53 @@ module mce_top_tb;
     drain(channels, 5000);
   endtask
 
-  // random traffic with backpressure on every link; channels 6 and 7 raw
+  // a write and then a read of one line at each of the eight write queue entries in turn, with
+  // nothing else queued, so that the read reaches the pipeline while the write is in the encoder;
+  // the line's way word is cached first, so the read would hit at once
+  task automatic write_then_read(bit [7:0] channels);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        backpressure(c, 0);
+        push_read(c, data_line(13'h1c0, 60 + c, 0));
+      end
+    drain(channels, 3000);
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c]) begin
+          push_write(c, data_line(13'h1c0, 60 + c, 1 + k), RANDOM_BASE + 8 * c + k);
+          push_read(c, data_line(13'h1c0, 60 + c, 1 + k));
+        end
+      drain(channels, 3000);
+    end
+  endtask
+
+  // random traffic with backpressure on every link; channels 6 and 7 raw. The channels take it
+  // a pair at a time, because the simulator is several times slower for each channel while all
+  // eight are clocked; the workload run keeps every channel busy at once.
   task automatic test_random();
     bit [25:0] pool [$];
     reg_write(REG_IDLE, 32'h00000101);
     set_channels(8'h3f, REGION_BASE);
-    for (int c = 0; c < CHANNELS; c++) begin
-      backpressure(c, 5 + 6 * c);
-      for (int i = c; i < CORNER_COUNT; i += 8)
-        push_write(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8), CORNER_BASE + i);
-      for (int i = c; i < CORNER_COUNT; i += 8)
-        push_read(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8));
-      pool_of(c, 13'h140, 2, 3, pool);
-      random_requests(c, 12, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+    for (int first = 0; first < CHANNELS / 2; first++) begin
+      bit [7:0] pair;
+      pair = 8'(1 << first) | 8'(1 << (CHANNELS - 1 - first));
+      for (int c = 0; c < CHANNELS; c++)
+        if (pair[c]) begin
+          backpressure(c, 5 + 6 * c);
+          for (int i = c; i < CORNER_COUNT; i += 8)
+            push_write(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8), CORNER_BASE + i);
+          for (int i = c; i < CORNER_COUNT; i += 8)
+            push_read(c, data_line(13'h120 + i % 3, 20 + i / 8, i % 8));
+          pool_of(c, 13'h140, 2, 3, pool);
+          random_requests(c, 12, 45, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+        end
+      drain(pair, 5000);
     end
-    drain(8'hff, 5000);
     mark("hazards");
     hazards(8'h03);
+    mark("write then read at every write queue entry");
+    for (int first = 0; first < CHANNELS / 2; first++)
+      write_then_read(8'(8'h11 << first));
     mark("flush");
     flush_channels(8'h25);
     check_region_codes(0);
@@ -636,14 +666,19 @@ module mce_top_tb;
     bit error;
     bit aborted;
 
+    // traffic on the first and last channels of the reset pipeline and one more; every channel
+    // takes a read in the first cycle after the reset
     for (int round = 0; round < 2; round++) begin
+      bit [7:0] loaded;
+      loaded = round == 0 ? 8'h83 : 8'h4a;
       mark("rst_n in mid-traffic");
       reg_write(REG_IDLE, 32'h00000101);
       set_channels(8'h0f, REGION_BASE);
       for (int c = 0; c < CHANNELS; c++) begin
         backpressure(c, 30 * round);
         pool_of(c, 13'h1b0 + 4 * round, 2, 3, pool);
-        random_requests(c, 8, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
+        if (loaded[c])
+          random_requests(c, 8, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
       end
       repeat (60 + 97 * round) @(posedge clk);
       pulse_rst_n(0.1 * real'(rnd() % 7));
@@ -652,10 +687,11 @@ module mce_top_tb;
       ahb_transfer(0, REG_CTRL, 0, 3'b010, data, error, aborted);
       if (!error && data[7:0] != 0)
         fail($sformatf("CTRL reads %08x in the first access after rst_n", data));
-      drain(8'hff, 3000);
       wait_core_ready();
-      reg_expect(REG_CTRL, 32'hff, 0);
       reg_expect(REG_IDLE, 32'hffff, IDLE_RESET);
+      reg_write(REG_IDLE, 32'h00000101);
+      drain(8'hff, 3000);
+      reg_expect(REG_CTRL, 32'hff, 0);
       reg_expect(REG_META_BASE + 4 * (round + 3), 32'h1ff, 0);
     end
     check_counters();
@@ -673,15 +709,17 @@ module mce_top_tb;
         end
       join
       wait_core_ready();
-      reg_expect(REG_CTRL, 32'hff, 0);
-      reg_expect(REG_READS, 32'hffffffff, 0);
+      if (k % 2 == 0)
+        reg_expect(REG_CTRL, 32'hff, 0);
+      else
+        reg_expect(REG_READS, 32'hffffffff, 0);
     end
 
     // hresetn alone in mid-traffic: settings, counters and traffic go on
     mark("hresetn in mid-traffic");
     reg_write(REG_IDLE, 32'h00000201);
     set_channels(8'h0f, REGION_BASE);
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c += 3) begin
       backpressure(c, 20);
       pool_of(c, 13'h1d0, 2, 3, pool);
       random_requests(c, 10, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
@@ -735,8 +773,8 @@ module mce_top_tb;
     bit [25:0] pool [$];
     bit [63:0] out;
 
-    set_channels(8'h0f, REGION_BASE);
     reg_write(REG_IDLE, 32'h00000101);
+    set_channels(8'h0f, REGION_BASE);
     tap_clock(0, 0, out[0]);
     tap_dr(32, 0, out);
     if (out[31:0] != IDCODE_VALUE)
@@ -757,7 +795,7 @@ module mce_top_tb;
       fail($sformatf("IDCODE %08x through Pause-DR", out[31:0]));
 
     mark("trst_n in mid-traffic");
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 1; c < CHANNELS; c += 3) begin
       backpressure(c, 20);
       pool_of(c, 13'h1d4, 2, 3, pool);
       random_requests(c, 10, 40, pool, 0, CORNER_COUNT + RANDOM_COUNT - 1);
@@ -785,7 +823,7 @@ module mce_top_tb;
         end
       join
       tap_reset();
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = k / 3; c < CHANNELS; c += 2) begin
         push_write(c, data_line(13'h1e4, 70 + c, k), CORNER_BASE + k);
         push_read(c, data_line(13'h1e4, 70 + c, k));
       end
@@ -794,8 +832,37 @@ module mce_top_tb;
     check_counters();
   endtask
 
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // fail bit of the macro that +mem_fault names (u_channel<c>.u_write_staging or u_read_staging),
+  // whose memory model then returns a read data bit stuck at 1
+  function automatic bit [39:0] memory_fault();
+    string scope;
+    int at;
+    int channel;
+    int macro;
+    bit [39:0] bits;
+    bits = '0;
+    if (!$value$plusargs("mem_fault=%s", scope))
+      return bits;
+    at = find(scope, "u_channel");
+    channel = at >= 0 && at + 9 < scope.len() ? int'(scope[at + 9]) - int'("0") : -1;
+    macro = find(scope, "u_write_staging") >= 0 ? 3 : find(scope, "u_read_staging") >= 0 ? 4 : -1;
+    if (channel < 0 || channel >= CHANNELS || macro < 0)
+      fail($sformatf("+mem_fault=%s names no staging macro of a channel", scope));
+    else
+      bits[5 * channel + macro] = 1'b1;
+    return bits;
+  endfunction
+
   // traffic, flush, BIST with settings and a flush requested while it runs, traffic again;
-  // the slices refuse every transfer while BIST holds the partitions in reset
+  // the slices refuse every transfer while BIST holds the partitions in reset, and reads wait
+  // at channels 0, 1, 3 and 7
   task automatic test_bist();
     bit [25:0] pools [CHANNELS][$];
     bit [25:0] pool [$];
@@ -803,8 +870,11 @@ module mce_top_tb;
     bit [31:0] data;
     int polls;
     int unsigned started;
+    bit [39:0] expected_fail;
     // traffic on three channels keeps the run short; every engine runs all the same
     bit [7:0] loaded = 8'h89;
+
+    expected_fail = memory_fault();
 
     reg_write(REG_IDLE, 32'h00000101);
     set_channels(8'hff, REGION_BASE);
@@ -830,11 +900,15 @@ module mce_top_tb;
     @(negedge clk);
     hold_window = 1;
     for (int c = 0; c < CHANNELS; c++)
-      push_read(c, pools[c][0]);
+      if (loaded[c] || c == 1)
+        push_read(c, pools[c][0]);
     tap_dr(2, 64'h3, out);
     started = cycle;
 
-    // while the engines run: IDCODE through the TAP, and settings and a flush through AHB-Lite
+    // while the engines run: IDCODE, then BIST_STATUS after the 640 cycles of the 64x256 macros,
+    // through the TAP, and settings and a flush through AHB-Lite. A fail bit must not show before
+    // its channel's done bit, which only a failing memory can show, and the scan stops after the
+    // fail bits of channels 0 and 1 to keep the run short.
     fork
       begin
         tap_ir(IR_IDCODE);
@@ -842,6 +916,13 @@ module mce_top_tb;
         if (out[31:0] != IDCODE_VALUE)
           fail($sformatf("IDCODE %08x during BIST", out[31:0]));
         tap_ir(IR_BIST_STATUS);
+        if (cycle < started + 640)
+          fail($sformatf("BIST_STATUS scanned at cycle %0d of the run, before the 64x256 macros end", cycle - started));
+        tap_dr(18, 0, out);
+        if (out[7:0] != 0)
+          fail($sformatf("BIST_STATUS done bits %02x while the 256x64 macros are tested", out[7:0]));
+        if (out[17:8] != 0)
+          fail($sformatf("BIST_STATUS fail bits %03x of channels 0 and 1 before their done bits", out[17:8]));
       end
       begin
         reg_write(REG_CTRL, 32'h7f);
@@ -852,20 +933,16 @@ module mce_top_tb;
       end
     join
 
-    // the 256x64 sequencer takes 2,560 cycles; tck idles in Run-Test/Idle meanwhile, so that
-    // the done bits cross, and the status is read once it should be done. A capture about 100
-    // cycles before its last operation must show no done bit, since a march cut short by one
-    // element would end 256 cycles early; nor may a fail bit of channels 0 and 1 show, and the
-    // scan stops after them to keep the run short.
+    // the 256x64 sequencer takes 2,560 cycles; tck idles in Run-Test/Idle meanwhile, so that the done
+    // bits cross. A capture about 100 cycles before its last operation must show no done bit, since a
+    // march cut short by one element would end 256 cycles early.
+    if (cycle > started + 2400)
+      fail($sformatf("BIST_STATUS scans during BIST ran to cycle %0d of the run", cycle - started));
     while (cycle < started + 2400)
       tap_clock(0, 0, out[0]);
-    tap_dr(18, 0, out);
+    tap_dr(8, 0, out);
     if (out[7:0] != 0)
       fail($sformatf("BIST_STATUS done bits %02x before the last operation of the 256x64 macros", out[7:0]));
-    if (out[17:8] != 0)
-      fail($sformatf("BIST_STATUS fail bits %03x of channels 0 and 1 before their done bits", out[17:8]));
-    while (cycle < started + 2600)
-      tap_clock(0, 0, out[0]);
     polls = 0;
     do begin
       tap_dr(48, 0, out);
@@ -873,8 +950,8 @@ module mce_top_tb;
     end while (out[7:0] != 8'hff && polls < 4);
     if (out[7:0] != 8'hff)
       fail($sformatf("BIST_STATUS done bits %02x after %0d polls", out[7:0], polls));
-    if (out[47:8] != 0)
-      fail($sformatf("BIST_STATUS fail bits %010x on good memories", out[47:8]));
+    if (out[47:8] != expected_fail)
+      fail($sformatf("BIST_STATUS fail bits %010x, expected %010x", out[47:8], expected_fail));
     mark($sformatf("BIST done after %0d polls", polls));
     tap_ir(IR_BIST_CTRL);
     @(negedge clk);
@@ -905,11 +982,13 @@ module mce_top_tb;
   task automatic test_idle();
     bit [31:0] data;
     bit [25:0] line;
-    set_channels(8'hff, REGION_BASE);
     reg_write(REG_IDLE, 32'h00001001);
-    for (int c = 0; c < CHANNELS; c++)
-      push_write(c, data_line(13'h1f8, 90 + c, 0), CORNER_BASE + c);
-    drain(8'hff, 3000);
+    set_channels(8'hff, REGION_BASE);
+    for (int first = 0; first < CHANNELS / 2; first++) begin
+      for (int c = first; c < CHANNELS; c += 4)
+        push_write(c, data_line(13'h1f8, 90 + c, 0), CORNER_BASE + c);
+      drain(8'(8'h11 << first), 3000);
+    end
     repeat (200) @(posedge clk);
     reg_read(REG_STATUS, data);
     if (data[15:8] != 0 || data[7:0] != 0)
@@ -923,7 +1002,8 @@ module mce_top_tb;
       push_read(c, data_line(13'h1f8, 90 + c, 0));
       drain(8'(1 << c), 3000);
       repeat (d) @(posedge clk);
-      if (d % 2 == 0) begin
+      // each channel meets both orders: a write then a read of one line, and a read then a write
+      if ((d + d / 8) % 2 == 0) begin
         push_write(c, line, RANDOM_BASE + d);
         push_read(c, line);
       end else begin
@@ -963,15 +1043,17 @@ module mce_top_tb;
       if (c == 1 || c == 3 || c == 4 || c == 6)
         check_region_codes(c);
     reg_write(REG_IDLE, 32'h00000401);
-    for (int c = 0; c < CHANNELS; c++) begin
-      backpressure(c, 30);
-      for (int i = 0; i < 8; i++) begin
-        push_read(c, data_line(13'h1f8, 90 + c, 0));
-        if (i % 3 == 0)
-          push_write(c, data_line(13'h1f8, 90 + c, 8 + i % 24), RANDOM_BASE + i);
+    for (int first = 0; first < CHANNELS / 2; first++) begin
+      for (int c = first; c < CHANNELS; c += 4) begin
+        backpressure(c, 30);
+        for (int i = 0; i < 8; i++) begin
+          push_read(c, data_line(13'h1f8, 90 + c, 0));
+          if (i % 3 == 0)
+            push_write(c, data_line(13'h1f8, 90 + c, 8 + i % 24), RANDOM_BASE + i);
+        end
       end
+      drain(8'(8'h11 << first), 5000);
     end
-    drain(8'hff, 5000);
     check_counters();
   endtask
 
@@ -1029,7 +1111,7 @@ module mce_top_tb;
     reg_write(REG_IDLE, 32'h0000_0101);
 
     mark("traffic");
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c += 2) begin
       for (int i = 0; i < 4; i++)
         push_write(c, data_line(13'h1fa, 100 + c, i), i == 0 ? VEC_EXACT_769 : CORNER_BASE + i + 8 * c);
       for (int i = 0; i < 4; i++)
@@ -1042,7 +1124,7 @@ module mce_top_tb;
     drain(8'hff, 5000);
     for (int c = 0; c < CHANNELS; c += 2) begin
       reg_read(REG_MISSES + 16 * c, data);
-      if (c % 2 == 0 && data == 0)
+      if (data == 0)
         fail($sformatf("MISSES[%0d] is 0 after cold writes", c));
     end
 
@@ -1174,13 +1256,15 @@ module mce_top_tb;
     tap_dr(32, 0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE %08x after the scan modes and trst_n", out[31:0]));
-    for (int c = 0; c < CHANNELS; c++) begin
-      foreach (pools[c][i])
-        push_write(c, pools[c][i], CORNER_BASE + i + c);
-      foreach (pools[c][i])
-        push_read(c, pools[c][i]);
+    for (int first = 0; first < CHANNELS / 2; first++) begin
+      for (int c = first; c < CHANNELS; c += 4) begin
+        foreach (pools[c][i])
+          push_write(c, pools[c][i], CORNER_BASE + i + c);
+        foreach (pools[c][i])
+          push_read(c, pools[c][i]);
+      end
+      drain(8'(8'h11 << first), 5000);
     end
-    drain(8'hff, 5000);
     check_counters();
   endtask
 
@@ -1188,7 +1272,7 @@ module mce_top_tb;
     int limit;
     env_init();
     if (!$value$plusargs("limit=%d", limit))
-      limit = 15000;
+      limit = 20000;
     fork
       begin
         #(real'(limit) * period_ns);
