@@ -224,14 +224,19 @@ proc unbuffered_ports {} {
   return $found
 }
 
-if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS) eq "1"} {
-  buffer_ports -inputs -outputs
+# buffer_ports skips inputs under case analysis, such as the scan inputs outside shift
+proc buffer_unbuffered_ports {} {
   foreach name [unbuffered_ports] {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name port_buffer -net_name port_net
     puts "resize: buffer inserted on $name"
   }
   estimate_parasitics -placement
+}
+
+if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS) eq "1"} {
+  buffer_ports -inputs -outputs
+  buffer_unbuffered_ports
 }
 
 # buffer trees on high fan-out nets, slew and capacitance
@@ -252,7 +257,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_options
 connect_supplies
 
+# setup repair can take out a port's buffer on a net that it rebuffers
 if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS) eq "1"} {
+  buffer_unbuffered_ports
   set unbuffered [unbuffered_ports]
   if {[llength $unbuffered]} {
     error "resize: [llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
