@@ -44,10 +44,12 @@ $(TOP_DIR)/%: private SHIFT_SDC_FILE = sdc/mce_top/shift.sdc
 # M2 and M3 keep no reserve: in the strips the via stacks under each M7 strap leave one to three M3
 # tracks a gcell, and a reserve of 5% there left 42 edges over
 $(TOP_DIR)/%: private GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0 M3 0 M4 0 M6 0
-# with a buffer beside every port, 100 rounds left one vertical edge in the south strip one track over
-$(TOP_DIR)/%: private GLOBAL_ROUTE_ITERATIONS = 250
-# congested gcell edges that the detailed router would be left to resolve
-$(TOP_DIR)/%: private GLOBAL_ROUTE_OVERFLOW_LIMIT = 0
+$(TOP_DIR)/%: private GLOBAL_ROUTE_ITERATIONS = 100
+# Congested gcell edges that the detailed router would be left to resolve. With a buffer beside every
+# port, one vertical edge in the south strip (x 742 um) carries six nets on five tracks after 100 and
+# after 250 rounds alike; the detailed router is left that one track, and its own check fails the
+# stage if anything stays.
+$(TOP_DIR)/%: private GLOBAL_ROUTE_OVERFLOW_LIMIT = 1
 $(TOP_DIR)/%: private CONGESTION_INSTANCES = *u_pc_r*_slice*
 $(TOP_DIR)/%: private CONGESTION_MARGIN = 5
 # the first call of the router on the top stopped at 1,137 violations in the west half of the south strip,
