@@ -985,14 +985,18 @@ Inverters are used because a buffer stage costs 28.5 ps at the slow corner, and 
 The trunk nets are given a double-width, double-spacing rule, but the router writes them at default width (as tapered wire), so the trunks are routed at single width.
 
 Under each leaf three taps serve the channel: the partition's ``clk`` pin together with the enable register of its root gate, the south slices, and the north slices.
-The tree builder makes the local trees under the taps (1,343 nets, every gated net among them), and hclk and tck have root buffers of their own.
-Delay cells then balance the groups against the partition's insertion delay, which the flow reads from the routed partition's netlist and parasitics a corner at a time (233.4 ps at the slow corner and 158.5 ps at the fast one for the partition of run 009), so that each partition pin is driven early by that delay and partition and strip registers see the clock together.
-The groups lie within 17 ps of each other at the fast corner and about 25 ps at the slow one.
+Synthesis infers no clock gates at the top, so every slice register sits behind its channel's idle gate alone.
+Where a tap would drive both a gate and free registers, each side gets a driver of its own, because the tree builder does not balance a gated branch against free registers of the same tap, and registers behind one or two gates came 50 to 90 ps late when inferred gates stood at the top (run 013).
+The tree builder makes the local trees under the taps, and hclk and tck have root buffers of their own.
+Delay cells then balance the groups against the partition's insertion delay, which the flow reads from the routed partition's netlist and parasitics a corner at a time (228.5 ps at the slow corner and 154.7 ps at the fast one for the partition of run 012), so that each partition pin is driven early by that delay and partition and strip registers see the clock together.
+The hclk and tck roots meet the core tree only in shift, where all three run on ``test_clk``.
+Their delay cells gain about 1.65 times as much at the slow corner as at the fast one, against 1.4 along the core trunk, so the roots are balanced on the mean of both corners and the remaining gap of about 48 ps splits into opposite halves.
 
-Routed, the top's registers have a mean latency of 662 ps at the slow corner and 462 ps at the fast one (run 013).
-The tree builder does not balance gated nets against ungated ones under one tap, and registers behind one or two gates arrive 50 to 90 ps late; that causes the remaining setup misses.
-Port budgets count from the mean arrival with a minimum of 0, and with 5% derates on that latency and no common-path credit for a referenced input delay, every port end needs about 45 to 55 ps of hold delay, so the top carries about 15,800 hold cells.
+After the tree (run 016) the top's registers have a mean arrival of 647.8 ps at the slow corner and 424.8 ps at the fast one, the widest spread under one tap is 25.2 ps, and the 13,920 registers on link ports lie within 28.2 ps (slow) and 13.1 ps (fast) of the mean.
 Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
+Port budgets count from the mean arrival with a minimum of 0, and with 5% derates on that latency and no common-path credit for a referenced input delay, every port end needs about 65 ps of hold delay at the slow corner and 45 ps at the fast one, so the top carries about 20,000 hold cells.
+Shift hold is repaired with the functional constraints loaded as a second scene, so that the delay cells on words that cross between ``clk``, ``hclk`` and ``tck`` keep to their functional bound of one core period.
+After detailed routing a repair stage works on the extracted layout: input-port nets that reach over 150 um get a buffer halfway, slews and capacitances are repaired, hold is repaired only on ends whose setup slack at the slow corner can carry the delay cells, then setup, and the touched nets are routed again with the rest of the layout locked.
 
 Idle gating
 ~~~~~~~~~~~
