@@ -300,6 +300,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      -
      - 5.4%
      - 96 min of sign-off (-j 3)
+   * - 016
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - GDS after post-route repair
+     - -28.2 (routed, extracted)
+     - -20,463
+     - -65.5 (fast), -56.2 (slow), -64.1 (shift, fast)
+     - 1 edge left to the router
+     - 0
+     - 80.7% placed
+     - 4.0%
+     - about 40 min from synthesis on 8 threads
 
 Paths for the RTL
 -----------------
