@@ -131,3 +131,28 @@ In shift, the crossing words of the clock and reset unit stay up to 27 ps short 
 remainder of a 48 ps gap between the roots and the core tree that no single delay cell tracks across
 corners.
 Every miss stands in ``signoff/pending``.
+
+Own checks on this build
+------------------------
+
+``make checks`` ran on the routed netlists and the flow's parasitics of this build (the top's whole
+sign-off run had not ended, so the netlists, parasitics and layouts were named on make's command line):
+
+.. code-block:: text
+
+  PASS reset_x mce_channel netlist: 0 of 15 control outputs unknown over 600 cycles after reset
+  PASS reset_x mce_top netlist: 0 of 10 control outputs unknown over 800 cycles after reset
+  PASS scan_shift mce_top: 216 of 216 chains returned the pattern, lengths 670 to 718, 153830 flops
+  PASS bist_march netlist: clean run: 40 macros, fail 0000000000; fault in channel 5 macro 2 (u_tag): fail 0008000000
+  PASS slvt_share mce_top: 4.0% SLVT (3555 of 89875 cells), limit 32%
+  floorplan check of mce_top: 6 items passed, 0 failed
+  PASS clock_slew mce_top: no mode sets set_max_transition -clock_path; worst clock slew 118.8 ps
+  FAIL flat_timing: worst setup -37.0 ps, worst hold -54.8 ps over 4 modes at 2 corners, 8 partition copies
+  PASS idle_power: idle 17.031 mW against workload 256.832 mW of standard cells is 6.6% (limit 15%)
+
+Flat timing misses only at the top's own port ends; across the partition boundary setup is +26.9 ps and
+hold +1.5 ps at the least (shift, fast corner), where run 014 missed by 12.1 and 9.1 ps.
+The drop sum waits for the top's sign-off report; the partition's ``ir`` on this build gives 0.43%.
+A clean clone of commit 244d44c built the same top (identical ``6_final.def``) in CI's flow step
+(3,515 s beside the other steps), and its equivalence step proved both routed netlists and found the
+one-gate case different.
