@@ -313,6 +313,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 80.7% placed
      - 4.0%
      - about 40 min from synthesis on 8 threads
+   * - 017
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - sign-off of run 016's top (whole run not ended; slack, electrical and clocks probe)
+     - -32.3 (sign-off, SS)
+     - -4,208
+     - -65.9 (FF), -58.4 (SS), -62.0 (shift, FF)
+     - 1 edge left to the router
+     - 0
+     - 80.7% placed
+     - 4.0%
+     - over 135 min of sign-off (-j 2)
 
 Paths for the RTL
 -----------------
