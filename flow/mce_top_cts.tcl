@@ -28,14 +28,7 @@ foreach corner $corners {
   puts [format "cts: partition insertion delay %.1f ps at the %s corner" $insertion($corner) $corner]
 }
 
-# midway between early and late arrival of the rising clock at a pin
-proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin] ($corner)"
-  }
-  expr {($early + $late) / 2.0}
-}
+source $::env(FLOW_DIR)/mce_top_clock_spread.tcl
 
 proc place_cell {master name x y} {
   set block [ord::get_db_block]
@@ -340,26 +333,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
 
-# registers under a net, through buffers, inverters and gates
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {[regexp $::env(REGISTER_MASTERS) [$master getName]]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend found {*}[registers_below [$out getNet]]
-      }
-    }
-  }
-  return $found
-}
 
 # Leaf nets: each net that drives register clock pins, with its registers. The tree builder gives
 # every gated net its own tree and does not balance them, so registers behind one or two gates came
@@ -396,7 +369,7 @@ proc mean_arrival {iterms corners} {
   foreach corner $corners {
     for {set i 0} {$i < [llength $iterms]} {incr i $step} {
       set iterm [lindex $iterms $i]
-      set sum [expr {$sum + [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]}]
+      set sum [expr {$sum + [rising_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]}]
       incr count
     }
   }
@@ -456,17 +429,17 @@ dict for {group name} $group_driver {
   if {[lindex $group 0] eq "pin"} {
     set pins [list "[[lindex $partitions [lindex $group 1] 4] getName]/clk"]
   } else {
-    set pins [registers_below [[$driver findITerm Y] getNet]]
+    set pins [lmap entry [registers_and_gates [[$driver findITerm Y] getNet]] { lindex $entry 0 }]
   }
   set step [expr {max(1, [llength $pins] / $sample)}]
   foreach corner $corners {
     set sum 0.0
     set count 0
     for {set i 0} {$i < [llength $pins]} {incr i $step} {
-      set sum [expr {$sum + [clock_arrival [get_pins [lindex $pins $i]] $corner]}]
+      set sum [expr {$sum + [rising_arrival [get_pins [lindex $pins $i]] $corner]}]
       incr count
     }
-    set below [expr {$sum / $count - [clock_arrival $input $corner]}]
+    set below [expr {$sum / $count - [rising_arrival $input $corner]}]
     if {[lindex $group 0] eq "pin"} {
       set below [expr {$below + $insertion($corner)}]
     }
@@ -494,7 +467,7 @@ proc group_arrivals {corner} {
   global group_driver offset_below
   set arrivals {}
   dict for {group name} $group_driver {
-    dict set arrivals $group [expr {[clock_arrival [get_pins $name/A] $corner] + [dict get $offset_below $group $corner]}]
+    dict set arrivals $group [expr {[rising_arrival [get_pins $name/A] $corner] + [dict get $offset_below $group $corner]}]
   }
   return $arrivals
 }
@@ -586,7 +559,6 @@ foreach corner $corners {
 }
 
 # arrival spread under each leaf's taps, and the port registers against the mean
-source $::env(FLOW_DIR)/mce_top_clock_spread.tcl
 set taps {}
 dict for {group name} $group_driver {
   if {[lindex $group 0] eq "pin"} continue

@@ -181,7 +181,32 @@ unset_case_analysis [get_ports {scan_in[*]}]
 read_sdc $::env(SHIFT_SDC_FILE)
 report_eco shift_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Every mode holds scan_en by case analysis, which hides its nets' slews from the repair, though sign-off
+# still judges them: one buffer that drove 147 scan-enable pins of a register station read 358 ps there
+# and under the limit here. Nets with many scan-enable loads are split into groups first.
+unset_case_analysis [get_ports scan_en]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] "[[$iterm getInst] getName]/SE"]
+    }
+  }
+  if {[llength $loads] <= 2 * $::env(ECO_SCAN_ENABLE_LOADS)} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $::env(ECO_SCAN_ENABLE_LOADS)} {
+    set group [lrange $loads $first [expr {$first + $::env(ECO_SCAN_ENABLE_LOADS) - 1}]]
+    insert_buffer -load_pins [get_pins [lmap load $group { lindex $load 1 }]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -buffer_name scan_enable_split -net_name scan_enable_split
+    incr split
+  }
+}
+puts "eco: $split buffers split the nets with many scan-enable loads"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 1 [get_ports scan_en]
 report_eco shift_repaired
 
 # new and changed cells are placed legally around the others, which stay where they stand
