@@ -326,6 +326,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 80.7% placed
      - 4.0%
      - over 135 min of sign-off (-j 2)
+   * - 019
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - three repairs tried on copies of run 016 (groups balanced after routing, port-branch delay cells, wide trunk); none kept
+     - -28.2 (sign-off, SS, groups balanced); -51.4 (routed, wide trunk)
+     - -14,380 (sign-off, groups balanced)
+     - -65.1 (FF), -64.0 (SS) (sign-off, groups balanced); -60.0 (FF), -60.4 (SS) (routed, wide trunk)
+     - 1 edge left to the router
+     - 0
+     - 80.7% placed
+     - 4.0%
+     - post-route stage about 8 min each; tree stage to GDS about 45 min (4 threads)
 
 Paths for the RTL
 -----------------
