@@ -1149,7 +1149,19 @@ module mce_top_tb;
   endtask
 
   // scan modes: the tester stops clk and hclk while test_mode and scan_en change, and test_clk
-  // then clocks every root; chain 192 holds the TAP's own flops in RTL
+  // then clocks every root
+  localparam int SCAN_CHAINS = 216;
+  localparam int GROUP_CHAINS = 24;
+  localparam int TAP_CHAIN = 192;
+  localparam int TAP_FLOPS = 10;
+  localparam int CHAIN_LIMIT = 800;
+  localparam int SCAN_SHIFTS = CHAIN_LIMIT + 64;
+
+  bit [SCAN_CHAINS-1:0] scan_shifted_in [SCAN_SHIFTS];
+  bit [SCAN_CHAINS-1:0] scan_shifted_out [SCAN_SHIFTS];
+  int chain_length [SCAN_CHAINS];
+  bit chain_inverted [SCAN_CHAINS];
+
   task automatic stop_clocks();
     clocks_stopped = 1;
     #(HCLK_NS * 2.0);
@@ -1160,51 +1172,139 @@ module mce_top_tb;
     repeat (4) @(posedge clk);
   endtask
 
-  task automatic scan_shift(int length, bit [63:0] data_in, output bit [63:0] data_out);
-    data_out = '0;
+  // every chain at once, scan_out strobed ahead of each rising edge
+  task automatic scan_shift(int length);
     for (int i = 0; i < length; i++) begin
-      scan_in[192] = data_in[i];
+      scan_in = scan_shifted_in[i];
       #(TEST_CLK_NS / 2.0);
-      data_out[i] = scan_out[192];
+      scan_shifted_out[i] = scan_out;
       test_clk = 1;
       #(TEST_CLK_NS / 2.0);
       test_clk = 0;
     end
   endtask
 
-  // load the TAP's flops through the chain, capture one test_clk edge with tms given, and unload them;
-  // the chain takes its last flop (BIST_CTRL[1]) out first
-  task automatic scan_capture(bit [9:0] load, bit tms_value, bit [9:0] expected, string what);
-    bit [63:0] out;
-    bit [63:0] reversed;
-    reversed = '0;
-    for (int i = 0; i < 10; i++)
-      reversed[i] = load[9 - i];
-    scan_shift(10, reversed, out);
+  // the TAP's flops lead chain 192, so the last ten bits shifted in land there, async_q[9] first
+  task automatic load_tap_flops(int length, bit [9:0] load);
+    for (int i = 0; i < TAP_FLOPS; i++)
+      scan_shifted_in[length - TAP_FLOPS + i][TAP_CHAIN] = load[TAP_FLOPS - 1 - i];
+  endtask
+
+  // one test_clk edge with scan_en low; trst_n pulses to show that test_mode holds it off
+  task automatic scan_capture(bit tms_value);
     #(TEST_CLK_NS / 2.0);
     scan_en = 0;
     tms = tms_value;
     trst_n = 0;
     #(TEST_CLK_NS / 2.0);
     trst_n = 1;
-    scan_shift(1, 0, out);
+    scan_in = '0;
+    #(TEST_CLK_NS / 2.0);
+    test_clk = 1;
+    #(TEST_CLK_NS / 2.0);
+    test_clk = 0;
     tms = 1;
     #(TEST_CLK_NS / 2.0);
     scan_en = 1;
     #(TEST_CLK_NS / 2.0);
-    scan_shift(10, 0, out);
-    for (int i = 0; i < 10; i++)
-      reversed[i] = out[9 - i];
-    if (reversed[9:0] != expected)
-      fail($sformatf("capture %s: tap flops %03x, expected %03x", what, reversed[9:0], expected));
+  endtask
+
+  // the TAP's flops leave chain 192 last, after every flop that the layout put behind them, and
+  // with the chain's polarity, since they take scan_in as it is
+  task automatic check_tap_flops(bit [9:0] expected, string what);
+    int length;
+    bit [9:0] captured;
+    length = chain_length[TAP_CHAIN];
+    if (length < TAP_FLOPS)
+      return;
+    for (int i = 0; i < TAP_FLOPS; i++)
+      captured[TAP_FLOPS - 1 - i] = scan_shifted_out[length - TAP_FLOPS + i][TAP_CHAIN] ^ chain_inverted[TAP_CHAIN];
+    if (captured != expected)
+      fail($sformatf("capture %s: tap flops %03x, expected %03x", what, captured, expected));
+  endtask
+
+  // a chain's length is the shift at which the pattern starts to come out, and every later bit must
+  // match; a stitched chain may pass its bits through flop outputs of either polarity, so the pattern
+  // may come out inverted as a whole
+  function automatic int pattern_delay(int chain, output bit inverted);
+    bit matched;
+    for (int length = 1; length <= CHAIN_LIMIT; length++) begin
+      inverted = scan_shifted_out[length][chain] ^ scan_shifted_in[0][chain];
+      matched = 1;
+      for (int i = 1; i + length < SCAN_SHIFTS && matched; i++)
+        matched = (scan_shifted_out[i + length][chain] ^ inverted) == scan_shifted_in[i][chain];
+      if (matched)
+        return length;
+    end
+    inverted = 0;
+    return -1;
+  endfunction
+
+  // each partition owns 24 chains and the top the last 24, and the layout stitches a level's chains
+  // together; a level still in RTL leaves its chains open (scan_out at 0) except for chain 192, which
+  // then holds the TAP's ten flops alone
+  task automatic check_chains();
+    bit stitched;
+    int first;
+    int shortest;
+    int longest;
+    int inverting;
+    string level;
+    foreach (chain_length[c])
+      chain_length[c] = pattern_delay(c, chain_inverted[c]);
+    if (chain_length[TAP_CHAIN] < TAP_FLOPS)
+      fail($sformatf("chain %0d returns no pattern within %0d shifts, or fewer bits than the TAP's flops (%0d)",
+                     TAP_CHAIN, CHAIN_LIMIT, chain_length[TAP_CHAIN]));
+    else if (chain_length[TAP_CHAIN] == TAP_FLOPS && chain_inverted[TAP_CHAIN])
+      fail($sformatf("chain %0d inverts the TAP's flops", TAP_CHAIN));
+
+    for (int group = 0; group <= CHANNELS; group++) begin
+      first = group * GROUP_CHAINS;
+      level = group < CHANNELS ? $sformatf("channel %0d", group) : "the top";
+      stitched = 0;
+      for (int c = first; c < first + GROUP_CHAINS; c++)
+        if (chain_length[c] > (c == TAP_CHAIN ? TAP_FLOPS : 0))
+          stitched = 1;
+      shortest = CHAIN_LIMIT;
+      longest = 0;
+      inverting = 0;
+      for (int c = first; c < first + GROUP_CHAINS; c++) begin
+        if (stitched) begin
+          if (chain_length[c] < 0)
+            fail($sformatf("chain %0d returns no pattern within %0d shifts, while other chains of %s do", c, CHAIN_LIMIT, level));
+          else if (c == TAP_CHAIN && chain_length[c] == TAP_FLOPS)
+            fail($sformatf("chain %0d holds only the TAP's flops, while other chains of %s are stitched", c, level));
+          if (chain_length[c] > 0 && chain_length[c] < shortest)
+            shortest = chain_length[c];
+          if (chain_length[c] > longest)
+            longest = chain_length[c];
+          inverting += chain_inverted[c];
+        end else if (c != TAP_CHAIN) begin
+          for (int i = 0; i < SCAN_SHIFTS; i++) begin
+            if (scan_shifted_out[i][c]) begin
+              fail($sformatf("chain %0d, left open like the rest of %s, shows a one at shift %0d", c, level, i));
+              break;
+            end
+          end
+        end
+      end
+      if (stitched)
+        $display("scan: %s, chains %0d to %0d of %0d to %0d flops, %0d of them inverting", level, first,
+                 first + GROUP_CHAINS - 1, shortest, longest, inverting);
+      else if (group == CHANNELS && chain_length[TAP_CHAIN] == TAP_FLOPS)
+        $display("scan: %s, chain %0d of the TAP's %0d flops and the rest open", level, TAP_CHAIN, TAP_FLOPS);
+      else
+        $display("scan: %s, chains %0d to %0d open", level, first, first + GROUP_CHAINS - 1);
+    end
   endtask
 
   // scan shift and capture from a quiet block, then every reset and traffic on each channel
   task automatic test_scan();
-    bit [63:0] pattern;
     bit [63:0] out;
     bit [25:0] pools [CHANNELS][$];
     bit [25:0] pool [$];
+    bit [255:0] word;
+    int tap_length;
 
     for (int c = 0; c < CHANNELS; c++) begin
       pool_of(c, 13'h1e8, 1, 1, pool);
@@ -1216,18 +1316,38 @@ module mce_top_tb;
     #(TEST_CLK_NS);
     scan_en = 1;
     #(TEST_CLK_NS);
-    pattern = {rnd(), rnd()};
-    scan_shift(40, pattern, out);
-    for (int i = 10; i < 40; i++)
-      if (out[i] != pattern[i - 10])
-        fail($sformatf("chain 192 shift %0d gives %0d, expected bit %0d of the pattern (%0d)", i, out[i], i - 10, pattern[i - 10]));
-    if (scan_out[191:0] != 0 || scan_out[215:193] != 0)
-      fail("a chain that RTL leaves open shows a one");
 
-    // trst_n is held inactive in the scan modes, so the tap steps from the loaded state
-    scan_capture({2'b00, IR_BIST_STATUS, 4'h5}, 1, {2'b00, IR_BIST_STATUS, 4'h7}, "Update-DR to Select-DR-Scan");
-    scan_capture({2'b00, IR_BIST_STATUS, 4'hf}, 0, {2'b00, IR_IDCODE, 4'hc}, "Test-Logic-Reset to Run-Test/Idle");
-    scan_capture({2'b00, IR_BIST_CTRL, 4'h2}, 1, {2'b00, IR_BIST_CTRL, 4'h1}, "Shift-DR to Exit1-DR");
+    // trst_n is held inactive in the scan modes, so the tap steps from the loaded state; the first
+    // capture is unloaded by the pattern, which also loads the second
+    foreach (scan_shifted_in[i])
+      scan_shifted_in[i] = '0;
+    load_tap_flops(TAP_FLOPS, {2'b00, IR_BIST_STATUS, 4'h5});
+    scan_shift(TAP_FLOPS);
+    scan_capture(1);
+
+    foreach (scan_shifted_in[i]) begin
+      for (int w = 0; w < 8; w++)
+        word[32 * w +: 32] = rnd();
+      scan_shifted_in[i] = word[SCAN_CHAINS-1:0];
+    end
+    load_tap_flops(SCAN_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf});
+    scan_shift(SCAN_SHIFTS);
+    check_chains();
+    check_tap_flops({2'b00, IR_BIST_STATUS, 4'h7}, "Update-DR to Select-DR-Scan");
+    scan_capture(0);
+
+    tap_length = chain_length[TAP_CHAIN] < TAP_FLOPS ? TAP_FLOPS : chain_length[TAP_CHAIN];
+    foreach (scan_shifted_in[i])
+      scan_shifted_in[i] = '0;
+    load_tap_flops(tap_length, {2'b00, IR_BIST_CTRL, 4'h2});
+    scan_shift(tap_length);
+    check_tap_flops({2'b00, IR_IDCODE, 4'hc}, "Test-Logic-Reset to Run-Test/Idle");
+    scan_capture(1);
+
+    foreach (scan_shifted_in[i])
+      scan_shifted_in[i] = '0;
+    scan_shift(tap_length);
+    check_tap_flops({2'b00, IR_BIST_CTRL, 4'h1}, "Shift-DR to Exit1-DR");
 
     #(TEST_CLK_NS);
     scan_en = 0;
@@ -1275,7 +1395,7 @@ module mce_top_tb;
       limit = 20000;
     fork
       begin
-        #(real'(limit) * period_ns);
+        #(real'(limit) * period_ns + (test_name == "scan" ? 4.0 * SCAN_SHIFTS * TEST_CLK_NS : 0.0));
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
         finish_bench();
       end
