@@ -994,9 +994,12 @@ Their delay cells gain about 1.65 times as much at the slow corner as at the fas
 
 After the tree (run 016) the top's registers have a mean arrival of 647.8 ps at the slow corner and 424.8 ps at the fast one, the widest spread under one tap is 25.2 ps, and the 13,920 registers on link ports lie within 28.2 ps (slow) and 13.1 ps (fast) of the mean.
 Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
-Port budgets count from the mean arrival with a minimum of 0, and with 5% derates on that latency and no common-path credit for a referenced input delay, every port end needs about 65 ps of hold delay at the slow corner and 45 ps at the fast one, so the top carries about 20,000 hold cells.
+Port budgets count from the mean arrival with a minimum of 0, and a referenced input delay earns no common-path credit.
+The early and late arrivals at one register lie about 9.4% of the latency either side of its middle: 5% from the derates and about 4.5% from the Liberty's minimum and maximum pin capacitances (sign-off reads 604.2 and 729.7 ps at one slice register, and 636.0 and 695.0 ps with the derates at 1.0).
+A port path therefore needs about 125 ps of data delay at the slow corner and 100 ps at the fast one for hold and may take about 220 ps at the slow corner for setup, so the top carries about 20,000 hold cells and its port paths still miss (run 019).
 Shift hold is repaired with the functional constraints loaded as a second scene, so that the delay cells on words that cross between ``clk``, ``hclk`` and ``tck`` keep to their functional bound of one core period.
 After detailed routing a repair stage works on the extracted layout: input-port nets that reach over 150 um get a buffer halfway, slews and capacitances are repaired, hold is repaired only on ends whose setup slack at the slow corner can carry the delay cells, then setup, and the touched nets are routed again with the rest of the layout locked.
+Every mode holds ``scan_en`` by case analysis, which hides its nets from the slew repair, so the stage splits each net with more than 48 scan-enable loads into buffers of 24 and repairs slews once more with ``scan_en`` free.
 
 Idle gating
 ~~~~~~~~~~~

@@ -339,6 +339,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 80.7% placed
      - 4.0%
      - post-route stage about 8 min each; tree stage to GDS about 45 min (4 threads)
+   * - 020
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - run 016 with the post-route stage of commit 884122c (scan-enable nets split), GDS and views; sign-off probe of slack, electrical and clocks
+     - -23.8 (sign-off, SS); -27.3 (routed)
+     - -4,509 (sign-off); -19,882 (routed)
+     - -63.2 (FF), -58.1 (SS), -65.8 (shift, FF) (sign-off); -65.3 (FF), -55.3 (SS) (routed)
+     - 1 edge left to the router
+     - 0
+     - 80.7% placed
+     - 4.0%
+     - post-route stage 8 min, sign-off probe about 26 min (-j 3)
 
 Paths for the RTL
 -----------------
