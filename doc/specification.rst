@@ -1043,14 +1043,13 @@ A chain may hold at most 800 flops, and the chains of one level may differ by at
      - 717 or 718
      - 24, one at each chain end, since every flop is on ``clk``
    * - top
-     - 15,982
+     - 16,102
      - 24, ``scan_in[215:192]``
-     - 665 or 666, and the TAP's 10 ahead of them on chain 192
+     - 670 or 671, and the TAP's 10 ahead of them on chain 192
      - 24 at the chain ends, one after the TAP's flops, and one at each change between ``clk``, ``hclk`` and ``tck``
 
-The partition's lengths are those of its stitched chains in run 005.
-The top's follow from its 15,982 flops, and its stitched chains were not recorded for that run.
-Chains of 718 flops leave room for 11% more flops before one reaches 800, and the longest top chain (at most 676 flops) is within 2% of the shortest.
+The partition's lengths are those of its stitched chains in run 005, the top's those of run 016 (``build/mce_top/scan_chains.txt``).
+Chains of 718 flops leave room for 11% more flops before one reaches 800, and the longest top chain (681 flops with the TAP's) is within 2% of the shortest.
 
 BIST
 ~~~~
