@@ -326,6 +326,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 80.7% placed
      - 4.0%
      - over 135 min of sign-off (-j 2)
+   * - 018
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - whole sign-off of run 016's top (-j 8, patience 2); drc, ir and 16 more checks pass
+     - -32.3 (sign-off, SS)
+     - -4,208
+     - -65.9 (FF), -58.4 (SS)
+     - 1 edge left to the router
+     - 0
+     - 80.7% placed
+     - 4.0%
+     - drc 195 min of sign-off (-j 8)
    * - 019
      - mce_top
      - 58,948, 16,102
