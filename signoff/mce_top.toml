@@ -1,9 +1,10 @@
 include = ["signoff/mce_top.limits.toml", "signoff/mce_top.bumps.toml"]
 design = "designs/mce_top.json"
 
-# the design rule check of the merged layout of eight partitions may outlast the one-hour time-out; the
-# coverage build of the whole top did not end within three (its figure stands in signoff/pending)
-patience = 2
+# The design rule check of the merged layout of eight partitions may outlast the one-hour time-out. The
+# coverage build of the whole top took 7,181 s of two hours in run 018 and the build of the top alone did
+# not end in two, so each tool gets three.
+patience = 3
 
 # the build folder and the layout judged; -D build=... reads another build, -D layout=... another stage
 [vars]
