@@ -43,7 +43,9 @@ outlasted its session (run 017).
 
 Sign-off's coverage check builds the whole top with Verilator's line coverage.
 In this run that build took 7,181 s of its 7,200 s allowance at patience 2, then compiled and ran the
-eight runs; a build of the top alone with line coverage followed, under the same allowance.
+eight runs; the build of the top alone with line coverage that followed had not ended after 120 minutes,
+so the check gave no figure (OPEN as the pending tool row, 1 of 2 items, 14,916 s). Patience is 3 from
+this run on.
 Outside sign-off, the same build command was stopped after more than 50 minutes in the step after dead-code
 removal, with 600 MB trees.
 
