@@ -286,11 +286,15 @@ module mce_top_tb;
     tap_clock(0, 0, unused);
   endtask
 
-  task automatic tap_scan(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+  // a scan given next_scan leaves Update through Select-DR-Scan, where the next scan starts
+  bit tap_selected = 0;
+
+  task automatic tap_scan(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out, input bit next_scan = 0);
     bit unused;
     bit out_bit;
     data_out = '0;
-    tap_clock(1, 0, unused);
+    if (!tap_selected)
+      tap_clock(1, 0, unused);
     if (ir)
       tap_clock(1, 0, unused);
     tap_clock(0, 0, unused);
@@ -300,7 +304,8 @@ module mce_top_tb;
       data_out[i] = out_bit;
     end
     tap_clock(1, 0, unused);
-    tap_clock(0, 0, unused);
+    tap_clock(next_scan, 0, unused);
+    tap_selected = next_scan;
   endtask
 
   // the same scan with a stop in Pause after bit pause_at, back through Exit2 into Shift
@@ -327,15 +332,15 @@ module mce_top_tb;
     tap_clock(0, 0, unused);
   endtask
 
-  task automatic tap_ir(bit [3:0] ir);
+  task automatic tap_ir(bit [3:0] ir, bit next_scan = 0);
     bit [63:0] captured;
-    tap_scan(1, 4, {60'b0, ir}, captured);
+    tap_scan(1, 4, {60'b0, ir}, captured, next_scan);
     if (captured[3:0] != IR_CAPTURE)
       fail($sformatf("IR captured %04b, expected 0101", captured[3:0]));
   endtask
 
-  task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
-    tap_scan(0, length, data_in, data_out);
+  task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out, input bit next_scan = 0);
+    tap_scan(0, length, data_in, data_out, next_scan);
   endtask
 
   // reset pulses at the specification's minimum lengths
@@ -895,7 +900,7 @@ module mce_top_tb;
     mark("traffic flushed, BIST starts");
     tap_clock(0, 0, out[0]);
     tap_ir(IR_BIST_CTRL);
-    tap_dr(2, 64'h1, out);
+    tap_dr(2, 64'h1, out, 1);
     repeat (20) @(posedge clk);
     @(negedge clk);
     hold_window = 1;
@@ -940,12 +945,15 @@ module mce_top_tb;
       fail($sformatf("BIST_STATUS scans during BIST ran to cycle %0d of the run", cycle - started));
     while (cycle < started + 2400)
       tap_clock(0, 0, out[0]);
-    tap_dr(8, 0, out);
+
+    // every root runs until BIST_CTRL is cleared, so the scans from here on follow each other
+    // through Select-DR-Scan without a stop in Run-Test/Idle
+    tap_dr(8, 0, out, 1);
     if (out[7:0] != 0)
       fail($sformatf("BIST_STATUS done bits %02x before the last operation of the 256x64 macros", out[7:0]));
     polls = 0;
     do begin
-      tap_dr(48, 0, out);
+      tap_dr(48, 0, out, 1);
       polls++;
     end while (out[7:0] != 8'hff && polls < 4);
     if (out[7:0] != 8'hff)
@@ -953,7 +961,7 @@ module mce_top_tb;
     if (out[47:8] != expected_fail)
       fail($sformatf("BIST_STATUS fail bits %010x, expected %010x", out[47:8], expected_fail));
     mark($sformatf("BIST done after %0d polls", polls));
-    tap_ir(IR_BIST_CTRL);
+    tap_ir(IR_BIST_CTRL, 1);
     @(negedge clk);
     hold_window = 0;
     tap_dr(2, 64'h0, out);
@@ -1156,9 +1164,12 @@ module mce_top_tb;
   localparam int TAP_FLOPS = 10;
   localparam int CHAIN_LIMIT = 800;
   localparam int SCAN_SHIFTS = CHAIN_LIMIT + 64;
+  localparam int PROBE_SHIFTS = 64;
+  localparam int MATCH_BITS = 32;
 
   bit [SCAN_CHAINS-1:0] scan_shifted_in [SCAN_SHIFTS];
   bit [SCAN_CHAINS-1:0] scan_shifted_out [SCAN_SHIFTS];
+  int scan_shifted;
   int chain_length [SCAN_CHAINS];
   bit chain_inverted [SCAN_CHAINS];
 
@@ -1173,8 +1184,9 @@ module mce_top_tb;
   endtask
 
   // every chain at once, scan_out strobed ahead of each rising edge
-  task automatic scan_shift(int length);
-    for (int i = 0; i < length; i++) begin
+  task automatic scan_shift(int first, int last);
+    scan_shifted = last;
+    for (int i = first; i < last; i++) begin
       scan_in = scan_shifted_in[i];
       #(TEST_CLK_NS / 2.0);
       scan_shifted_out[i] = scan_out;
@@ -1223,21 +1235,33 @@ module mce_top_tb;
       fail($sformatf("capture %s: tap flops %03x, expected %03x", what, captured, expected));
   endtask
 
-  // a chain's length is the shift at which the pattern starts to come out, and every later bit must
-  // match; a stitched chain may pass its bits through flop outputs of either polarity, so the pattern
-  // may come out inverted as a whole
+  // a chain's length is the shift at which the pattern starts to come out, and every later bit, at
+  // least 32 of them, must match; a stitched chain may pass its bits through flop outputs of either
+  // polarity, so the pattern may come out inverted as a whole
   function automatic int pattern_delay(int chain, output bit inverted);
     bit matched;
-    for (int length = 1; length <= CHAIN_LIMIT; length++) begin
+    for (int length = 1; length <= CHAIN_LIMIT && length + MATCH_BITS <= scan_shifted; length++) begin
       inverted = scan_shifted_out[length][chain] ^ scan_shifted_in[0][chain];
       matched = 1;
-      for (int i = 1; i + length < SCAN_SHIFTS && matched; i++)
+      for (int i = 1; i + length < scan_shifted && matched; i++)
         matched = (scan_shifted_out[i + length][chain] ^ inverted) == scan_shifted_in[i][chain];
       if (matched)
         return length;
     end
     inverted = 0;
     return -1;
+  endfunction
+
+  // in RTL every chain but 192 stays at 0 and chain 192 returns the pattern after exactly the TAP's
+  // flops, and the probe's shifts are enough to see that; anything else needs the chain limit
+  function automatic bit chains_stitched();
+    bit inverted;
+    for (int c = 0; c < SCAN_CHAINS; c++)
+      if (c != TAP_CHAIN)
+        for (int i = 0; i < scan_shifted; i++)
+          if (scan_shifted_out[i][c])
+            return 1;
+    return pattern_delay(TAP_CHAIN, inverted) != TAP_FLOPS || inverted;
   endfunction
 
   // each partition owns 24 chains and the top the last 24, and the layout stitches a level's chains
@@ -1250,6 +1274,7 @@ module mce_top_tb;
     int longest;
     int inverting;
     string level;
+    $display("scan: %0d shifts into every chain", scan_shifted);
     foreach (chain_length[c])
       chain_length[c] = pattern_delay(c, chain_inverted[c]);
     if (chain_length[TAP_CHAIN] < TAP_FLOPS)
@@ -1280,7 +1305,7 @@ module mce_top_tb;
             longest = chain_length[c];
           inverting += chain_inverted[c];
         end else if (c != TAP_CHAIN) begin
-          for (int i = 0; i < SCAN_SHIFTS; i++) begin
+          for (int i = 0; i < scan_shifted; i++) begin
             if (scan_shifted_out[i][c]) begin
               fail($sformatf("chain %0d, left open like the rest of %s, shows a one at shift %0d", c, level, i));
               break;
@@ -1322,7 +1347,7 @@ module mce_top_tb;
     foreach (scan_shifted_in[i])
       scan_shifted_in[i] = '0;
     load_tap_flops(TAP_FLOPS, {2'b00, IR_BIST_STATUS, 4'h5});
-    scan_shift(TAP_FLOPS);
+    scan_shift(0, TAP_FLOPS);
     scan_capture(1);
 
     foreach (scan_shifted_in[i]) begin
@@ -1330,8 +1355,13 @@ module mce_top_tb;
         word[32 * w +: 32] = rnd();
       scan_shifted_in[i] = word[SCAN_CHAINS-1:0];
     end
+    // the probe decides whether the capture follows its last shift or the chain limit's, so the
+    // TAP's load goes in at both
+    load_tap_flops(PROBE_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf});
     load_tap_flops(SCAN_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf});
-    scan_shift(SCAN_SHIFTS);
+    scan_shift(0, PROBE_SHIFTS);
+    if (chains_stitched())
+      scan_shift(PROBE_SHIFTS, SCAN_SHIFTS);
     check_chains();
     check_tap_flops({2'b00, IR_BIST_STATUS, 4'h7}, "Update-DR to Select-DR-Scan");
     scan_capture(0);
@@ -1340,13 +1370,13 @@ module mce_top_tb;
     foreach (scan_shifted_in[i])
       scan_shifted_in[i] = '0;
     load_tap_flops(tap_length, {2'b00, IR_BIST_CTRL, 4'h2});
-    scan_shift(tap_length);
+    scan_shift(0, tap_length);
     check_tap_flops({2'b00, IR_IDCODE, 4'hc}, "Test-Logic-Reset to Run-Test/Idle");
     scan_capture(1);
 
     foreach (scan_shifted_in[i])
       scan_shifted_in[i] = '0;
-    scan_shift(tap_length);
+    scan_shift(0, tap_length);
     check_tap_flops({2'b00, IR_BIST_CTRL, 4'h1}, "Shift-DR to Exit1-DR");
 
     #(TEST_CLK_NS);
