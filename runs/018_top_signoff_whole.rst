@@ -6,6 +6,8 @@ The top of run 016 (commit 8318db8's flow, the build that run 017 probed) was ju
 beside it at first, so that it would end in one session.
 The two runs before it had not ended: one was stopped by the kernel for memory (run 015), and one
 outlasted its session (run 017).
+This one ended after 15,791 s with ``SIGNOFF FAIL``: 19 checks passed, coverage, mutants, slack and
+electrical were open as pending, and gatesim, clocks, sdc, constrained, exceptions and levels failed.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +43,16 @@ outlasted its session (run 017).
        The bench was corrected (commit 4a112fb); ``--only gatesim`` on the same build then passed 16 of 16.
        The miss was not in ``signoff/pending`` during this run.
 
+   * - clocks, sdc, constrained, exceptions
+     - ERROR (15,791 s)
+     - their shared audit session of the functional mode at the slow corner had not finished after 120
+       minutes (patience 2); it was still writing its table when stopped
+   * - levels
+     - FAIL
+     - no whole sign-off run of the partition had judged this partition GDS (run 012 judged the layout of
+       commit 676112e's flow in another build); a whole partition run on the current build was started
+       after this run (run 021)
+
 Sign-off's coverage check builds the whole top with Verilator's line coverage.
 In this run that build took 7,181 s of its 7,200 s allowance at patience 2, then compiled and ran the
 eight runs; the build of the top alone with line coverage that followed had not ended after 120 minutes,
@@ -56,3 +68,6 @@ The run also accepts a chain whose pattern comes out inverted as a whole, since 
 chains invert.
 The project's own scan check (``make checks``) flushes all 216 chains of both final netlists and traces
 each chain's polarity, so it covers both cases.
+Since commit 0ff02e9 the run shifts 64 cycles first and takes the full 864 only where stitched chains
+show; a layout that put the TAP's ten flops alone on chain 192 and gave zeros on every other chain for 64
+shifts would be taken for the RTL and checked over those 64 shifts alone.
