@@ -365,6 +365,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 80.7% placed
      - 4.0%
      - post-route stage 8 min, sign-off probe about 26 min (-j 3)
+   * - 021
+     - mce_channel
+     - 59,674
+     - 105.73 x 291.60
+     - whole sign-off of the current partition: SIGNOFF PASS (28 checks)
+     - +26.8 (sign-off, SS)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 57.3% placed
+     - 9.0%
+     - 89 min of sign-off (-j 6)
 
 Paths for the RTL
 -----------------
