@@ -444,8 +444,20 @@ module mce_top_tb;
     mark("latency");
 
     // each latency read has its channel to itself, so the three run side by side
-    push_write(2, data_line(13'h1f2, 202, 9), VEC_WORST_LATENCY);
-    drain(8'h04, 3000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit [25:0] line;
+      line = c == 2 ? data_line(13'h1f2, 202, 9) : data_line(13'h1f4, 210 + c, 9);
+      push_write(c, line, c == 2 ? VEC_WORST_LATENCY : RANDOM_BASE + c);
+      push_read(c, line);
+    end
+    drain(8'hff, 3000);
+
+    // the write's miss is the only fill, because a write never prefetches and the read hits a
+    // group that no prefetch filled
+    for (int c = 0; c < CHANNELS; c++)
+      if (fills[c] != 1)
+        fail($sformatf("channel %0d write and read of one line of a cold group made %0d fills, expected 1", c, fills[c]));
+
     for (int c = 0; c < 3; c++) begin
       latency_armed[c] = 1;
       latency_start[c] = -1;
