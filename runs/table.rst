@@ -378,6 +378,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 57.3% placed
      - 9.0%
      - 89 min of sign-off (-j 6)
+   * - 023
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - sign-off's mutant check with the bench of 48b00c9: 26 of 30 over all modules, 17 of 20 in control (pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 min of sign-off (-j 4)
 
 Paths for the RTL
 -----------------
