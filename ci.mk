@@ -61,7 +61,7 @@ ci-design:
 	done; exit $$status
 
 # coverage, from the RTL freeze on: sign-off's check on the partition, and the project's own check of the
-# top's own modules, since sign-off's coverage build of the whole top does not end in its time
+# top's own modules, since sign-off's coverage of the whole top takes over three hours
 ci-coverage:
 	@status=0; \
 	$(SIGNOFF) run signoff/mce_channel.toml -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_WORK)/ci/mce_channel.coverage || status=1; \

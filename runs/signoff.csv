@@ -21,12 +21,16 @@ mce_top,bench_decode_latency_cycles,11
 mce_top,bench_read_line_cycles,4
 mce_top,bench_sustained_end_ns,1334.1
 mce_top,bench_sustained_start_ns,898.6
-mce_top,cell_area_um2,12209.3
+mce_top,cell_area_um2,12212.1
 mce_top,core_area_um2,319092
 mce_top,die_area_um2,324727
-mce_top,hold_slack_ns,-0.066658
+mce_top,excepted_endpoints,1492
+mce_top,exceptions,28
+mce_top,hold_slack_ns,-0.065772
+mce_top,max_delays_ns,0.714
 mce_top,period_ns,0.714
-mce_top,power_mw,43.6941
-mce_top,setup_slack_ns,-0.03231
+mce_top,power_mw,517.336
+mce_top,setup_slack_ns,-0.023751
 mce_top,synth_cells,58940
-mce_top,wire_length_um,854185
+mce_top,timed_endpoints,157657
+mce_top,wire_length_um,853863

@@ -378,6 +378,19 @@ Run 014 (flat timing of the top of run 013 with its partition) has no row; its f
      - 57.3% placed
      - 9.0%
      - 89 min of sign-off (-j 6)
+   * - 022
+     - mce_top
+     - 58,948, 16,102
+     - 976.21 x 332.64
+     - whole sign-off of run 020's top (-j 8, patience 3): SIGNOFF OPEN, 27 checks pass, slack and mutants open
+     - -23.8 (sign-off, SS)
+     - -4,509
+     - -63.2 (FF), -58.1 (SS), -65.8 (shift, FF)
+     - 1 edge left to the router
+     - 0
+     - 80.7% placed
+     - 3.9%
+     - 224 min of sign-off (-j 8)
    * - 023
      - mce_top
      - 58,948, 16,102
