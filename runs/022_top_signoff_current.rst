@@ -41,6 +41,19 @@ It is the top's first whole run in which every check ran to a verdict.
      - OPEN
      - 25 of 30 with the bench of 35bdcbf, as in run 018; run 023 catches 26 of 30 with the bench of 48b00c9
 
+.. code-block:: text
+
+  OPEN  slack        63 of 78 items passed, 1039 s
+          fail setup/func/SS: -0.023751 ns (at least 0), u_idle_controller.channel[0].closed_q$_DFFE_PP_/QN to u_idle_controller.channel[0].north_block_q$_DFF_P_/D; 611 of 35726 endpoints miss, by 4.509 ns in all
+          fail hold/func/FF: -0.063167 ns (at least 0), fab_req_valid[3] to link[3].u_fab_req_slice.in_ready_q$_DFF_P_/D; 6847 of 35709 endpoints miss, by 132.4 ns in all
+  PASS  drc          3 of 3 items passed, 9676 s
+  PASS  coverage     3 of 3 items passed, 11806 s
+  PASS  exceptions   3 of 3 items passed, 13410 s
+  PASS  clocks       35 of 35 items passed, 13412 s
+  PASS  constrained  33 of 33 items passed, 13414 s
+  PASS  sdc          45 of 45 items passed, 13435 s
+  SIGNOFF OPEN mce_top (not signed off): 27 passed; open: mutants, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
 The coverage check had given no figure in run 018, where the build of the top alone outran its two hours
 at patience 2; at patience 3 both builds end, and the pending tool row for the top's coverage is removed.
 
@@ -82,6 +95,13 @@ Slack by mode and corner
      - 6,931 of 35,940
 
 Setup is met at the typical and fast corners in every mode.
+A timing session on sign-off's database and slow-corner parasitics with ``func.sdc`` found the same 611
+setup ends: 606 are link input registers (589 fabric request payload registers, -20.5 ps at worst, and
+control, valid, count and ready registers) and 5 are internal (the idle controller's flags below, a
+reset-hold flag into its north strip register, and two AHB-Lite counters, -2.6 ps at worst).
+On the worst input path the budget counts from a lockup latch on channel 4's south branch, whose late
+arrival (747 ps) launches the data while the payload register captures on its early arrival (601 ps), and
+four hold buffers that the fast corner asks for take 171 ps of the remaining 220 ps.
 Every hold miss ends at a link port register (worst ``fab_req_valid[3]`` into
 ``link[3].u_fab_req_slice.in_ready_q``); run 019 gives the cause.
 The worst setup path is not a port path: ``u_idle_controller.channel[0].closed_q`` in the south strip
