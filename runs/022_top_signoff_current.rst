@@ -102,6 +102,12 @@ reset-hold flag into its north strip register, and two AHB-Lite counters, -2.6 p
 On the worst input path the budget counts from a lockup latch on channel 4's south branch, whose late
 arrival (747 ps) launches the data while the payload register captures on its early arrival (601 ps), and
 four hold buffers that the fast corner asks for take 171 ps of the remaining 220 ps.
+The clock arrivals of the same session (mean 685.6 ps at the slow corner, 478.8 ps at the fast one) put
+the 606 input ends that miss setup 18.1 ps before the mean on average; the 86 of them within 10 ps of
+the mean miss by 8.3 ps at worst.
+Hold at the fast corner misses by 63.2 ps on ends within 10 ps of the mean as well (5,610 of the 6,847),
+so tighter skew among the port registers would nearly close setup but leaves the hold side of the
+window short by about 60 ps at the fast corner.
 Every hold miss ends at a link port register (worst ``fab_req_valid[3]`` into
 ``link[3].u_fab_req_slice.in_ready_q``); run 019 gives the cause.
 The worst setup path is not a port path: ``u_idle_controller.channel[0].closed_q`` in the south strip
