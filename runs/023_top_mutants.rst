@@ -43,6 +43,43 @@ against 30.0 s for the previous bench in the same hour.
 Run one after the other, the two benches took 34.1 to 37.1 s (previous) and 30.5 to 39.8 s (new), so the
 62 added workload cycles stay inside the noise; the BIST run alone, unchanged, took 11.5 to 17.4 s and
 sets most of the spread.
+With nothing else running, ``signoff run signoff/mce_top.toml --only design,bench -j 8`` on commit
+d91f607's bench (that of 48b00c9) gave 37.3 s for the runs, without the note over 40 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - wall time (s)
+   * - bist
+     - 8,486
+     - 15.3
+   * - resets
+     - 8,252
+     - 7.0
+   * - workload
+     - 2,832
+     - 5.0
+   * - random
+     - 15,754
+     - 3.3
+   * - tap
+     - 9,392
+     - 2.0
+   * - registers
+     - 2,095
+     - 1.7
+   * - idle
+     - 8,028
+     - 1.6
+   * - scan
+     - 4,970
+     - 1.5
+
+The BIST run keeps every clock gate open while the engines test all 40 macros and the TAP reads their
+results at 50 MHz; it simulates about 550 core cycles a second, against 3,400 to 5,100 in the idle,
+random, scan and tap runs.
 
 Survivors
 ---------
