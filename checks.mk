@@ -34,7 +34,7 @@ FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt chec
   check-flat-timing check-ir-drop check-idle-power
 RTL_CHECKS = check-reset-rtl check-bist-rtl check-coverage-top
 CHECK_CASES = case-reset case-scan case-scan-netlist case-bist case-slvt case-flat-timing case-flat-timing-missing \
-  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top
+  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -268,6 +268,19 @@ case-floorplan-scan:
 	  grep -q -F -- "$$text" $(CHECKS_DIR)/cases/floorplan/bad_scan.txt || { echo "FAIL bad case: the floorplan check did not find '$$text'"; exit 1; }; \
 	done
 	@echo "PASS bad case: the floorplan check failed $(FLOORPLAN_SCAN_CASE) on its chains and layers"
+
+# hold delay of delay cells, buffers and wires at the slow and fast corners
+HOLD_DELAY_CELLS = $(foreach name,HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3,$(foreach vt,$(VT_TAGS),$(name)_ASAP7_75t_$(vt)))
+HOLD_DELAY_CHECK = $(LAYOUT_TOOL) -exit -no_init -threads 1 scripts/hold_delay_ratio.tcl
+
+hold-delay:
+	@env HOLD_DELAY_OUT=$(CHECKS_DIR)/hold_delay HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' HOLD_DELAY_LAYERS='M2 M3 M4 M5' \
+	  HOLD_DELAY_LENGTHS='20 50 100' HOLD_DELAY_DRIVERS='BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL' $(HOLD_DELAY_CHECK)
+
+# the kit has no HB4xp75
+case-hold-delay:
+	@$(EXPECT_FAIL) 'FAIL hold_delay: HB4xp75_ASAP7_75t_R has 0 views' env HOLD_DELAY_OUT=$(CHECKS_DIR)/cases/hold_delay \
+	  HOLD_DELAY_CELLS='HB1xp67_ASAP7_75t_R HB4xp75_ASAP7_75t_R' HOLD_DELAY_LAYERS=M2 HOLD_DELAY_LENGTHS=20 HOLD_DELAY_DRIVERS=BUFx2_ASAP7_75t_R $(HOLD_DELAY_CHECK)
 
 include power.mk
 include coverage.mk
