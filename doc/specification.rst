@@ -1001,6 +1001,264 @@ Shift hold is repaired with the functional constraints loaded as a second scene,
 After detailed routing a repair stage works on the extracted layout: input-port nets that reach over 150 um get a buffer halfway, slews and capacitances are repaired, hold is repaired only on ends whose setup slack at the slow corner can carry the delay cells, then setup, and the touched nets are routed again with the rest of the layout locked.
 Every mode holds ``scan_en`` by case analysis, which hides its nets from the slew repair, so the stage splits each net with more than 48 scan-enable loads into buffers of 24 and repairs slews once more with ``scan_en`` free.
 
+Hold delay at the two corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link input port path at the top must meet hold at the fast corner and setup at the slow one, so every picosecond of delay added for hold is paid again at the slow corner.
+``make hold-delay`` measures that price for the kit's delay cells, buffers and wires.
+Each element sits alone between the QN pin of a ``DFFHQNx1_ASAP7_75t_R`` and the D pin of another, and the launch net carries 1.4 fF more, so that the element's input slew is about 20 ps at the fast corner and 45 ps at the slow one.
+Its delay is the arrival at D less the arrival at its input, taken for the faster edge at FF with the early derate of 0.95 and for the slower edge at SS with the late derate of 1.05.
+A wire is a ladder of 20 segments with the platform's resistance and capacitance for its layer (``setRC.tcl``) and a via stack from M1 at each end, and its delay is that of its chain less that of its driver alone.
+The last column of each table also counts the change of the capture register's setup time at SS and hold time at FF with the slew at its D pin, against a D pin that ``BUFx2_ASAP7_75t_R`` drives alone.
+The figures below come from that run on the Liberty in ``flow/platform.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - area (um\ :sup:`2`)
+     - FF early (ps)
+     - SS late (ps)
+     - SS / FF
+     - FF ps per um\ :sup:`2`
+     - SS / FF with setup and hold times
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 0.0583
+     - 15.4
+     - 41.4
+     - 2.69
+     - 265
+     - 2.54
+   * - ``HB1xp67_ASAP7_75t_L``
+     - 0.0583
+     - 12.5
+     - 31.7
+     - 2.54
+     - 214
+     - 2.35
+   * - ``HB1xp67_ASAP7_75t_SL``
+     - 0.0583
+     - 10.7
+     - 25.9
+     - 2.42
+     - 183
+     - 2.21
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 0.0729
+     - 22.7
+     - 63.5
+     - 2.80
+     - 311
+     - 2.58
+   * - ``HB2xp67_ASAP7_75t_L``
+     - 0.0729
+     - 18.9
+     - 48.8
+     - 2.58
+     - 259
+     - 2.37
+   * - ``HB2xp67_ASAP7_75t_SL``
+     - 0.0729
+     - 16.5
+     - 39.9
+     - 2.42
+     - 226
+     - 2.21
+   * - ``HB3xp67_ASAP7_75t_R``
+     - 0.0875
+     - 30.0
+     - 86.9
+     - 2.90
+     - 343
+     - 2.73
+   * - ``HB3xp67_ASAP7_75t_L``
+     - 0.0875
+     - 25.1
+     - 65.9
+     - 2.63
+     - 287
+     - 2.45
+   * - ``HB3xp67_ASAP7_75t_SL``
+     - 0.0875
+     - 22.3
+     - 53.5
+     - 2.41
+     - 254
+     - 2.23
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 0.1021
+     - 37.8
+     - 112.3
+     - 2.98
+     - 370
+     - 2.85
+   * - ``HB4xp67_ASAP7_75t_L``
+     - 0.1021
+     - 31.7
+     - 84.2
+     - 2.66
+     - 310
+     - 2.52
+   * - ``HB4xp67_ASAP7_75t_SL``
+     - 0.1021
+     - 28.2
+     - 68.1
+     - 2.42
+     - 276
+     - 2.28
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0.0729
+     - 14.9
+     - 40.3
+     - 2.71
+     - 204
+     - 2.71
+   * - ``BUFx2_ASAP7_75t_L``
+     - 0.0729
+     - 12.1
+     - 30.9
+     - 2.56
+     - 166
+     - 2.58
+   * - ``BUFx2_ASAP7_75t_SL``
+     - 0.0729
+     - 10.4
+     - 25.4
+     - 2.43
+     - 143
+     - 2.45
+   * - ``BUFx3_ASAP7_75t_R``
+     - 0.0875
+     - 14.1
+     - 38.2
+     - 2.71
+     - 161
+     - 2.74
+   * - ``BUFx3_ASAP7_75t_L``
+     - 0.0875
+     - 11.4
+     - 29.3
+     - 2.56
+     - 131
+     - 2.64
+   * - ``BUFx3_ASAP7_75t_SL``
+     - 0.0875
+     - 10.0
+     - 24.1
+     - 2.42
+     - 114
+     - 2.48
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire
+     - behind BUFx2 R: FF / SS (ps)
+     - SS / FF
+     - behind BUFx2 SL: FF / SS (ps)
+     - SS / FF
+     - with the SL driver, SS / FF
+     - with the SL driver and setup and hold times, SS / FF
+   * - M2 20 um
+     - 6.4 / 15.4
+     - 2.40
+     - 5.4 / 10.8
+     - 2.01
+     - 2.21
+     - 2.10
+   * - M2 50 um
+     - 17.3 / 39.8
+     - 2.31
+     - 15.2 / 28.9
+     - 1.90
+     - 1.93
+     - 2.09
+   * - M2 100 um
+     - 45.2 / 86.5
+     - 1.92
+     - 42.0 / 66.4
+     - 1.58
+     - 1.65
+     - 1.83
+   * - M3 20 um
+     - 5.3 / 12.8
+     - 2.40
+     - 4.4 / 9.0
+     - 2.02
+     - 2.24
+     - 2.11
+   * - M3 50 um
+     - 13.7 / 32.6
+     - 2.38
+     - 11.9 / 23.5
+     - 1.98
+     - 2.02
+     - 2.09
+   * - M3 100 um
+     - 33.4 / 69.1
+     - 2.07
+     - 30.5 / 51.6
+     - 1.69
+     - 1.75
+     - 1.95
+   * - M4 20 um
+     - 5.9 / 15.0
+     - 2.53
+     - 4.8 / 10.3
+     - 2.12
+     - 2.25
+     - 2.13
+   * - M4 50 um
+     - 14.7 / 37.2
+     - 2.54
+     - 12.4 / 26.1
+     - 2.12
+     - 2.04
+     - 2.20
+   * - M4 100 um
+     - 31.8 / 77.4
+     - 2.43
+     - 27.9 / 55.5
+     - 1.99
+     - 1.96
+     - 2.19
+   * - M5 20 um
+     - 5.5 / 13.7
+     - 2.51
+     - 4.5 / 9.4
+     - 2.11
+     - 2.26
+     - 2.13
+   * - M5 50 um
+     - 13.4 / 33.8
+     - 2.53
+     - 11.3 / 23.7
+     - 2.11
+     - 2.06
+     - 2.17
+   * - M5 100 um
+     - 28.6 / 70.0
+     - 2.44
+     - 25.1 / 50.2
+     - 2.00
+     - 1.97
+     - 2.20
+
+Every cell costs between 2.41 and 2.98 times its fast-corner delay at the slow corner, and the derates alone account for a factor of 1.105 of that.
+SLVT cells cost least (2.41 to 2.43), LVT cells 2.54 to 2.66 and RVT cells 2.69 to 2.98, and the RVT delay cells get dearer as they get larger.
+
+The lowest ratio is that of a 100 um M2 wire behind ``BUFx2_ASAP7_75t_SL``: 1.58 for the wire and 1.65 with its driver, against 2.41 for the best cell (``HB3xp67_ASAP7_75t_SL``), so the same hold delay costs about a third less setup.
+A wire has the same resistance and capacitance at both corners, so only the derates and the share of its driver separate them, and that share falls as the wire grows longer and more resistive.
+Behind the RVT buffer the same wire gives 1.92, because the weaker driver's own delay under the wire's load grows more at the slow corner.
+The wire's price is routing: 100 um of M2 and one driver of 0.073 um\ :sup:`2` buy 53 ps at the fast corner.
+Its slew at the D pin reaches 160 ps at the slow corner, which lengthens the capture register's setup time, and with that counted the ratio is 1.84, still below the 2.21 of the best cell on the same count.
+The 100 ps that a port path needs at the fast corner would take about 190 um of M2 in two buffered pieces, and for the 6,887 input-port ends that missed hold at the fast corner in run 019 that is about 1.3 m, while both strips together hold about 0.9 m of M2 track (36 um of strip height at a 36 nm pitch over about 940 um).
+
+Hold delay at the top should therefore be bought with SLVT delay cells.
+Their ratios lie within 0.02 of each other, so ``HB4xp67_ASAP7_75t_SL`` is preferred, because it gives the most fast-corner delay for its area (276 ps per um\ :sup:`2`, 28 ps a cell).
+These cells count toward the limit of 32% SLVT cells.
+A wire of up to 100 um on M2 or M3 behind ``BUFx2_ASAP7_75t_SL`` can serve where a path misses by little and the strip has tracks free beside it.
+
 Idle gating
 ~~~~~~~~~~~
 
