@@ -128,6 +128,9 @@ cts-channel: $(CHANNEL_DIR)/4_cts.odb
 # routing, fill and the routed views of each level
 -include flow/route.mk flow/mce_top_route.mk
 
+# hand-off views of both levels with their manifest
+include handoff.mk
+
 synth-channel: $(CHANNEL_DIR)/1_synth.v
 floorplan-channel: $(CHANNEL_DIR)/2_floorplan.odb
 place-channel: $(CHANNEL_DIR)/3_place.odb
