@@ -26,14 +26,14 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
 
 .PHONY: signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
   check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
-  case-scan-netlist case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan
+  case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan
 
 # the own checks on what sign-off judged, those that run before there is a layout, and each check on its
 # bad input, where a case passes only when its check fails
 FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
   check-flat-timing check-ir-drop check-idle-power
 RTL_CHECKS = check-reset-rtl check-bist-rtl check-coverage-top
-CHECK_CASES = case-reset case-scan case-scan-netlist case-bist case-slvt case-flat-timing case-flat-timing-missing \
+CHECK_CASES = case-reset case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
   case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
@@ -129,20 +129,30 @@ case-reset:
 # scan shift
 SCAN_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_scan.py --timeout $(CHECK_TIMEOUT) --libs $(SLOW_LIB_FILES) \
   --models $(CHECK_CELLS)/four_state.f $(MACRO_MODELS)
-CHANNEL_CHAIN_LIST ?= $(wildcard $(BUILD)/mce_channel/chains*.txt)
-TOP_CHAIN_LIST ?= $(wildcard $(BUILD)/mce_top/chains*.txt)
+# the chain lists of the hand-off, which give each chain's cells, length and polarity to the simulation
+CHANNEL_CHAIN_LIST ?= $(HANDOFF_DIR)/mce_channel/scan_chains.txt
+TOP_CHAIN_LIST ?= $(HANDOFF_DIR)/mce_top/scan_chains.txt
 
-check-scan: $(CHECK_CELLS)/four_state.f
+check-scan: $(CHECK_CELLS)/four_state.f $(CHANNEL_CHAIN_LIST) $(TOP_CHAIN_LIST)
 	@status=0; \
-	$(SCAN_CHECK) --level mce_channel --netlist $(CHANNEL_NETLIST) $(if $(CHANNEL_CHAIN_LIST),--chain-list $(CHANNEL_CHAIN_LIST)) \
+	$(SCAN_CHECK) --level mce_channel --netlist $(CHANNEL_NETLIST) --chain-list $(CHANNEL_CHAIN_LIST) \
 	  --testbench tb/mce_channel_scan_tb.sv --out $(CHECKS_DIR)/scan/mce_channel || status=1; \
-	$(SCAN_CHECK) --level mce_top --netlist $(TOP_NETLIST) --block $(CHANNEL_NETLIST) $(if $(TOP_CHAIN_LIST),--chain-list $(TOP_CHAIN_LIST)) \
+	$(SCAN_CHECK) --level mce_top --netlist $(TOP_NETLIST) --block $(CHANNEL_NETLIST) --chain-list $(TOP_CHAIN_LIST) \
 	  --testbench tb/mce_top_scan_tb.sv --out $(CHECKS_DIR)/scan/mce_top || status=1; \
 	exit $$status
 
 case-scan: $(CHECK_CELLS)/four_state.f
 	@$(EXPECT_FAIL) 'chain 4: pattern not returned' $(SCAN_CHECK) --level mce_channel --netlist tests/cases/scan/mce_channel_cut.v \
 	  --testbench tb/mce_channel_scan_tb.sv --out $(CHECKS_DIR)/cases/scan
+
+# the partition's netlist against its chain list with two cells of chain 5 swapped
+case-scan-list: $(CHECK_CELLS)/four_state.f $(CHANNEL_CHAIN_LIST)
+	@test -f $(CHANNEL_NETLIST) || { echo "case-scan-list: missing $(CHANNEL_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/cases/scan_list
+	@awk '/^chain /{chain=$$2} chain==5 && $$1=="1" && $$2=="flop"{first=$$0; next} \
+	  chain==5 && $$1=="2" && $$2=="flop"{print; print first; next} {print}' $(CHANNEL_CHAIN_LIST) > $(CHECKS_DIR)/cases/scan_list/swapped.txt
+	@$(EXPECT_FAIL) 'chain 5: cell 1 is' $(SCAN_CHECK) --level mce_channel --netlist $(CHANNEL_NETLIST) \
+	  --chain-list $(CHECKS_DIR)/cases/scan_list/swapped.txt --testbench tb/mce_channel_scan_tb.sv --out $(CHECKS_DIR)/cases/scan_list
 
 # the same on a copy of the partition's netlist with one scan connection cut
 case-scan-netlist: $(CHECK_CELLS)/four_state.f
