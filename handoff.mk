@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-views-channel handoff-views-top case-chain-list
+.PHONY: handoff handoff-views-channel handoff-views-top handoff-clocks case-chain-list
 
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
@@ -9,7 +9,8 @@ HANDOFF_PYTHON ?= python3
 
 # the files of one level in the hand-off folder
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v $(1).odb $(1).def scan_chains.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef clock_insertion_$(corner).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
 
 HANDOFF_FILES = $(call handoff_files,mce_channel) $(call handoff_files,mce_top)
 
@@ -43,6 +44,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3)/$(1)_%.spef
 	$$(handoff_copy)
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(3)/$(1)_%.sdc
 	$$(handoff_copy)
+$(HANDOFF_DIR)/$(1)/clock_insertion_%.txt: $(2)/reports/clock_insertion_%.txt
+	$$(handoff_copy)
 endef
 
 define handoff_copy
@@ -74,6 +77,7 @@ $(ROUTED_VIEWS)/mce_channel_%.sdc: $(CHANNEL_DIR)/6_final.odb $(ROUTED_VIEWS)/mc
 
 handoff-views-channel: $(ROUTED_VIEWS)/mce_channel_physical.v $(foreach mode,$(HANDOFF_MODES),$(ROUTED_VIEWS)/mce_channel_$(mode).sdc)
 handoff-views-top: $(TOP_ROUTED_VIEWS)/mce_top_physical.v
+handoff-clocks: $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_DIR)/reports/clock_insertion_$(corner).txt $(TOP_DIR)/reports/clock_insertion_$(corner).txt)
 
 # chain lists, traced in the routed netlists; the top's runs through the partition's chains
 CHAIN_LIST = $(HANDOFF_PYTHON) scripts/chain_list.py --libs $(SLOW_LIB_FILES)
@@ -91,3 +95,16 @@ case-chain-list:
 	@mkdir -p $(CHECKS_DIR)/cases/chain_list
 	@$(EXPECT_FAIL) 'chain 4: net chain4_q0 reaches nothing' $(CHAIN_LIST) --level mce_channel \
 	  --netlist tests/cases/scan/mce_channel_cut.v --out $(CHECKS_DIR)/cases/chain_list/scan_chains.txt
+
+# clock insertion of each level at each corner, on its routed layout and parasitics in the functional mode
+$(CHANNEL_DIR)/reports/clock_insertion_%.txt: $(CHANNEL_DIR)/6_final.odb $(ROUTED_VIEWS)/mce_channel_%.spef flow/handoff_clocks.tcl $(wildcard sdc/mce_channel/*.sdc)
+	@mkdir -p $(@D) $(CHANNEL_DIR)/logs
+	@$(level_environment) LIB_FILES='$(call corner_libs,$(view_corner_$*))' CLOCK_CORNER=$* CLOCK_SPEF=$(ROUTED_VIEWS)/mce_channel_$*.spef \
+	  CLOCK_SDC=$(dir $(CHANNEL_SDC))func.sdc CLOCK_REPORT=$@ $(HANDOFF_RUN) flow/handoff_clocks.tcl > $(CHANNEL_DIR)/logs/clock_insertion_$*.log 2>&1 \
+	  || { tail -30 $(CHANNEL_DIR)/logs/clock_insertion_$*.log; exit 1; }
+
+$(TOP_DIR)/reports/clock_insertion_%.txt: $(TOP_DIR)/6_final.odb $(TOP_ROUTED_VIEWS)/mce_top_%.spef $(ROUTED_VIEWS)/mce_channel_%.lib flow/handoff_clocks.tcl $(wildcard sdc/mce_top/*.sdc)
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@$(level_environment) LIB_FILES='$(call corner_libs,$(view_corner_$*))' ADDITIONAL_LIBS='$(MACRO_LIB_FILES) $(ROUTED_VIEWS)/mce_channel_$*.lib' \
+	  CLOCK_CORNER=$* CLOCK_SPEF=$(TOP_ROUTED_VIEWS)/mce_top_$*.spef CLOCK_SDC=$(dir $(TOP_SDC))func.sdc CLOCK_REPORT=$@ \
+	  $(HANDOFF_RUN) flow/handoff_clocks.tcl > $(TOP_DIR)/logs/clock_insertion_$*.log 2>&1 || { tail -30 $(TOP_DIR)/logs/clock_insertion_$*.log; exit 1; }

@@ -25,6 +25,8 @@ KINDS = [
     (r"{level}_(?P<mode>func|shift|capture|bist)\.sdc", "constraints as read on the routed layout",
      "flow/mce_top_mode_sdc.tcl"),
     (r"scan_chains\.txt", "scan chain list", "scripts/chain_list.py"),
+    (r"clock_insertion_(?P<corner>slow|typical|fast)\.txt", "clock arrival at the registers and macro clock pins",
+     "flow/handoff_clocks.tcl"),
 ]
 
 
