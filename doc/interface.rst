@@ -208,7 +208,6 @@ Each link port of the top is the partition's port packed by channel, so channel 
      - AHB-Lite subordinate outputs
 
 Between each top link port and its partition stands a two-entry register slice with registered valid and ready, so a beat takes one cycle longer through the top than through the partition alone, and a slice can hold two beats that its partition has not yet taken.
-``tdo`` changes on the falling edge of ``tck`` and is driven low outside Shift-IR and Shift-DR.
 
 Idle clock gating
 -----------------
@@ -398,40 +397,223 @@ Dirty way words are written back to the region at the base in force when they le
 TAP and BIST registers
 ----------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit IR, which captures ``0101`` and selects ``IDCODE`` in Test-Logic-Reset.
+The TAP follows the IEEE 1149.1 state machine and serves the memory test alone.
+It has no boundary-scan register, so the codes that the standard reserves for EXTEST and SAMPLE/PRELOAD select ``BYPASS``, like every code that is not assigned.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling edge, so a tester reads it on the next rising edge.
+``tdo`` is driven low outside Shift-IR and Shift-DR and is never left floating.
+The TAP is reset asynchronously by ``trst_n`` and, with ``tck`` running, by five rising edges with ``tms`` high.
+Both resets put it in Test-Logic-Reset, select ``IDCODE`` and clear ``BIST_CTRL``.
+
+Instructions
+~~~~~~~~~~~~
+
+The instruction register is 4 bits long.
+Capture-IR loads ``0101``, so the first four bits out of Shift-IR are 1, 0, 1 and 0.
+The new instruction takes effect in Update-IR.
 
 .. list-table::
    :header-rows: 1
 
-   * - IR
-     - register
-     - bits
-     - contents
+   * - ``IR[3:0]``
+     - instruction
+     - data register
+     - length
    * - ``0001``
+     - ``IDCODE``, selected in Test-Logic-Reset
      - ``IDCODE``
      - 32
-     - 0x14d43001
    * - ``0010``
      - ``BIST_CTRL``
+     - ``BIST_CTRL``
      - 2
-     - ``[0]`` ``bist_mode``, ``[1]`` start
    * - ``0011``
      - ``BIST_STATUS``
+     - ``BIST_STATUS``
      - 48
-     - ``[7:0]`` done of each channel, ``[47:8]`` fail of macro ``m`` of channel ``c`` at bit ``8 + 5*c + m``
-   * - ``1111`` and every other code
+   * - ``0000`` and ``0100`` to ``1111``
+     - ``BYPASS``
      - ``BYPASS``
      - 1
+
+Data registers
+~~~~~~~~~~~~~~
+
+Every register, the instruction register included, shifts least significant bit first.
+``tdi`` enters at the top bit of the selected length and bit 0 leaves on ``tdo`` first, so in a scan of ``n`` bits the ``i``-th bit out (from 0) is bit ``i`` of the captured value and the ``i``-th bit in becomes bit ``i`` of the new one.
+A scan of more bits than the register holds passes the extra bits through from ``tdi`` to ``tdo``, delayed by the register's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - length
+     - Capture-DR loads
+     - Update-DR
+   * - ``BYPASS``
+     - 1
      - 0
+     - nothing
+   * - ``IDCODE``
+     - 32
+     - 0x14d43001
+     - nothing
+   * - ``BIST_CTRL``
+     - 2
+     - its own value
+     - loads the two bits shifted in
+   * - ``BIST_STATUS``
+     - 48
+     - the done and fail bits at that ``tck`` edge
+     - nothing
 
-Data registers shift least significant bit first.
-``BIST_CTRL`` is updated in Update-DR and cleared by ``trst_n`` and in Test-Logic-Reset, so a reset through TMS alone also returns the block to normal operation.
-``BIST_STATUS`` is captured in Capture-DR, and a fail bit reads 0 while its channel's done bit is 0.
+.. list-table:: ``IDCODE`` (0x14d43001)
+   :header-rows: 1
 
-BIST runs in this order: software stops traffic and flushes every channel, the tester writes ``BIST_CTRL = 01``, then ``11``, polls ``BIST_STATUS`` until every done bit is 1, reads the fail bits, and writes ``00``.
-While ``bist_mode`` is 1 every root gate is open and the functional units of every partition are held in reset.
-Each partition's engine runs March C- on its five macros at once, the three 256x64 macros on one sequencer (2,560 cycles) and the two 64x256 macros on another (640 cycles).
-When ``bist_mode`` falls the functional units leave reset and clear the tag array again.
+   * - bits
+     - field
+     - value
+   * - ``[31:28]``
+     - version
+     - 0x1
+   * - ``[27:12]``
+     - part number
+     - 0x4d43
+   * - ``[11:1]``
+     - manufacturer identity
+     - 0x000
+   * - ``[0]``
+     - fixed by IEEE 1149.1
+     - 1
+
+.. list-table:: ``BIST_CTRL``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - reset
+     - meaning
+   * - ``[0]``
+     - ``bist_mode``
+     - 0
+     - The engines own the macros, the request queue, encoder, decoder and staging of every partition are held in reset, and every root and slice clock gate is open.
+   * - ``[1]``
+     - start
+     - 0
+     - A run of March C- starts in every partition when this bit and ``bist_mode`` are both seen 1 after either was 0. Clearing either bit stops a run that has not ended and clears the done bits.
+
+``BIST_CTRL`` reaches each partition through a two-stage synchronizer into ``clk`` and the register pipeline that carries ``rst_n`` along the channels, channel 0 first and channel 1 last, so every partition sees a change well within one ``tck`` period at 50 MHz.
+
+.. list-table:: ``BIST_STATUS``
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - ``[c]``, ``c`` = 0 to 7
+     - done of channel ``c``
+     - Channel ``c`` has finished both sequencers and its compare pipeline. It falls when start or ``bist_mode`` is cleared.
+   * - ``[8 + 5c + m]``
+     - fail of macro ``m`` of channel ``c``
+     - A read of that macro returned a word that differed from the expected one in at least one bit. It reads 0 while done of channel ``c`` is 0.
+
+The done bits cross into ``tck`` through a two-stage synchronizer and a result register, so a done bit shows in ``BIST_STATUS`` from the third ``tck`` edge after it rises.
+The fail bits are sticky from the start of a run until the next run starts or ``rst_n`` is asserted, and they are taken into the result register only while their channel's done bit is 1, when they no longer change.
+
+.. list-table:: Macro of each fail bit (``u_channelc`` is the partition of channel ``c``, and the bit is ``8 + 5c + m``)
+   :header-rows: 1
+
+   * - ``m``
+     - instance in ``u_channelc``
+     - memory
+     - macro
+     - bits for channels 0 to 7
+   * - 0
+     - ``u_meta_way0.u_macro``
+     - metadata way 0
+     - ``fakeram_256x64``
+     - 8, 13, 18, 23, 28, 33, 38, 43
+   * - 1
+     - ``u_meta_way1.u_macro``
+     - metadata way 1
+     - ``fakeram_256x64``
+     - 9, 14, 19, 24, 29, 34, 39, 44
+   * - 2
+     - ``u_tag.u_macro``
+     - tag array
+     - ``fakeram_256x64``
+     - 10, 15, 20, 25, 30, 35, 40, 45
+   * - 3
+     - ``u_write_staging.u_macro``
+     - write staging
+     - ``fakeram7_64x256``
+     - 11, 16, 21, 26, 31, 36, 41, 46
+   * - 4
+     - ``u_read_staging.u_macro``
+     - read staging
+     - ``fakeram7_64x256``
+     - 12, 17, 22, 27, 32, 37, 42, 47
+
+March C-
+~~~~~~~~
+
+Each partition's engine runs two sequencers at once, one over the three 256x64 macros and one over the two 64x256 macros, with every macro of a sequencer taking the same operations.
+Both run the six elements of March C-, one operation a cycle with no gap between elements, on whole words of all zeros or all ones:
+
+.. code-block:: text
+
+  up(w0)  up(r0, w1)  up(r1, w0)  down(r0, w1)  down(r1, w0)  up(r0)
+
+A sequencer of ``N`` words takes ``10N`` cycles, 2,560 for the 256x64 macros and 640 for the 64x256 macros, so a run lasts 2,560 ``clk`` cycles (1.83 us at 1.4 GHz, about 92 ``tck`` cycles at 50 MHz) and a few cycles more for the compare pipeline.
+The data of each read is reduced in 16-bit groups three cycles after its request and compared in the next cycle, and any bit that differs from the expected value sets the macro's fail bit.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+Software stops traffic and flushes every channel first (``FLUSH`` = 0xff, then read it until it is 0), because the run overwrites every word of the metadata caches and staging buffers.
+After ``rst_n`` the caches are empty and no flush is needed.
+``clk`` runs at 1.4 GHz with ``rst_n`` released, and the idle setting may stay as it is, since ``bist_mode`` opens every clock gate.
+
+The tester then moves the TAP as the table shows, starting in Run-Test/Idle (after a reset, five ``tck`` cycles with ``tms`` high and one with ``tms`` low).
+``tms`` and ``tdi`` are listed in the order in which they are applied, one value a ``tck`` cycle, with x where ``tdi`` is not read.
+An IR scan takes 10 cycles and a DR scan of ``n`` bits ``n + 5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``tms``
+     - ``tdi``
+     - result
+   * - select ``BIST_CTRL``
+     - 1 1 0 0 0 0 0 1 1 0
+     - x x x x 0 1 0 0 x x
+     - IR = ``0010``
+   * - write ``BIST_CTRL`` = 01
+     - 1 0 0 0 1 1 0
+     - x x x 1 0 x x
+     - ``bist_mode`` = 1, the functional units enter reset
+   * - write ``BIST_CTRL`` = 11
+     - 1 0 0 0 1 1 0
+     - x x x 1 1 x x
+     - the engines start
+   * - select ``BIST_STATUS``
+     - 1 1 0 0 0 0 0 1 1 0
+     - x x x x 1 1 0 0 x x
+     - IR = ``0011``
+   * - read ``BIST_STATUS``, repeated until bits ``[7:0]`` are all 1
+     - 1 0 0, then 0 47 times and 1, then 1 0
+     - any
+     - ``tdo`` gives bits 0 to 47 in the 48 cycles of Shift-DR
+   * - select ``BIST_CTRL`` and write 00
+     - as above
+     - as above, with 0 0 shifted into ``BIST_CTRL``
+     - the functional units leave reset and clear their tag arrays
+
+The eight partitions start within a few ``clk`` cycles of each other, so their done bits rise together.
+With ``tck`` at 50 MHz and the scans back to back as above, a status scan takes 53 ``tck`` cycles and the third one after the start is the first to find every done bit set.
+The fail bits must be read before ``BIST_CTRL`` is cleared, since clearing it drops the done bits and with them the fail bits in ``BIST_STATUS``.
+The bench writes 01 and then 11, as above; a single write of 11 would start the engines in the cycle in which the functional units enter reset, which no test exercises.
+When ``BIST_CTRL`` returns to 00 every partition reports itself busy for 256 cycles while it clears its tag array, and takes requests after that.
 
 Requests that meet
 ------------------
