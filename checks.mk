@@ -24,7 +24,7 @@ TOP_SPEF_FF ?= $(BUILD)/signoff/mce_top/parasitics/FF.spef
 FLAT_MODES = func shift capture bist
 CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channel5 u_channel6 u_channel7
 
-.PHONY: signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
+.PHONY: risk-paths signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
   check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
   case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan
 
@@ -294,3 +294,30 @@ case-hold-delay:
 
 include power.mk
 include coverage.mk
+
+# worst path of each known risk on the routed layouts, one level, mode and corner a session
+RISK_RUNS = mce_channel_func_slow mce_channel_func_fast mce_channel_bist_slow mce_channel_shift_fast \
+  mce_top_func_slow mce_top_func_fast mce_top_shift_fast
+
+risk-paths: $(foreach run,$(RISK_RUNS),$(CHECKS_DIR)/risk_paths/$(run).txt)
+	@cat $^
+
+$(CHECKS_DIR)/risk_paths/mce_channel_%.txt: $(CHANNEL_DIR)/6_final.odb scripts/risk_paths.tcl $(wildcard sdc/mce_channel/*.sdc)
+	@mkdir -p $(@D)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	  env DESIGN=mce_channel RESULTS_DIR=$(CHANNEL_DIR) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' \
+	  ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIB_FILES)' LIB_FILES="$$(if [ $$corner = slow ]; then echo '$(call corner_libs,SS)'; else echo '$(call corner_libs,FF)'; fi)" \
+	  RISK_SPEF=$(CHANNEL_DIR)/routed_views/mce_channel_$$corner.spef RISK_SDC=sdc/mce_channel/$$mode.sdc RISK_MODE=$$mode \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 2 scripts/risk_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@{ echo "# mce_channel $*"; grep '^risk:' $@.log; } > $@
+
+$(CHECKS_DIR)/risk_paths/mce_top_%.txt: $(TOP_DIR)/6_final.odb scripts/risk_paths.tcl $(wildcard sdc/mce_top/*.sdc)
+	@mkdir -p $(@D)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	  env DESIGN=mce_top RESULTS_DIR=$(TOP_DIR) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' \
+	  ADDITIONAL_LEFS='$(MACRO_LEFS) $(CHANNEL_DIR)/routed_views/mce_channel.lef' \
+	  ADDITIONAL_LIBS="$(MACRO_LIB_FILES) $(CHANNEL_DIR)/routed_views/mce_channel_$$corner.lib" \
+	  LIB_FILES="$$(if [ $$corner = slow ]; then echo '$(call corner_libs,SS)'; else echo '$(call corner_libs,FF)'; fi)" \
+	  RISK_SPEF=$(TOP_DIR)/routed_views/mce_top_$$corner.spef RISK_SDC=sdc/mce_top/$$mode.sdc RISK_MODE=$$mode \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 2 scripts/risk_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@{ echo "# mce_top $*"; grep '^risk:' $@.log; } > $@
