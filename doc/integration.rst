@@ -2,81 +2,53 @@ Joinery-MCE integration notes
 =============================
 
 The block ``mce_top`` is a hard macro of 976.21 x 332.64 um that holds eight placed copies of the partition ``mce_channel`` in one row, with the link slices in a strip above and below them and the shared control in a column at the west end.
-Fabric pins stand on the north edge above their channel's partition, controller pins on the south edge below it, and the AHB-Lite, TAP, test, clock and reset pins on the west edge.
+Fabric pins stand on the north edge above their channel's partition and controller pins on the south edge below it.
+The core clock pin ``clk`` stands on the south edge at x = 509.1 um, the centre of the 12 um channel between partitions 3 and 4, and its root multiplexer ``u_clock_reset.u_core_clock_mux`` is placed beside it.
+The AHB-Lite, TAP, test and reset pins, ``hclk``, ``tck`` and ``test_clk`` stand on the west edge.
 Signals use M1 to M7, and M8 and M9 carry power only.
 The ports, registers and reset behaviour are specified in the interface document, and the floorplan, power grid, clock tree and test structures in the specification.
+
+The block is not signed off: the top's link port paths miss setup and hold, as the last section lists.
+The partition is signed off (run 021).
 
 Hand-off views
 --------------
 
-``make`` writes every view under ``build/`` (``make BUILD=DIR`` moves it), one folder a level.
-The flow runs at present from synthesis to detailed placement at the top, and to the clock tree in the partition, so several views are not built yet.
+``make handoff`` builds every view of both levels from the flow's final stage (``6_final``, which at the top follows the post-route repair ``5_3_eco``) and copies it into ``build/handoff/LEVEL/``, where LEVEL is ``mce_channel`` or ``mce_top``.
+``build/handoff/MANIFEST.json`` names each file with its sha256, level, view, corner or mode, the stage that it comes from, the script that wrote it and the commit of the checkout that built it.
+The target fails if any view is missing or empty.
+Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - make target
-     - file
-     - state
-   * - synthesized netlist
-     - ``synth-channel``, ``synth-top``
-     - ``build/mce_channel/1_synth.v``, ``build/mce_top/1_synth.v`` (with ``mce_channel`` as a black box)
-     - built; before scan insertion
-   * - placed database and DEF, scan stitched
-     - ``place-channel``, ``place-top``
-     - ``build/LEVEL/3_place.odb``, ``build/LEVEL/3_place.def``
-     - built; no clock tree
-   * - partition LEF
-     - ``views-channel``
-     - ``build/mce_channel/views/mce_channel.lef``
-     - built, as an abstract of the placed partition
-   * - partition Liberty, slow, typical and fast
-     - ``views-channel``
-     - ``build/mce_channel/views/mce_channel_slow.lib`` and the same with ``typical`` and ``fast``
-     - built from placement with estimated wires and ideal clocks, so its delays are estimates
-   * - routed partition views: LEF, Liberty for each corner, netlist, SPEF for each corner
-     - ``routed-views-channel``
-     - ``build/mce_channel/routed_views/``
-     - built, each corner's Liberty in a session of its own from an SDC without driving cells; the top reads these
-   * - routed top views: LEF, Liberty and SPEF for each corner, netlist, SDC for each mode
-     - ``routed-views-top``
-     - ``build/mce_top/routed_views/``
-     - built the same way
-   * - routed databases, netlists and SPEF
-     - ``final-channel``, ``final-top``
-     - ``build/LEVEL/6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
-     - built, with fill; the flow stops on a router violation or an unrouted net
-   * - GDS
-     - ``gds-channel``, ``gds-top``
-     - ``build/mce_channel/6_final.gds`` and ``build/mce_top/6_final.gds`` (the partition's layout merged in), where the sign-off configuration expects them
-     - built; the memories have no layout in the kit and stay empty cells
-   * - SDC per mode
-     - none (source files)
-     - ``sdc/mce_channel/{func,shift,capture,bist}.sdc`` and ``sdc/mce_top/{func,shift,capture,bist}.sdc``
-     - in the repository; ``flow.sdc`` at each level holds every clock at once for the layout stages, and ``views-channel`` writes a copy of the partition's without driving cells to ``build/mce_channel/views/sdc/``
-   * - chain lists
-     - ``place-channel``, ``place-top``
-     - ``build/LEVEL/scan_chains.txt``
-     - written by scan stitching: each chain's ports and flop count, then every cell from ``scan_in`` to ``scan_out`` with its lockup latches; chain 192 of the top begins with the TAP's own segment, and chains 0 to 191 of the top run straight through the partitions
-   * - routed timing
-     - ``routed-timing-channel``, ``routed-timing-top``
-     - ``build/LEVEL/reports/6_final_timing_MODE_CORNER.txt``
-     - built on extracted parasitics, one mode and corner a session
-   * - placed timing
-     - ``timing-channel``, ``timing-top``
-     - ``build/LEVEL/reports/3_place_timing.txt``
-     - built, with estimated wires and ideal clocks
-   * - early static drop
-     - ``ir-top``
-     - ``build/mce_top/reports/2_floorplan_ir.txt``
-     - built on the floorplan from planned power figures
-   * - pictures
-     - ``pictures``
-     - ``build/LEVEL/pictures/2_floorplan.png``, ``3_place.png``
-     - built
+   * - file in ``build/handoff/LEVEL/``
+     - view
+   * - ``LEVEL.gds``
+     - layout with fill; the top's holds the partition's layout, and the memories stay empty cells because the kit has no layout for them
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, each written in a session of its own from constraints without driving cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics; the kit has one set of extraction rules, so the three files hold the same values
+   * - ``LEVEL.v``
+     - routed netlist without fill, decap and tap cells
+   * - ``LEVEL_physical.v``
+     - routed netlist with every cell and the ``VDD`` and ``VSS`` connections
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_bist.sdc``
+     - constraints of each mode as read on the routed layout, with the port budgets resolved to a reference register
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - routed database and DEF
+   * - ``scan_chains.txt``
+     - chain list, written by ``scripts/chain_list.py`` from the routed netlist
+   * - ``clock_insertion_slow.txt`` and the same with ``typical`` and ``fast``
+     - clock arrival at the registers and at every macro and partition clock pin, written by ``flow/handoff_clocks.tcl``
 
-The top's synthesis and layout read the partition's LEF and slow Liberty, so ``make timing-top`` builds the partition first.
+The source constraints stand in ``sdc/LEVEL/MODE.sdc`` and source ``/opt/signoff/sdc.tcl`` for their port budgets, so the resolved files above are the ones to read without that helper.
+The memories' Liberty is typical only (0.7 V, 25 C) and serves every corner.
+Timing derates the memories by 10% (0.90 early, 1.10 late) in place of slow and fast views, so every figure through a memory is an estimate, and so are the partition's views, which carry those paths.
+The kit gives no simulation model of ``fakeram7_64x256``, and ``tb/models/fakeram7_64x256.sv`` stands in for it in every simulation.
 
 Clocks
 ------
@@ -84,84 +56,125 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - port
+   * - pin
+     - edge
      - frequency
      - root multiplexer in ``u_clock_reset``
      - drives
    * - ``clk``
-     - ``clk``
+     - south, x = 509.1 um
      - 1.4 GHz
-     - ``u_core_clock_mux``, ``test_clk`` while ``test_mode`` and ``scan_en`` are both 1
+     - ``u_core_clock_mux``, beside the pin; ``test_clk`` while ``test_mode`` and ``scan_en`` are both 1
      - partitions, link slices, idle controller, settings, BIST engines
    * - ``hclk``
-     - ``hclk``
+     - west
      - 500 MHz
-     - ``u_ahb_clock_mux``, ``test_clk`` while ``test_mode`` is 1
+     - ``u_ahb_clock_mux``; ``test_clk`` while ``test_mode`` is 1
      - AHB-Lite registers
    * - ``tck``
-     - ``tck``
-     - 50 MHz
-     - ``u_tap_clock_mux``, ``test_clk`` while ``test_mode`` is 1
+     - west
+     - 50 MHz at most
+     - ``u_tap_clock_mux``; ``test_clk`` while ``test_mode`` is 1
      - TAP, BIST control and result registers
    * - ``test_clk``
-     - ``test_clk``
+     - west
      - 100 MHz
      - none
      - every root in the scan modes
 
 ``clk``, ``hclk`` and ``tck`` are asynchronous to each other, and every crossing between them lies in ``u_clock_reset``.
-Behind the core root each channel has three clock gates: the partition's root gate ``u_root_gate`` at its ``clk`` pin, and the north and south slice gates in ``u_idle_controller``.
-Every gate takes ``scan_en`` as its test enable and stays open while its channel is in reset or BIST.
-The roots' multiplexers have no glitch protection, so the tester stops the clocks while ``test_mode`` or ``scan_en`` changes.
+The root multiplexers have no glitch protection, so the tester stops every clock while ``test_mode`` or ``scan_en`` changes.
+Behind the core root each channel has three clock gates: the partition's root gate ``u_root_gate`` at its ``clk`` pin and the north and south slice gates in ``u_idle_controller``.
 
-Modes
------
+Insertion delay is the arrival of a clock's rising edge at the registers, counted from the pin and taken midway between the early and late arrival, as the port budgets count it.
+``make handoff`` reads it on the routed layout and parasitics in the functional mode at each corner and writes ``build/handoff/LEVEL/clock_insertion_CORNER.txt``.
+A partition's registers are not in the top's own count, so their insertion is the arrival at the partition's ``clk`` pin (``macro_pin`` lines of the top's report) plus the partition's own (its ``registers`` line).
+The figures below are those of run 020's layout and change with every new layout, for which ``make handoff`` writes the reports again.
+
+.. list-table:: Insertion delay in ps, run 020's layout, from ``clock_insertion_slow.txt``, ``_typical`` and ``_fast``
+   :header-rows: 1
+
+   * - clock and registers
+     - slow, mean (earliest to latest)
+     - typical
+     - fast
+   * - ``clk``, the top's 15,852 registers
+     - 666.2 (435.4 to 697.2)
+     - 529.9 (352.5 to 550.8)
+     - 461.6 (312.3 to 475.7)
+   * - ``clk`` at the eight partition pins
+     - 434.5 to 458.5
+     - 351.6 to 370.9
+     - 311.3 to 328.3
+   * - ``clk`` inside a partition, from its pin (17,221 registers)
+     - 248.0 (237.1 to 260.8)
+     - 191.8 (182.9 to 202.7)
+     - 162.7 (155.0 to 174.0)
+   * - ``hclk``, 123 registers
+     - 790.2 (788.1 to 791.6)
+     - 591.4 (589.2 to 593.0)
+     - 480.0 (477.7 to 481.8)
+   * - ``tck``, 126 registers
+     - 786.5 (772.4 to 807.4)
+     - 613.4 (599.5 to 634.6)
+     - 519.0 (504.7 to 540.3)
+
+The earliest ``clk`` registers of the top are the root gates' enable registers, which are clocked from the partition pins' own leaves.
+Sign-off extracts its own parasitics, and on the same layout its session read a mean ``clk`` arrival of 685.6 ps at the slow corner and 478.8 ps at the fast one (run 022).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, not from the clock pin.
+An input is assumed to change no earlier than the minimum delay and to settle no later than the maximum delay after the edge at that mean arrival.
+An output is assumed to be needed by the receiver the maximum delay before the next such edge, and to be held by it for the minimum delay after the edge.
+The chip therefore drives each clock pin early by the block's insertion delay, so that its own registers at the links see the edge together with the block's, and the budgets hold at every corner.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - clocks given
-     - set by
-   * - func
-     - 0
-     - 0
-     - ``clk``, ``hclk``, ``tck``
-     - the pins
-   * - shift
-     - 1
-     - 1
-     - ``test_clk`` at 100 MHz
-     - the pins
-   * - capture
-     - 1
-     - 0
-     - ``clk`` at 1.4 GHz and ``test_clk``
-     - the pins
-   * - bist
-     - 0
-     - 0
-     - ``clk``, ``hclk``, ``tck``
-     - ``BIST_CTRL[0]`` written through the TAP
+   * - ports
+     - clock
+     - minimum and maximum delay outside, in and out
+   * - ``fab_*``
+     - ``clk``
+     - 0 and 320 ps
+   * - ``pc_*``
+     - ``clk``
+     - 0 and 285 ps
+   * - AHB-Lite (``h*``, ``hresetn`` included)
+     - ``hclk``; ``test_clk`` in shift and capture
+     - 0 and 1.0 ns; 0 and 2.5 ns in shift and capture
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``; ``test_clk`` in shift and capture
+     - 0 and 8 ns; 0 and 2.5 ns in shift and capture
+   * - ``scan_in``, ``scan_out``
+     - ``test_clk``
+     - 0 and 2.5 ns in shift; ``scan_out`` is read outside shift only with every clock stopped
+   * - ``rst_n``, ``trst_n``
+     - asynchronous
+     - taken at the clock edge, at most 714 ps from the pin to the first flop, no hold check
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held by case analysis in every timed mode; changed only with every clock stopped
 
-In the system ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` must be tied low.
-The constraints take these ties as case analysis, so a chip that leaves them open is not covered by the block's timing.
+Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 34.1 ps at the slow corner (run 022).
+Inside the block a partition's ports have 200 ps in and out, from the partition's own mean arrival.
+The constraints take ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` as tied low in the functional and BIST modes, so a chip that leaves them open is not covered by the block's timing.
 
-Resets and sequencing
----------------------
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - kind at the port
+     - kind at the pin
      - minimum length
      - clears
    * - ``rst_n``
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside to ``clk``
      - 64 ``clk`` and 4 ``hclk`` cycles, both clocks running
      - partitions, slices, settings, counters, idle controller, BIST engines
    * - ``hresetn``
@@ -170,121 +183,169 @@ Resets and sequencing
      - the AHB-Lite side of the registers
    * - ``trst_n``
      - asynchronous
-     - 1 ns, ``tck`` running or stopped
+     - 1 ns, with ``tck`` running or stopped
      - TAP, IR, ``BIST_CTRL``
 
-The three resets may be asserted and released in any order.
+The three resets may be asserted and released in any order, and each may be asserted alone.
 At power-up the chip asserts all three, starts ``clk`` and ``hclk``, and holds ``rst_n`` for at least its minimum length.
 The chip's fabric and controller link logic must be reset with ``rst_n``, because the block's reset cancels every transfer and a beat from before the reset must not arrive after it.
 After ``rst_n`` is released the partitions leave reset 5 to 12 ``clk`` edges later, clear their tag arrays for 256 cycles, and then take requests, which their ready signals show.
+AHB-Lite accesses end with ERROR until the AHB-Lite side sees the core out of reset, about 2 ``hclk`` cycles after that.
 Software then writes ``META_BASE``, prepares each region, enables compression in ``CTRL`` and sets ``IDLE``, as the interface document's Metadata region section describes.
-
-BIST through the TAP
---------------------
-
-The tester runs the memory test with ``clk`` at 1.4 GHz, ``rst_n`` released and no traffic.
-After a reset the metadata caches are empty, so the tester needs no flush; in a running system software stops traffic and flushes every channel first.
-
-#. Reset the TAP by ``trst_n`` or by five ``tck`` cycles with ``tms`` high.
-#. Shift ``0010`` into the IR (``BIST_CTRL``), then shift ``01`` (least significant bit first, so 1 then 0) and pass Update-DR.
-#. Shift ``11`` into ``BIST_CTRL`` and pass Update-DR.
-#. Shift ``0011`` into the IR (``BIST_STATUS``) and scan its 48 bits until bits ``[7:0]`` are all 1.
-#. Read the fail bits: bit ``8 + 5*c + m`` fails macro ``m`` of channel ``c``, where ``m`` is 0 and 1 for the metadata ways, 2 for the tag array, 3 for write staging and 4 for read staging.
-#. Shift ``0010`` into the IR and ``00`` into ``BIST_CTRL``.
-
-The longer sequencer takes 2,560 ``clk`` cycles (1.83 us), about 92 ``tck`` cycles at 50 MHz, so the first or second poll normally finds every done bit set.
-Every root gate is open during BIST whatever ``IDLE`` holds.
-When ``BIST_CTRL`` returns to 00 the functional units leave reset and clear their tag arrays.
-
-Scan
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - level
-     - ports at the top
-   * - 0 to 191
-     - partitions, 24 each
-     - channel ``c`` owns ``scan_in[24*c +: 24]`` and ``scan_out[24*c +: 24]``
-   * - 192 to 215
-     - top
-     - ``scan_in[215:192]``, ``scan_out[215:192]``
-
-The chain counts were set from the first synthesis, which gave 16,792 flops in a partition and 15,981 in the top, so 24 chains at each level keep every chain near 700 flops, under the 800 limit.
-They are the port widths of ``scan_in`` and ``scan_out`` in the RTL (24 bits in ``mce_channel``, 216 in ``mce_top``), and the flow's ``SCAN_CHAINS`` (24 at each level, in ``flow/mce_channel.mk`` and ``flow/mce_top.mk``) with ``SCAN_FIRST_CHAIN`` (192) agrees with them.
-Chain 192 begins with the TAP's ten flops, which stand on it in the RTL.
-Every chain ends in a lockup latch, and a chain that passes between clock branches has one at each crossing.
-
-Shift runs at 100 MHz on ``test_clk`` with ``test_mode`` and ``scan_en`` at 1.
-The tester drives ``scan_in`` and strobes ``scan_out`` a quarter of the period (2.5 ns) from the ``test_clk`` edge.
-Capture runs with ``test_mode`` at 1 and ``scan_en`` at 0, ``clk`` at 1.4 GHz at the core root, and ``test_clk`` at the ``hclk`` and ``tck`` roots.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, with no power switches.
+The block has one supply, ``VDD`` and ``VSS``, with no power switches and no retention.
 A partition's supply pins are its M6 straps (0.288 um wide at a 5.4 um pitch).
 The top's M8 and M9 meshes (1.6 um straps at a 5.4 um pitch) carry power only, and its supply pins are on M9.
-Bumps stand on a 50 um pitch over the whole block, 16 um wide, with ``VDD`` and ``VSS`` alternating in both directions and ``VDD`` on the south-west bump at (25, 25) um.
-On the 976.21 x 332.64 um outline that gives 140 bumps, counted from the die's south-west corner (``signoff/mce_top.bumps.toml``, made by ``make power-sources``).
 
-Static drop is budgeted at 3% a rail at 1.25 times the sustained full-rate workload, 1.9% in the top and 0.5% in a partition.
-The early drop estimate spreads 1.5 W/mm\ :sup:`2` over the die at 1.25 times the workload, 593 mW in all, onto the partitions at 74.1 mW each. That density is planned and not yet measured.
-
-Port budgets
-------------
-
-Budgets count from the mean clock arrival at the registers, with a ``BUFx4_ASAP7_75t_R`` driving every input.
+Bumps stand on a 50 um pitch over the whole block, 16 um wide, with ``VDD`` and ``VSS`` alternating in both directions and ``VDD`` on the south-west bump at (25, 25) um from the die's south-west corner.
+The outline holds 20 columns and 7 rows of them, 70 bumps of each rail, and each bump feeds the M9 straps under its pad.
+``signoff/mce_top.bumps.toml`` lists them as sign-off's supply points, made from the floorplan by ``make power-sources``.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - level
-     - clock
-     - input and output delay
-   * - ``fab_*``
-     - top
-     - ``clk``
-     - 320 ps
-   * - ``pc_*``
-     - top
-     - ``clk``
-     - 285 ps
-   * - AHB-Lite
-     - top
-     - ``hclk``, or ``test_clk`` in the scan modes
-     - 1.0 ns, 2.5 ns in the scan modes
-   * - ``tms``, ``tdi``, ``tdo``
-     - top
-     - ``tck``, or ``test_clk`` in the scan modes
-     - 8 ns, 2.5 ns in the scan modes
-   * - ``scan_in``, ``scan_out``
-     - top
-     - ``test_clk``
-     - 2.5 ns in shift
-   * - ``rst_n``, ``trst_n``
-     - top
-     - asynchronous
-     - at most 714 ps to the first flop, no hold check
-   * - every link and control port
-     - partition
-     - ``clk``
-     - 200 ps
-   * - ``scan_in``, ``scan_out``
-     - partition
-     - ``clk``
-     - 3.5 ns in shift (the tester's 2.5 ns and under 1 ns of the top's route), 200 ps in the other modes
+   * - case
+     - power
+     - current at 0.7 V
+     - source
+   * - sustained full-rate workload, whole block
+     - 517.3 mW
+     - 739 mA
+     - sign-off's power check at the typical corner on the workload run's activity: 59.2 mW a partition (run 021, of which 32.0 mW in its five memories) and 43.7 mW in the top's own cells (run 022)
+   * - workload, standard cells only
+     - 256.2 mW
+     - 366 mA
+     - ``make check-idle-power``, typical corner, extracted parasitics, on run 020's netlists
+   * - idle with ``clk`` running and gating enabled, standard cells only
+     - 16.9 mW
+     - 24 mA
+     - the same run; 6.6% of the workload's standard-cell power, against a limit of 15%
 
-Outputs carry 5 fF at the top and 2 fF at a partition.
-``test_mode`` and ``scan_en`` are held by case analysis in every timed mode.
-Port registers at both levels lie within 30 ps of the mean clock arrival.
+The idle figure leaves out the memories, whose Liberty gives no figure for a macro that is not accessed beyond its leakage.
+No peak or transient current has been computed.
 
-Memory models
--------------
+Static drop is budgeted at 3% a rail at 1.25 times the workload, which is 2.4% at the workload, because drop scales with current.
+The top takes 1.9% and a partition 0.5%, and the two add, since a partition's grid hangs under the top's.
+Both figures count from ideal sources at the bumps, so the package and everything above the bumps come on top of them in the chip's own budget.
 
-The macros' Liberty is typical only (0.7 V, 25 C) and is used at every corner.
-Timing derates the macros by 10% (0.90 early and 1.10 late) in place of slow and fast views, so every timing figure through a macro, and the partition's Liberty views, which carry those paths, are estimates.
-The kit gives no simulation model of ``fakeram7_64x256``, and the project's own model stands in for it in every simulation.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - top, share 1.9%
+     - 1.17%
+     - 1.30%
+     - 022
+   * - partition, share 0.5%
+     - 0.43%
+     - 0.41%
+     - 021
+   * - sum, limit 2.4%
+     - 1.60%
+     - 1.71%
+     - ``make check-ir-drop`` on both runs' reports
+
+Test access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks given
+   * - func
+     - 0
+     - 0
+     - ``clk``, ``hclk``, ``tck``
+   * - shift
+     - 1
+     - 1
+     - ``test_clk`` at 100 MHz at every root
+   * - capture
+     - 1
+     - 0
+     - ``clk`` at 1.4 GHz at the core root, ``test_clk`` at the ``hclk`` and ``tck`` roots
+   * - bist
+     - 0
+     - 0
+     - ``clk``, ``hclk``, ``tck``, with ``BIST_CTRL`` written through the TAP
+
+The tester changes ``test_mode`` and ``scan_en`` only with every clock stopped and gives the next edge no sooner than one ``test_clk`` period later.
+In shift it drives ``scan_in`` and strobes ``scan_out`` a quarter of the ``test_clk`` period (2.5 ns) from the edge.
+``scan_en`` opens every clock gate and ``test_mode`` holds ``trst_n`` inactive, so every flop shifts.
+
+The block has 216 chains.
+Chains 0 to 191 are the partitions' own, which run straight from the top's ports through the partitions, so channel ``c`` owns ``scan_in[24*c +: 24]`` and ``scan_out[24*c +: 24]``.
+Chains 192 to 215 are the top's.
+Every chain ends in a lockup latch, and one stands wherever a chain passes between ``clk``, ``hclk`` and ``tck``.
+``build/handoff/LEVEL/scan_chains.txt`` lists each chain's cells in shift order with each cell's clock, active edge, polarity and nearest clock gate, the top's through its partitions, and ``make check-scan`` flushes a pattern through every chain of the routed netlists and expects each chain to return it exactly as its list gives.
+
+.. list-table:: Chains of run 020's layout, from the hand-off lists
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - shift cycles
+   * - 0 to 191, the partitions'
+     - 717 (128 chains) or 718 (64 chains)
+     - as many as flops
+   * - 192
+     - 680, the TAP's ten flops and a lockup latch ahead of 670
+     - 680
+   * - 193 to 215
+     - 670 or 671
+     - as many as flops, except 669 for chain 215, whose falling-edge flop (``u_tap.tdo``) passes its bit on in the same cycle
+
+A full load or unload therefore takes 718 ``test_clk`` cycles, 7.2 us at 100 MHz.
+Capture runs at speed: the tester gives ``clk`` pulses at 1.4 GHz with ``scan_en`` low, while the ``hclk`` and ``tck`` roots stay on ``test_clk``.
+
+The memories are tested by the BIST engines, not by scan.
+The tester runs BIST with ``clk`` at 1.4 GHz, ``rst_n`` released, no traffic and ``tck`` at up to 50 MHz, through the TAP sequence in the interface document's Running the test section.
+The test itself takes 2,560 ``clk`` cycles (1.83 us) in every partition at once, and the third 48-bit status scan after the start is the first to find every done bit set.
+``BIST_STATUS`` then gives one fail bit for each of the 40 macros.
+
+Idle behaviour
+--------------
+
+With ``IDLE[0]`` set, a channel that has had no request, response, held beat, busy partition or pending flush for ``IDLE[15:8] + 1`` consecutive cycles has its clock closed at the partition's root gate and at both slice gates.
+The first edge suppressed is the one that ends the fifth cycle after the last of those cycles, and the interface document's Idle clock gating section gives the sequence cycle by cycle.
+``IDLE`` resets to 0x00001000 (gating off, ``IDLE[15:8]`` = 16), so no clock closes until software enables it.
+A closed channel holds ``fab_req_ready`` and ``pc_rsp_ready`` low and offers nothing on ``fab_rsp`` and ``pc_req``.
+A rising ``fab_req_valid`` or ``pc_rsp_valid`` at a closed channel in cycle ``t`` runs its clock again from the edge that ends cycle ``t+5``, and its first beat moves at the end of cycle ``t+6``, six cycles after the valid.
+The partner must hold valid and its payload meanwhile, as the handshake requires anyway.
+A write to the channel's ``FLUSH`` bit wakes it the same way, and clearing ``IDLE[0]`` wakes every channel.
+``STATUS[15:8]`` shows which channels' clocks run.
+Every gate stays open while its channel is in reset or BIST, and ``scan_en`` opens them all.
+
+Open items
+----------
+
+``signoff/pending`` lists every miss of the last sign-off runs.
+All of them lie at the top's link ports, and the partition has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - sign-off slack of the top, func, capture and bist
+     - setup -23.8 ps at the slow corner on 611 ends; hold -58.1 ps (slow) and -63.2 ps (fast) on up to 6,847 ends (run 022)
+     - 606 of the setup ends and every hold end are link port registers; the budgets count from the mean arrival, and the early and late arrivals of the 650 to 690 ps tree lie 9.4% either side of it, which leaves the port paths too narrow a window at both corners (run 019); five setup ends are internal flags that cross the die
+   * - sign-off slack of the top, shift
+     - hold -65.8 ps at the fast corner on 6,931 ends (run 022)
+     - the link ports keep their functional budgets in shift and miss as in func
+   * - flat timing of the top with its partitions
+     - setup -41.4 ps, hold -52.5 ps (run 020)
+     - the same port ends; across the partition boundary every mode passes, setup +30.1 ps and hold +3.4 ps at the least
+
+An integrator who times the block from its views will see the same port misses.
+The shorter tree from the root beside the ``clk`` pin is meant to close them, and the block is released only on a layout that passes sign-off.
