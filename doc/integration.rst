@@ -89,9 +89,9 @@ Behind the core root each channel has three clock gates: the partition's root ga
 Insertion delay is the arrival of a clock's rising edge at the registers, counted from the pin and taken midway between the early and late arrival, as the port budgets count it.
 ``make handoff`` reads it on the routed layout and parasitics in the functional mode at each corner and writes ``build/handoff/LEVEL/clock_insertion_CORNER.txt``.
 A partition's registers are not in the top's own count, so their insertion is the arrival at the partition's ``clk`` pin (``macro_pin`` lines of the top's report) plus the partition's own (its ``registers`` line).
-The figures below are those of run 020's layout and change with every new layout, for which ``make handoff`` writes the reports again.
+The figures below are those of run 020's layout, as run 024 read them, and change with every new layout, for which ``make handoff`` writes the reports again.
 
-.. list-table:: Insertion delay in ps, run 020's layout, from ``clock_insertion_slow.txt``, ``_typical`` and ``_fast``
+.. list-table:: Insertion delay in ps, run 020's layout (run 024), from ``clock_insertion_slow.txt``, ``_typical`` and ``_fast``
    :header-rows: 1
 
    * - clock and registers
@@ -288,7 +288,7 @@ Chains 192 to 215 are the top's.
 Every chain ends in a lockup latch, and one stands wherever a chain passes between ``clk``, ``hclk`` and ``tck``.
 ``build/handoff/LEVEL/scan_chains.txt`` lists each chain's cells in shift order with each cell's clock, active edge, polarity and nearest clock gate, the top's through its partitions, and ``make check-scan`` flushes a pattern through every chain of the routed netlists and expects each chain to return it exactly as its list gives.
 
-.. list-table:: Chains of run 020's layout, from the hand-off lists
+.. list-table:: Chains of run 020's layout, from the hand-off lists (run 024)
    :header-rows: 1
 
    * - chains

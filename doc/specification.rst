@@ -1316,3 +1316,32 @@ Each partition's BIST engine runs two March C- sequencers at once, one for the t
 March C- takes 10 operations a word, one a cycle, so 2,560 cycles for the 256-word macros and 640 for the 64-word ones, 1.83 us at 1.4 GHz.
 Each wrapper's input register and capture register put a read's data three cycles after its request, and the engine compares in two further stages, so ``bist_done`` rises a few cycles after the last operation.
 Each partition's done bit and five fail bits reach ``BIST_STATUS`` in the TAP, which the interface document describes with the run sequence.
+
+Known risks
+-----------
+
+The requirements name five risks of this design.
+Each row gives what answers it and the run that shows it; the slacks are the worst path of each kind on the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - risk
+     - what answers it
+     - run
+   * - The align and extract stages read the decoder's 1024-bit line window like a crossbar, which makes congestion under the partition's M6 cap.
+     - The window sits beside the read staging buffer, so only its 256-bit result travels north, and global routing keeps 15% of M6 in reserve. The congestion map over the window, summed over M2 to M6, has no gcell over capacity and a peak of 95%, and the partition routes with no overflow and no router violation.
+     - 009 (map), 012 and 021 (routing)
+   * - Staging SRAM reads, with BIST multiplexers on their inputs, feed header decode at 1.4 GHz.
+     - The multiplexer stands ahead of the wrapper's input register and the read data is captured before header decode, so each step is a path between registers. At the slow corner the input registers keep +85.4 ps in the functional and BIST modes, the macro to its capture register +386.1 ps (an estimate, on the memories' typical Liberty), and the capture register to header decode +183.6 ps (+128.2 ps to the window). The partition's sign-off passes every mode.
+     - 024 (paths), 021 (sign-off)
+   * - Most idle power is in the clock trees, and the root gate enables of eight partitions are timed against an early clock.
+     - An idle channel closes the root gate at its partition's pin and both slice gates, so its partition tree and slice leaves stop. Idle standard-cell power is 16.9 mW, 6.6% of the workload's, against 15%; no run splits it between the top's trunk and the rest. Each enable register stands on its partition pin's own leaf: setup +26.9 ps at the slow corner and hold +94.5 ps at the fast one into ``clk_en``, and flat timing across the partition boundary passes in every mode.
+     - 020 (idle power, flat timing), 024 (enables)
+   * - The running nibble offset and the carried previous value each close in one cycle.
+     - At the slow corner the offset into ``u_decoder.s1_offset_q`` keeps +55.3 ps, the decoder's carried value ``carry_exponent_q`` +36.4 ps and the encoder's ``last_exponent`` +378.8 ps. The partition's sign-off passes every mode.
+     - 024 (paths), 021 (sign-off)
+   * - Shift at the fast corner stresses hold on the chains that placement reorders.
+     - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and the top's chains +9.8 ps between registers. The top's chain heads miss by 4.3 ps from ``scan_in``, beside the link port misses of up to -65.8 ps in shift that ``signoff/pending`` lists. The shift simulation returns the pattern on all 216 chains exactly as the hand-off lists give them.
+     - 024 (paths, shift simulation), 021 and 022 (sign-off)

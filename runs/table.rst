@@ -9,7 +9,7 @@ Routed rows (009 and later) give timing on extracted parasitics, setup at the sl
 at the fast one unless named, with the global route's overflow and the router's violations.
 Utilization counts cells, taps and macros over the core.
 Runtimes are the sum of the stages on 4 threads unless named.
-Run 014 (flat timing of the top of run 013 with its partition) has no row; its figures are in its record.
+Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the hand-off views of run 020's layout) have no row; their figures are in their records.
 
 .. list-table::
    :header-rows: 1
