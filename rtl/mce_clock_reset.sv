@@ -1,13 +1,11 @@
 module mce_clock_reset #(
   parameter int CHANNELS = 8
 ) (
-  input  logic                  clk,
+  input  logic                  core_clock,
   input  logic                  hclk,
   input  logic                  tck,
   input  logic                  test_clk,
   input  logic                  test_mode,
-  input  logic                  scan_en,
-  output logic                  core_clock,
   output logic                  ahb_clock,
   output logic                  tap_clock,
 
@@ -43,18 +41,7 @@ module mce_clock_reset #(
   output logic [CHANNELS-1:0]   bist_done_tck
 );
 
-  // clock roots
-  logic core_select_test;
-
-  assign core_select_test = test_mode & scan_en;
-
-  mce_clock_mux u_core_clock_mux (
-    .functional_clock (clk),
-    .test_clock       (test_clk),
-    .select_test      (core_select_test),
-    .clock_out        (core_clock)
-  );
-
+  // hclk and tck roots; the core root stands at the clk pin and reaches this unit as a leaf
   mce_clock_mux u_ahb_clock_mux (
     .functional_clock (hclk),
     .test_clock       (test_clk),

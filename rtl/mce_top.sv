@@ -151,16 +151,27 @@ module mce_top (
   logic [Channels-1:0]     pc_req_occupied;
   logic [Channels-1:0]     pc_rsp_occupied;
 
+  // Core root beside the clk pin in the south strip, at the centre of the channel between partitions 3
+  // and 4, so that the tree runs along the strips from there. test_clk reaches it from the west edge.
+  logic core_select_test;
+
+  assign core_select_test = test_mode & scan_en;
+
+  mce_clock_mux u_core_clock_mux (
+    .functional_clock (clk),
+    .test_clock       (test_clk),
+    .select_test      (core_select_test),
+    .clock_out        (core_clock)
+  );
+
   mce_clock_reset #(
     .CHANNELS (Channels)
   ) u_clock_reset (
-    .clk                    (clk),
+    .core_clock             (core_clock),
     .hclk                   (hclk),
     .tck                    (tck),
     .test_clk               (test_clk),
     .test_mode              (test_mode),
-    .scan_en                (scan_en),
-    .core_clock             (core_clock),
     .ahb_clock              (ahb_clock),
     .tap_clock              (tap_clock),
     .rst_n                  (rst_n),
