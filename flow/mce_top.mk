@@ -28,6 +28,9 @@ $(TOP_DIR)/%: private MACRO_PLACEMENT_TCL = flow/mce_top_blocks.tcl
 $(TOP_DIR)/%: private IO_PLACEMENT_TCL = flow/mce_top_pins.tcl
 $(TOP_DIR)/%: private NORTH_PINS = fab_*
 $(TOP_DIR)/%: private SOUTH_PINS = pc_*
+# clk enters the south edge between partitions 3 and 4, about which the row is symmetric
+$(TOP_DIR)/%: private CORE_CLOCK_PORT = clk
+$(TOP_DIR)/%: private CORE_CLOCK_CHANNEL = 3
 $(TOP_DIR)/%: private IO_PLACER_H = M4
 $(TOP_DIR)/%: private IO_PLACER_V = M5
 

@@ -118,7 +118,7 @@ dict for {group iterms} $sinks {
 }
 puts "cts: [llength [dict keys $sinks]] sink groups on [$core_net getName]"
 
-# repeated wire between two points, returning the net at the far end; inverters repeat it, and each
+# repeated wire between two points, returning the net at the far end; where inverters repeat it, each
 # net's polarity is kept so that every leaf can be set upright
 set trunk_nets {}
 set trunk_cells {}
@@ -133,13 +133,15 @@ proc repeated_leg {from_net x0 y0 x1 y1} {
   for {set i 1} {$i <= $steps} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
-    set cell [place_cell $::env(CLOCK_TRUNK_INVERTER) clock_trunk_[incr trunk_count] $x $y]
+    set cell [place_cell $::env(CLOCK_TRUNK_REPEATER) clock_trunk_[incr trunk_count] $x $y]
     lappend trunk_cells $cell
     [$cell findITerm A] connect $net
     set net [clock_net clknet_trunk_$trunk_count]
     [$cell findITerm Y] connect $net
     lappend trunk_nets [$net getName]
-    set polarity [expr {1 - $polarity}]
+    if {[regexp {^(INV|CKINV)} $::env(CLOCK_TRUNK_REPEATER)]} {
+      set polarity [expr {1 - $polarity}]
+    }
   }
   dict set inverted [$net getName] $polarity
   return $net
@@ -183,13 +185,49 @@ proc binary_legs {net x y leaves side} {
   }
 }
 
-# Trunks from a root buffer beside the multiplexer: east along the south strip to the middle of the
-# row, and up the west column and east along the north strip. Cells can't stand in the channels,
-# whose rows the partitions' halos cut, so the north slices take a buffered trunk of their own and
-# not an unbuffered leg up a channel.
-lassign [micron_xy $core_mux] mux_x mux_y
-set root_x [expr {$mux_x + 3.0}]
-set root [place_cell $::env(CLOCK_TRUNK_BUFFER) clock_trunk_root $root_x $mux_y]
+# the root's cells and the idle gates take fast, strong masters, since each stands ahead of every register
+foreach {pattern master} [list $::env(CORE_CLOCK_MUX) $::env(CORE_CLOCK_MUX_CELL) $::env(TOP_CLOCK_GATES) $::env(TOP_CLOCK_GATE_CELL)] {
+  foreach inst [find_insts $pattern] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+# Root beside the clk pin in the south strip. The multiplexer and the clk port's buffer move there
+# from wherever placement left them, and test_clk reaches the multiplexer from the west edge as a
+# buffered leg along the strip.
+lassign [core_box] core_lx core_ly core_ux core_uy
+set south_y $::env(CLOCK_TRUNK_Y)
+set north_y [expr {$core_uy - $::env(CLOCK_TRUNK_Y)}]
+set clock_port [$block findBTerm $::env(CORE_CLOCK_PORT)]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set root_x [expr {$port_x / double($dbu)}]
+$core_mux setLocation [expr {round(($root_x - 1.0) * $dbu)}] [expr {round($south_y * $dbu)}]
+$core_mux setPlacementStatus PLACED
+set port_driver [[[$core_mux findITerm $::env(CORE_CLOCK_MUX_FUNCTION_PIN)] getNet] getFirstOutput]
+if {$port_driver ne "NULL"} {
+  [$port_driver getInst] swapMaster [[ord::get_db] findMaster $::env(CORE_CLOCK_PORT_BUFFER)]
+  [$port_driver getInst] setLocation [expr {round(($root_x - 1.0) * $dbu)}] [expr {round(($south_y - 2.0) * $dbu)}]
+}
+set mux_y $south_y
+
+set test_input [$core_mux findITerm $::env(CORE_CLOCK_MUX_TEST_PIN)]
+set test_net [$test_input getNet]
+set test_driver [$test_net getFirstOutput]
+if {$test_driver eq "NULL"} {
+  set test_from [[$block findBTerm $::env(TEST_CLOCK_PORT)] getFirstPinLocation]
+  set test_x [expr {[lindex $test_from 1] / double($dbu)}]
+  set test_y [expr {[lindex $test_from 2] / double($dbu)}]
+} else {
+  lassign [micron_xy [$test_driver getInst]] test_x test_y
+}
+$test_input disconnect
+set net [repeated_leg $test_net $test_x $test_y $test_x $south_y]
+set net [repeated_leg $net $test_x $south_y [expr {$root_x - 3.0}] $south_y]
+upright $net
+$test_input connect $net
+puts [format "cts: test_clk leg of %.0f um to the core root" [expr {abs($root_x - $test_x) + abs($south_y - $test_y)}]]
+
+set root [place_cell $::env(CLOCK_TRUNK_BUFFER) clock_trunk_root [expr {$root_x + 1.0}] $south_y]
 lappend trunk_cells $root
 [$root findITerm A] connect $core_net
 set root_net [clock_net clknet_trunk_root]
@@ -205,16 +243,37 @@ foreach partition $partitions {
   set pin_at($index) [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
   incr index
 }
-set centre [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2.0}]
-lassign [core_box] core_lx core_ly core_ux core_uy
-set south_y $::env(CLOCK_TRUNK_Y)
-set north_y [expr {$core_uy - $::env(CLOCK_TRUNK_Y)}]
 set leaf_nets {}
-foreach side {south north} y [list $south_y $north_y] {
-  set net [repeated_leg $root_net $root_x $mux_y $root_x $y]
-  binary_legs [repeated_leg $net $root_x $y $centre $y] $centre $y $leaves $side
+
+# south strip: a binary tree from the root to the partition pins, the controller slices and, from
+# its first leaf, the west column
+binary_legs $root_net $root_x $south_y $leaves south
+
+# North strip: one leg up the channel beside the root, unbuffered since the partitions' halos leave
+# the channel no rows, on a strong driver and a wide wire, then the same binary tree along the strip.
+set leg_driver [place_cell $::env(CLOCK_LEG_BUFFER) clock_trunk_leg [expr {$root_x - 2.0}] $south_y]
+lappend trunk_cells $leg_driver
+[$leg_driver findITerm A] connect $core_net
+set leg_net [clock_net clknet_trunk_leg]
+[$leg_driver findITerm Y] connect $leg_net
+lappend trunk_nets [$leg_net getName]
+set north_root [place_cell $::env(CLOCK_TRUNK_BUFFER) clock_trunk_north $root_x $north_y]
+lappend trunk_cells $north_root
+[$north_root findITerm A] connect $leg_net
+set north_net [clock_net clknet_trunk_north]
+[$north_root findITerm Y] connect $north_net
+lappend trunk_nets [$north_net getName]
+binary_legs $north_net $root_x $north_y $leaves north
+puts "cts: trunks and H-trees of $trunk_count repeaters ($::env(CLOCK_TRUNK_REPEATER)) to [dict size $leaf_nets] leaves"
+
+# the trunks take wider, farther spaced wires, before any arrival is measured
+if {$::env(CLOCK_TRUNK_NDR)} {
+  create_ndr -name clock_trunk -width *2 -spacing *2
+  foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+  puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
 }
-puts "cts: trunks and H-trees of $trunk_count repeaters ($::env(CLOCK_TRUNK_INVERTER), a leaf's last upright $::env(CLOCK_TRUNK_BUFFER)) to [dict size $leaf_nets] leaves"
 
 # taps under each leaf: the partition pin with its enable register beside it, and the slices
 proc centroid {iterms} {
@@ -292,10 +351,31 @@ proc gated_nets {net} {
   }
   return $found
 }
-set tree_nets {}
-foreach name $tap_nets {
-  lappend tree_nets $name {*}[gated_nets [$block findNet $name]]
+# A tap whose loads are a few clock gates drives them directly: a tree there adds a buffer level
+# ahead of every gated register.
+proc gates_only {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  expr {$loads <= $::env(CLOCK_GATE_TAP_LOADS)}
 }
+set tree_nets {}
+set direct_taps 0
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  if {[gates_only $net]} {
+    incr direct_taps
+  } else {
+    lappend tree_nets $name
+  }
+  lappend tree_nets {*}[gated_nets $net]
+}
+puts "cts: $direct_taps taps drive their clock gates directly"
 # The hclk and tck trees get a root buffer of their own, so that they can be balanced against the
 # core tree: in shift every root runs on test_clk, and words that cross between the domains are then
 # timed as paths of one clock.
@@ -539,16 +619,9 @@ foreach corner $corners {
 }
 puts "cts: $delay_count delay buffers ($::env(CLOCK_DELAY_BUFFER))"
 
-# trunks and delay cells stay as built, and the trunks take wider, farther spaced wires
+# trunks and delay cells stay as built
 foreach cell [concat $trunk_cells $delay_cells] {
   set_dont_touch [get_cells [$cell getName]]
-}
-if {$::env(CLOCK_TRUNK_NDR)} {
-  create_ndr -name clock_trunk -width *2 -spacing *2
-  foreach name $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
-  }
-  puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
 }
 
 estimate_parasitics -placement

@@ -3,19 +3,29 @@
 # the stages below read these settings from the environment, like those of mce_top.mk
 LEVEL_VARIABLES += $(shell sed -n 's/^.*: private \([A-Z_0-9]*\) =.*/\1/p' flow/mce_top_route.mk | sort -u)
 
-# clock tree: trunks and H-trees of inverters, register trees under their taps, delay cells that
-# balance each group against the partitions' own insertion delay
-$(TOP_DIR)/%: private CORE_CLOCK_MUX = u_clock_reset.u_core_clock_mux.u_mux
+# clock tree: trunks and H-trees of inverters from the root beside the clk pin, register trees under
+# their taps, delay cells that balance each group against the partitions' own insertion delay
+$(TOP_DIR)/%: private CORE_CLOCK_MUX = u_core_clock_mux.u_mux
+$(TOP_DIR)/%: private CORE_CLOCK_MUX_FUNCTION_PIN = A1
+$(TOP_DIR)/%: private CORE_CLOCK_MUX_TEST_PIN = B1
+$(TOP_DIR)/%: private TEST_CLOCK_PORT = test_clk
+# drives the unbuffered leg up the channel to the north strip's tree
+$(TOP_DIR)/%: private CLOCK_LEG_BUFFER = BUFx24_ASAP7_75t_SL
+$(TOP_DIR)/%: private CORE_CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
+$(TOP_DIR)/%: private CORE_CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
+$(TOP_DIR)/%: private TOP_CLOCK_GATES = *u_idle_controller.channel*u_icg
+$(TOP_DIR)/%: private TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+$(TOP_DIR)/%: private CLOCK_GATE_TAP_LOADS = 4
 $(TOP_DIR)/%: private CLOCK_WIRE_LAYER = M6
-$(TOP_DIR)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+$(TOP_DIR)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 $(TOP_DIR)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
-$(TOP_DIR)/%: private CTS_CLUSTER_SIZE = 24
-$(TOP_DIR)/%: private CTS_CLUSTER_DIAMETER = 20
+$(TOP_DIR)/%: private CTS_CLUSTER_SIZE = 40
+$(TOP_DIR)/%: private CTS_CLUSTER_DIAMETER = 30
 $(TOP_DIR)/%: private CTS_MAX_SKEW = 25
 $(TOP_DIR)/%: private CLOCK_TRUNK_Y = 9.0
-$(TOP_DIR)/%: private CLOCK_TRUNK_STEP = 100
+$(TOP_DIR)/%: private CLOCK_TRUNK_STEP = 150
 $(TOP_DIR)/%: private CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-$(TOP_DIR)/%: private CLOCK_TRUNK_INVERTER = INVx11_ASAP7_75t_SL
+$(TOP_DIR)/%: private CLOCK_TRUNK_REPEATER = INVx11_ASAP7_75t_SL
 $(TOP_DIR)/%: private CLOCK_TRUNK_NDR = 1
 $(TOP_DIR)/%: private FUNCTION_CLOCK_MUXES = u_clock_reset.u_ahb_clock_mux.u_mux u_clock_reset.u_tap_clock_mux.u_mux
 # the enable register of each partition's root gate takes the partition pin's early clock
@@ -31,7 +41,7 @@ $(TOP_DIR)/%: private CLOCK_LEAF_UNIT = 13
 $(TOP_DIR)/%: private CLOCK_DELAY_LIMIT = 16
 $(TOP_DIR)/%: private CLOCK_BALANCE_TOLERANCE = 8
 $(TOP_DIR)/%: private CLOCK_BALANCE_CORNERS = slow fast
-$(TOP_DIR)/%: private HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+$(TOP_DIR)/%: private HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL
 $(TOP_DIR)/%: private CLOCK_BALANCE_SAMPLE = 40
 # the partition's insertion delay behind its clk pin, read from its routed views at each corner
 $(TOP_DIR)/%: private PARTITION_CLOCK_REPORTS = $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt
@@ -74,7 +84,7 @@ $(TOP_DIR)/%: private ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # scan-enable pins that one buffer may drive where the repair splits a net
 $(TOP_DIR)/%: private ECO_SCAN_ENABLE_LOADS = 24
 
-$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_INVERTER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
+$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CORE_CLOCK_MUX_FUNCTION_PIN CORE_CLOCK_MUX_TEST_PIN TEST_CLOCK_PORT CORE_CLOCK_PORT CLOCK_LEG_BUFFER CORE_CLOCK_PORT_BUFFER CORE_CLOCK_MUX_CELL TOP_CLOCK_GATES TOP_CLOCK_GATE_CELL CLOCK_GATE_TAP_LOADS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_REPEATER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 cts-top: $(TOP_DIR)/4_cts.odb
 
 # insertion delay of the routed partition, one corner a session
