@@ -25,15 +25,15 @@ FLAT_MODES = func shift capture bist
 CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channel5 u_channel6 u_channel7
 
 .PHONY: risk-paths signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
-  check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
+  check-slice case-slice check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
   case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan
 
 # the own checks on what sign-off judged, those that run before there is a layout, and each check on its
 # bad input, where a case passes only when its check fails
 FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
   check-flat-timing check-ir-drop check-idle-power
-RTL_CHECKS = check-reset-rtl check-bist-rtl check-coverage-top
-CHECK_CASES = case-reset case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
+RTL_CHECKS = check-reset-rtl check-bist-rtl check-slice check-coverage-top
+CHECK_CASES = case-reset case-slice case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
   case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
@@ -125,6 +125,20 @@ check-reset-netlist: $(CHECK_CELLS)/four_state.f
 case-reset:
 	@$(EXPECT_FAIL) 'FAIL reset_x mce_channel case: 1 of 15 control outputs unknown' $(RESET_CHECK) --level mce_channel --view case --design tests/cases/reset/mce_channel.sv \
 	  --testbench tb/mce_channel_reset_tb.sv --out $(CHECKS_DIR)/cases/reset
+
+# link slice against a copy of the slice before its bare-input variant (commit d6c11fc): both variants at
+# two control widths in four-state simulation with random handshakes, resets and clock stops, then a
+# proof on a miter at WIDTH 8; the case is a copy of the slice with one register's input changed
+SLICE_REFERENCE = tests/cases/slice/mce_link_slice_reference.sv
+SLICE_WRONG = tests/cases/slice/mce_link_slice_wrong.sv
+
+SLICE_CHECK = $(CHECK_ENV) scripts/check_slice.sh $(CHECK_TIMEOUT) $(SLICE_REFERENCE)
+
+check-slice:
+	@$(SLICE_CHECK) rtl/mce_link_slice.sv $(CHECKS_DIR)/slice
+
+case-slice:
+	@$(EXPECT_FAIL) 'FAIL slice $(SLICE_WRONG): simulation differs, proof fails' $(SLICE_CHECK) $(SLICE_WRONG) $(CHECKS_DIR)/cases/slice
 
 # scan shift
 SCAN_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_scan.py --timeout $(CHECK_TIMEOUT) --libs $(SLOW_LIB_FILES) \
