@@ -666,6 +666,14 @@ The control bits of both entries (``write`` on ``fab_req``, ``last`` on ``fab_rs
 The entry under the write pointer loads every cycle while the slice is not full, so the link's valid and ready reach only the handshake flops and never an enable.
 An earlier slice with a main and a spare entry loaded its main entry on the outgoing ready, so each ready port reached 174 to 265 enables; with the port budgets counted from the mean clock arrival, those paths had no room for the hold delay that a 640 ps tree with 5% derates asks for (run 016).
 
+The two slices behind top input ports, ``fab_req`` and ``pc_rsp``, are built with ``BARE_INPUT`` set, so that each of those ports reaches a slice register through a buffer alone.
+Such a slice loads the port's valid and data into a register every cycle, with no enable or reset, and fills its two entries from that register one edge later.
+Its handshake flops are kept twice, as they would stand after the last edge with a beat offered and with none, and the registered valid selects one copy, so ``in_ready`` leaves through a multiplexer of two registers and the ports see the same values in the same cycles as with the plain slice.
+The output shows the port register or either entry under three registered one-hot selects.
+``fab_req_valid`` and ``pc_rsp_valid`` also reach the idle controller's activity registers, and there through gates.
+In sign-off's timing of run 022 each data port reached its entries through an AO32 enable multiplexer (48 ps at the slow corner) behind the hold buffers that the fast corner needs, and 606 of the top's 611 setup misses ended at link input registers, 589 of them payload entries.
+The variant costs a register as wide as the link and 14 more handshake flops in each such slice, 305 flops on ``fab_req`` and 143 on ``pc_rsp``, which takes the top's 16,102 flops to 19,686, so the top needs at least 25 chains of its own to keep within 800 flops a chain.
+
 Every channel's settings, status and counters live in its station of the register bus, in the ``clk`` domain.
 The bus is pipelined through the stations of channels 0, 2, 4, 6, 7, 5, 3 and 1 in that order, so it leaves the west column and returns to it.
 The AHB-Lite side reaches the bus through a request and acknowledge handshake between ``hclk`` and ``clk``, which crosses in the clock and reset unit.

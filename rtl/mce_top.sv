@@ -325,8 +325,9 @@ module mce_top (
   for (genvar c = 0; c < Channels; c++) begin : link
 
     mce_link_slice #(
-      .WIDTH   (FabReqWidth),
-      .CONTROL (1)
+      .WIDTH      (FabReqWidth),
+      .CONTROL    (1),
+      .BARE_INPUT (1'b1)
     ) u_fab_req_slice (
       .clk       (north_clock[c]),
       .rst_n     (north_reset_n[c]),
@@ -376,8 +377,9 @@ module mce_top (
     );
 
     mce_link_slice #(
-      .WIDTH   (PcRspWidth),
-      .CONTROL (1)
+      .WIDTH      (PcRspWidth),
+      .CONTROL    (1),
+      .BARE_INPUT (1'b1)
     ) u_pc_rsp_slice (
       .clk       (south_clock[c]),
       .rst_n     (channel_reset_n[c]),
