@@ -246,7 +246,8 @@ switch $design {
     set target_utilization {}
     set top_layer M7
     set top_supply_layer M9
-    set pin_sides {fab_* north pc_* south * west}
+    set pin_sides {fab_* north pc_* south clk south * west}
+    set clock_channel 3
     set chain_end_latch 0
   }
   default {
@@ -357,6 +358,22 @@ if {[catch {
   }
   item pin_sides [expr {$counted > 0 && ![llength $misplaced]}] \
     "$counted signal pins[expr {[llength $misplaced] ? ", [llength $misplaced] misplaced: [join [lrange $misplaced 0 9] {; }]" : " on their edges"}]"
+
+  # core clock pin within the channel between partitions 3 and 4
+  if {$design eq "mce_top"} {
+    set clock_pin [$block findBTerm clk]
+    set sorted [lsort -real -index 0 [lmap inst $partitions { list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] }]]
+    if {$clock_pin eq "NULL" || [llength $sorted] <= $clock_channel + 1} {
+      item clock_pin 0 "no clk pin or too few partitions"
+    } else {
+      set pin_x [microns [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]]
+      set west_edge [lindex $sorted $clock_channel 1]
+      set east_edge [lindex $sorted [expr {$clock_channel + 1}] 0]
+      set centre [expr {($west_edge + $east_edge) / 2.0}]
+      item clock_pin [expr {abs($pin_x - $centre) <= 0.5}] \
+        [format "clk at x = %.3f um, channel %d-%d centred at %.3f um (within 0.5 um)" $pin_x $clock_channel [expr {$clock_channel + 1}] $centre]
+    }
+  }
 
   # memory macros: pins toward the logic, outer edge flush with the core
   if {$design eq "mce_channel"} {
