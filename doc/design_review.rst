@@ -126,3 +126,38 @@ Second review
      - serious
      - Each slice holds its ready low while its partition's functional reset, the core reset or ``bist_mode``, is active.
      - ``mce_top_tb +test=bist``
+
+Review of the clock-latency change
+----------------------------------
+
+The clock sections of the plan were changed after the top's link ports missed hold at the fast corner and setup at the slow one together on a 686 ps tree (run 022), and the change was reviewed from the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D16
+     - With the root at the middle of the south edge and an H-tree from the block's centre, the tree climbs 152 um up the centre channel and comes back down, because the top has no east-west layer over a partition. The longest route is then only 14% shorter than from the west root.
+     - serious
+     - The tree is rooted at the multiplexer beside the clk pin in the south strip. A binary tree along the south strip drives the partition pins, controller slices, idle registers and west column, and one leg up the channel between partitions 3 and 4 drives a matching tree along the north strip.
+     - the tree stage's latency and port-window table at both corners before routing (run 026)
+   * - D17
+     - The worst port path is 125 to 150 ps short at the slow corner once its fast-corner hold is bought at 1.6 to 2 times the delay, and a 480 ps mean arrival gives back only 83 to 94 ps.
+     - serious
+     - The latency aim is about 360 to 380 ps from the clk pin. The remaining hold is bought with SLVT delay cells, whose slow-to-fast ratio is the lowest of the kit's cells (``make hold-delay``), and the input ports of the fabric request and controller response slices reach a register with nothing in front of it.
+     - the worst port paths of each class at both corners on the trial tree (run 026), then sign-off's slack at the top
+   * - D18
+     - The middle of the die's south edge (x = 488.1 um) lies over partition 3 among its controller pins, while the gap between channels 3 and 4 is centred at 509.1 um.
+     - minor
+     - clk and the root multiplexer stand at the centre of the channel between partitions 3 and 4.
+     - the project's floorplan check, item ``clock_pin`` (``make floorplan-top-check``)
+   * - D19
+     - A partition's root gate enable has the 200 ps budget counted from the partition's mean arrival, about 119 ps after the pin at the fast corner, but it is launched beside the pin on the pin's own leaf, so the partition's hold check on it is about 100 ps optimistic.
+     - minor
+     - The enable's input constraint counts from the clock at the partition's clk pin, and the path stays in the flat timing run.
+     - the partition's sign-off slack (run 025) and the project's flat timing check across the boundary

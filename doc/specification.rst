@@ -656,7 +656,7 @@ Top
      - the idle decision, root gate enable and slice clock gates of each channel
    * - clock and reset unit
      - ``mce_clock_reset``, ``mce_clock_mux``, ``mce_sync``
-     - root multiplexers, reset synchronizers and pipelines, and every crossing between clocks
+     - the hclk and tck root multiplexers, reset synchronizers and pipelines, and every crossing between clocks; the core root multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin
 
 Synthesis of the top, with the partitions as black boxes, gives 46,870 cells and 15,982 flops (run 005), against the early estimate of about 28,000 cells and within the top's sign-off limit of 56,000.
 The slices hold 13,872 of those flops.
@@ -735,7 +735,7 @@ Every root has its multiplexer in the clock and reset unit ``mce_clock_reset`` a
      - ``clk``
      - ``hclk``, ``tck``, with ``bist_mode`` held at 1
 
-The core root multiplexer selects ``test_clk`` only while ``test_mode`` and ``scan_en`` are both 1.
+The core root multiplexer, beside the ``clk`` pin in the south strip, selects ``test_clk`` only while ``test_mode`` and ``scan_en`` are both 1.
 The tester stops both clocks while ``scan_en`` changes, so the multiplexer needs no glitch protection.
 The tester changes ``test_mode`` and ``scan_en`` only while ``clk`` and ``test_clk`` are stopped, and gives the next edge at any root no sooner than one ``test_clk`` period (10 ns) after the change.
 The flow therefore gives paths from these inputs four core periods, and the scan benches assert the rule.
@@ -851,7 +851,7 @@ From south to north it holds a 2.16 um margin, a 24 um strip for the controller 
 Channel ``c``'s partition is placed in ``R0`` at one fixed step of 117.696 um, the partition's width and its channel rounded down to the 0.048 um grid, and 24 um above the core's bottom edge, so every channel is 11.96 um wide.
 The partitions have a halo of 6 um east and west, which cuts the rows in the channels, so the channels take no cells and the rows of the strips run the whole width.
 The channels stay within the 12 um limit for plain channels between partitions, and carry the vertical legs of the clock tree.
-Fabric pins stand on the north edge above their own partition, controller pins on the south edge below it, and the AHB-Lite, TAP, test, clock and reset pins on the west edge.
+Fabric pins stand on the north edge above their own partition, controller pins on the south edge below it, ``clk`` on the south edge at the centre of the channel between partitions 3 and 4, and the AHB-Lite, TAP, test, ``hclk``, ``tck``, ``test_clk`` and reset pins on the west edge.
 Signals route on M2 to M7, and over a partition the top has M7 alone.
 
 The south strip's width is set by its wires.
@@ -986,25 +986,31 @@ Routed and extracted, the partition's mean register arrival is 248.0 ps at the s
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The core clock leaves the root multiplexer in the west column on two trunks of SLVT ``INVx11`` repeaters, one east along the south strip and one up the west column and east along the north strip.
-Each trunk ends in a three-level H-tree from the block's centre, 60 repeaters in all, and every leaf is set upright by an even number of inverters.
-The north slices have a trunk of their own because the 12 um channels between partitions hold no rows (the partitions' halos cut them), so a vertical leg there would run 300 um unbuffered.
-Inverters are used because a buffer stage costs 28.5 ps at the slow corner, and the leaves then arrive about 150 ps earlier.
-The trunk nets are given a double-width, double-spacing rule, but the router writes them at default width (as tapered wire), so the trunks are routed at single width.
+The core clock enters at ``clk`` on the south edge, at the centre of the channel between partitions 3 and 4, about which the row of partitions is symmetric.
+The clock tree stage moves the root multiplexer ``u_core_clock_mux`` and the port's buffer beside the pin, with SLVT masters (``AO22x2`` and ``BUFx12f``), and ``test_clk`` reaches the multiplexer from the west edge through a leg of repeaters along the south strip.
+East-west wires at the top run only in the strips, because over a partition the top has M7 alone, so a tree from the block's centre would climb a channel and come back down.
+The tree therefore starts in the south strip.
+A binary tree of SLVT ``INVx11`` repeaters, 150 um apart, runs along the south strip to a leaf under each partition, which drives the partition's ``clk`` pin, the controller slices and the idle decisions, and from its first leaf the west column.
+One leg climbs the channel beside the root to the north strip, where a matching binary tree serves the fabric slices.
+The channels hold no rows, because the partitions' halos cut them, so the leg is one unbuffered wire driven by a ``BUFx24``.
+Trunk nets take a double-width, double-spacing rule, which the arrival estimates read from the start.
 
 Under each leaf three taps serve the channel: the partition's ``clk`` pin together with the enable register of its root gate, the south slices, and the north slices.
 Synthesis infers no clock gates at the top, so every slice register sits behind its channel's idle gate alone.
-Where a tap would drive both a gate and free registers, each side gets a driver of its own, because the tree builder does not balance a gated branch against free registers of the same tap, and registers behind one or two gates came 50 to 90 ps late when inferred gates stood at the top (run 013).
-The tree builder makes the local trees under the taps, and hclk and tck have root buffers of their own.
-Delay cells then balance the groups against the partition's insertion delay, which the flow reads from the routed partition's netlist and parasitics a corner at a time (228.5 ps at the slow corner and 154.7 ps at the fast one for the partition of run 012), so that each partition pin is driven early by that delay and partition and strip registers see the clock together.
-The hclk and tck roots meet the core tree only in shift, where all three run on ``test_clk``.
-Their delay cells gain about 1.65 times as much at the slow corner as at the fast one, against 1.4 along the core trunk, so the roots are balanced on the mean of both corners and the remaining gap of about 48 ps splits into opposite halves.
+The idle gates are ``ICGx4`` SLVT cells, and a tap whose loads are only such gates drives them directly.
+Where a tap would drive both a gate and free registers, each side gets a driver of its own, because the tree builder does not balance a gated branch against free registers of the same tap.
+The tree builder makes the local trees under the gates and taps, with clusters of up to 40 registers within 30 um, and hclk and tck have root buffers of their own.
+Delay cells then balance the groups against the partition's insertion delay, which the flow reads from the routed partition's netlist and parasitics a corner at a time, so that each partition pin is driven early by that delay and partition and strip registers see the clock together.
+A group's gap is taken as its mean over the slow and fast corners, because the leg's wire gains less at the slow corner than the repeaters do.
+The hclk and tck roots meet the core tree only in shift, where all three run on ``test_clk``, and are balanced on the mean of both corners as well.
 
-After the tree (run 016) the top's registers have a mean arrival of 647.8 ps at the slow corner and 424.8 ps at the fast one, the widest spread under one tap is 25.2 ps, and the 13,920 registers on link ports lie within 28.2 ps (slow) and 13.1 ps (fast) of the mean.
 Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
 Port budgets count from the mean arrival with a minimum of 0, and a referenced input delay earns no common-path credit.
-The early and late arrivals at one register lie about 9.4% of the latency either side of its middle: 5% from the derates and about 4.5% from the Liberty's minimum and maximum pin capacitances (sign-off reads 604.2 and 729.7 ps at one slice register, and 636.0 and 695.0 ps with the derates at 1.0).
-A port path therefore needs about 125 ps of data delay at the slow corner and 100 ps at the fast one for hold and may take about 220 ps at the slow corner for setup, so the top carries about 20,000 hold cells and its port paths still miss (run 019).
+The early and late arrivals at one register lie about 9.4% of the latency either side of its middle: 5% from the derates and about 4.5% from the Liberty's minimum and maximum pin capacitances.
+A port path thus loses about 19% of the latency from its window at each corner, and the hold delay that the fast corner needs costs about 2.4 times as much at the slow corner (SLVT delay cells, see below).
+With the root in the west column the top's registers arrived at 647.8 ps at the slow corner after the tree (run 016), and the link ports could not meet both (run 019).
+The tree from the south strip is judged at the tree stage by the mean, earliest and latest register arrival at both corners and by the worst setup and hold of each port class, before it is routed (run 026).
+
 Shift hold is repaired with the functional constraints loaded as a second scene, so that the delay cells on words that cross between ``clk``, ``hclk`` and ``tck`` keep to their functional bound of one core period.
 After detailed routing a repair stage works on the extracted layout: input-port nets that reach over 150 um get a buffer halfway, slews and capacitances are repaired, hold is repaired only on ends whose setup slack at the slow corner can carry the delay cells, then setup, and the touched nets are routed again with the rest of the layout locked.
 Every mode holds ``scan_en`` by case analysis, which hides its nets from the slew repair, so the stage splits each net with more than 48 scan-enable loads into buffers of 24 and repairs slews once more with ``scan_en`` free.
