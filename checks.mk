@@ -126,11 +126,13 @@ case-reset:
 	@$(EXPECT_FAIL) 'FAIL reset_x mce_channel case: 1 of 15 control outputs unknown' $(RESET_CHECK) --level mce_channel --view case --design tests/cases/reset/mce_channel.sv \
 	  --testbench tb/mce_channel_reset_tb.sv --out $(CHECKS_DIR)/cases/reset
 
-# link slice against a copy of the slice before its bare-input variant (commit d6c11fc): both variants at
-# two control widths in four-state simulation with random handshakes, resets and clock stops, then a
-# proof on a miter at WIDTH 8; the case is a copy of the slice with one register's input changed
+# link slice against a copy of the slice before its bare variants (commit d6c11fc): the plain, bare-input,
+# bare-ready and doubly bare slices at two control widths in four-state simulation with random handshakes,
+# resets and clock stops, then a proof on a miter at WIDTH 8; each case is a copy of the slice with one
+# line of one variant changed
 SLICE_REFERENCE = tests/cases/slice/mce_link_slice_reference.sv
 SLICE_WRONG = tests/cases/slice/mce_link_slice_wrong.sv
+SLICE_WRONG_READY = tests/cases/slice/mce_link_slice_wrong_ready.sv
 
 SLICE_CHECK = $(CHECK_ENV) scripts/check_slice.sh $(CHECK_TIMEOUT) $(SLICE_REFERENCE)
 
@@ -139,6 +141,8 @@ check-slice:
 
 case-slice:
 	@$(EXPECT_FAIL) 'FAIL slice $(SLICE_WRONG): simulation differs, proof fails' $(SLICE_CHECK) $(SLICE_WRONG) $(CHECKS_DIR)/cases/slice
+	@$(EXPECT_FAIL) 'FAIL slice $(SLICE_WRONG_READY): simulation differs, proof fails' $(SLICE_CHECK) $(SLICE_WRONG_READY) \
+	  $(CHECKS_DIR)/cases/slice_ready
 
 # scan shift
 SCAN_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_scan.py --timeout $(CHECK_TIMEOUT) --libs $(SLOW_LIB_FILES) \

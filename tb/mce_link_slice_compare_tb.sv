@@ -21,11 +21,11 @@ module mce_link_slice_compare_tb;
   // the gate opens and closes while clk is low, as a clock gate's latch does
   assign slice_clock = clk & run;
 
-  // one reference and both variants for each control width; index 0 is the reference
-  logic             in_ready [2][3];
-  logic             out_valid [2][3];
-  logic [WIDTH-1:0] out_data [2][3];
-  logic             occupied [2][3];
+  // one reference and the four variants for each control width; index 0 is the reference
+  logic             in_ready [2][5];
+  logic             out_valid [2][5];
+  logic [WIDTH-1:0] out_data [2][5];
+  logic             occupied [2][5];
 
   for (genvar control = 1; control <= 2; control++) begin : g_control
 
@@ -46,12 +46,13 @@ module mce_link_slice_compare_tb;
       .occupied  (occupied[control-1][0])
     );
 
-    for (genvar bare = 0; bare < 2; bare++) begin : g_variant
+    for (genvar bare = 0; bare < 4; bare++) begin : g_variant
 
       mce_link_slice #(
         .WIDTH      (WIDTH),
         .CONTROL    (control),
-        .BARE_INPUT (bare[0])
+        .BARE_INPUT (bare[0]),
+        .BARE_READY (bare[1])
       ) u_slice (
         .clk       (slice_clock),
         .rst_n     (rst_n),
@@ -116,13 +117,16 @@ module mce_link_slice_compare_tb;
     end
     rst_n = (reset_left == 0);
 
-    // while the slices are in reset an unknown valid must not reach their state
+    // while the slices are in reset an unknown valid or ready must not reach their state
     in_valid = chance(valid_rate);
     if (!rst_n && chance(30)) begin
       in_valid = 1'bx;
     end
     in_data = WIDTH'($urandom());
     out_ready = chance(ready_rate);
+    if (!rst_n && chance(30)) begin
+      out_ready = 1'bx;
+    end
     hold = chance(hold_rate);
     block = chance(block_rate);
     run = !chance(stop_rate);
@@ -136,23 +140,25 @@ module mce_link_slice_compare_tb;
   int unsigned given = 0;
   int unsigned full_cycles = 0;
   int unsigned reset_cycles = 0;
-  int unsigned unknown_valid = 0;
+  int unsigned unknown_handshake = 0;
   int unsigned hold_cycles = 0;
   int unsigned block_cycles = 0;
   int unsigned stopped_cycles = 0;
   int unsigned seed;
 
+  string variant_names [4] = '{"plain", "bare-input", "bare-ready", "bare-input and bare-ready"};
+
   task automatic report(string port, int control, int variant, string expected, string seen);
     mismatches++;
     if (mismatches <= SHOWN) begin
       $display("mismatch cycle %0d: %s of the %s slice at CONTROL %0d is %s, reference %s", cycle, port,
-               variant == 1 ? "plain" : "bare-input", control, seen, expected);
+               variant_names[variant - 1], control, seen, expected);
     end
   endtask
 
   task automatic compare();
     for (int control = 0; control < 2; control++) begin
-      for (int variant = 1; variant < 3; variant++) begin
+      for (int variant = 1; variant < 5; variant++) begin
         if (in_ready[control][variant] !== in_ready[control][0]) begin
           report("in_ready", control + 1, variant, $sformatf("%b", in_ready[control][0]),
                  $sformatf("%b", in_ready[control][variant]));
@@ -181,8 +187,8 @@ module mce_link_slice_compare_tb;
     end
     if (!rst_n) begin
       reset_cycles++;
-      if ($isunknown(in_valid)) begin
-        unknown_valid++;
+      if ($isunknown({in_valid, out_ready})) begin
+        unknown_handshake++;
       end
       return;
     end
@@ -207,12 +213,12 @@ module mce_link_slice_compare_tb;
       drive();
       count();
     end
-    $display("slice_compare: %0d cycles, %0d beats in, %0d beats out, %0d cycles full, %0d in reset (%0d with valid unknown), %0d with hold, %0d with block, %0d with the clock stopped",
-             cycles, taken, given, full_cycles, reset_cycles, unknown_valid, hold_cycles, block_cycles, stopped_cycles);
+    $display("slice_compare: %0d cycles, %0d beats in, %0d beats out, %0d cycles full, %0d in reset (%0d with valid or ready unknown), %0d with hold, %0d with block, %0d with the clock stopped",
+             cycles, taken, given, full_cycles, reset_cycles, unknown_handshake, hold_cycles, block_cycles, stopped_cycles);
     if (mismatches > 0) begin
       $error("FAIL slice_compare: %0d output differences from the reference", mismatches);
     end else begin
-      $display("PASS slice_compare: every output of both variants at CONTROL 1 and 2 equals the reference's in every cycle");
+      $display("PASS slice_compare: every output of the four variants at CONTROL 1 and 2 equals the reference's in every cycle");
     end
     $finish;
   end

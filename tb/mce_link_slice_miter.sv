@@ -10,11 +10,11 @@ module mce_link_slice_miter #(
   input logic             out_ready
 );
 
-  // one reference and both variants for each control width; index 0 is the reference
-  logic             in_ready [2][3];
-  logic             out_valid [2][3];
-  logic [WIDTH-1:0] out_data [2][3];
-  logic             occupied [2][3];
+  // one reference and the four variants for each control width; index 0 is the reference
+  logic             in_ready [2][5];
+  logic             out_valid [2][5];
+  logic [WIDTH-1:0] out_data [2][5];
+  logic             occupied [2][5];
 
   for (genvar control = 1; control <= 2; control++) begin : g_control
 
@@ -35,12 +35,13 @@ module mce_link_slice_miter #(
       .occupied  (occupied[control-1][0])
     );
 
-    for (genvar bare = 0; bare < 2; bare++) begin : g_variant
+    for (genvar bare = 0; bare < 4; bare++) begin : g_variant
 
       mce_link_slice #(
         .WIDTH      (WIDTH),
         .CONTROL    (control),
-        .BARE_INPUT (bare[0])
+        .BARE_INPUT (bare[0]),
+        .BARE_READY (bare[1])
       ) u_slice (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -76,7 +77,7 @@ module mce_link_slice_miter #(
   end
 
   for (genvar control = 0; control < 2; control++) begin : g_check
-    for (genvar variant = 1; variant < 3; variant++) begin : g_variant
+    for (genvar variant = 1; variant < 5; variant++) begin : g_variant
       always_comb begin
         if (age == 2'd2) begin
           assert (in_ready[control][variant] == in_ready[control][0]);
