@@ -674,6 +674,14 @@ The output shows the port register or either entry under three registered one-ho
 In sign-off's timing of run 022 each data port reached its entries through an AO32 enable multiplexer (48 ps at the slow corner) behind the hold buffers that the fast corner needs, and 606 of the top's 611 setup misses ended at link input registers, 589 of them payload entries.
 The variant costs a register as wide as the link and 14 more handshake flops in each such slice, 305 flops on ``fab_req`` and 143 on ``pc_rsp``, which takes the top's 16,102 flops to 19,686, so the top needs at least 25 chains of its own to keep within 800 flops a chain.
 
+The two slices ahead of top output ports, ``fab_rsp`` and ``pc_req``, are built with ``BARE_READY`` set, so that ``fab_rsp_ready`` and ``pc_req_ready`` each reach one register through a buffer alone.
+In the plain slice these ports reached the count, the pointers and the registered valid and ready through about six gate levels, and in sign-off's timing of run 022 they missed setup by 8.2 and 3.3 ps and hold at the slow corner by 39.8 and 51.8 ps.
+Such a slice registers the port's ready every cycle with no enable or reset.
+Its handshake flops, read pointer included, are kept twice, as they would stand after the last edge with the output beat taken and with it left, and the registered ready selects one copy.
+``out_valid``, ``in_ready`` and ``occupied`` therefore leave through a multiplexer of two registers, the entries load under the selected pointers as in the plain slice, and the ports see the same values in the same cycles.
+The variant costs 7 flops a slice, 112 in all, which takes the top's synthesis to 19,798 flops.
+The two variants can be combined, with four copies of the handshake selected by the registered valid and ready, but no slice of the top uses both.
+
 Every channel's settings, status and counters live in its station of the register bus, in the ``clk`` domain.
 The bus is pipelined through the stations of channels 0, 2, 4, 6, 7, 5, 3 and 1 in that order, so it leaves the west column and returns to it.
 The AHB-Lite side reaches the bus through a request and acknowledge handshake between ``hclk`` and ``clk``, which crosses in the clock and reset unit.

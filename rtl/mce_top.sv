@@ -343,8 +343,9 @@ module mce_top (
     );
 
     mce_link_slice #(
-      .WIDTH   (FabRspWidth),
-      .CONTROL (1)
+      .WIDTH      (FabRspWidth),
+      .CONTROL    (1),
+      .BARE_READY (1'b1)
     ) u_fab_rsp_slice (
       .clk       (north_clock[c]),
       .rst_n     (north_reset_n[c]),
@@ -360,8 +361,9 @@ module mce_top (
     );
 
     mce_link_slice #(
-      .WIDTH   (PcReqWidth),
-      .CONTROL (2)
+      .WIDTH      (PcReqWidth),
+      .CONTROL    (2),
+      .BARE_READY (1'b1)
     ) u_pc_req_slice (
       .clk       (south_clock[c]),
       .rst_n     (channel_reset_n[c]),
