@@ -282,11 +282,14 @@ The tester changes ``test_mode`` and ``scan_en`` only with every clock stopped a
 In shift it drives ``scan_in`` and strobes ``scan_out`` a quarter of the ``test_clk`` period (2.5 ns) from the edge.
 ``scan_en`` opens every clock gate and ``test_mode`` holds ``trst_n`` inactive, so every flop shifts.
 
-The block has 216 chains.
+The block has 218 chains.
 Chains 0 to 191 are the partitions' own, which run straight from the top's ports through the partitions, so channel ``c`` owns ``scan_in[24*c +: 24]`` and ``scan_out[24*c +: 24]``.
-Chains 192 to 215 are the top's.
+Chains 192 to 217 are the top's.
 Every chain ends in a lockup latch, and one stands wherever a chain passes between ``clk``, ``hclk`` and ``tck``.
 ``build/handoff/LEVEL/scan_chains.txt`` lists each chain's cells in shift order with each cell's clock, active edge, polarity and nearest clock gate, the top's through its partitions, and ``make check-scan`` flushes a pattern through every chain of the routed netlists and expects each chain to return it exactly as its list gives.
+
+The table gives the chains of run 020's layout, whose top had 24 chains of its own (192 to 215).
+The top now has 26 for the 19,798 flops of its synthesis with the bare slice variants, which gives 761 or 762 flops a chain and 771 or 772 on chain 192 with the TAP's, so a full load will take about 772 ``test_clk`` cycles (7.7 us) once the layout is rebuilt.
 
 .. list-table:: Chains of run 020's layout, from the hand-off lists (run 024)
    :header-rows: 1
@@ -304,7 +307,7 @@ Every chain ends in a lockup latch, and one stands wherever a chain passes betwe
      - 670 or 671
      - as many as flops, except 669 for chain 215, whose falling-edge flop (``u_tap.tdo``) passes its bit on in the same cycle
 
-A full load or unload therefore takes 718 ``test_clk`` cycles, 7.2 us at 100 MHz.
+In that layout a full load or unload takes 718 ``test_clk`` cycles, 7.2 us at 100 MHz.
 Capture runs at speed: the tester gives ``clk`` pulses at 1.4 GHz with ``scan_en`` low, while the ``hclk`` and ``tck`` roots stay on ``test_clk``.
 
 The memories are tested by the BIST engines, not by scan.

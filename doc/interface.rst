@@ -192,8 +192,8 @@ Each link port of the top is the partition's port packed by channel, so channel 
      - test clock and controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 216, 216
-     - chains 0 to 191 are the partitions' (channel ``c`` owns ``[24*c +: 24]``), chains 192 to 215 the top's
+     - 218, 218
+     - chains 0 to 191 are the partitions' (channel ``c`` owns ``[24*c +: 24]``), chains 192 to 217 the top's
    * - ``fab_req_*``, ``fab_rsp_*``, ``pc_req_*``, ``pc_rsp_*``
      - as the partition
      - 8 times the partition's

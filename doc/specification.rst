@@ -679,7 +679,7 @@ In the plain slice these ports reached the count, the pointers and the registere
 Such a slice registers the port's ready every cycle with no enable or reset.
 Its handshake flops, read pointer included, are kept twice, as they would stand after the last edge with the output beat taken and with it left, and the registered ready selects one copy.
 ``out_valid``, ``in_ready`` and ``occupied`` therefore leave through a multiplexer of two registers, the entries load under the selected pointers as in the plain slice, and the ports see the same values in the same cycles.
-The variant costs 7 flops a slice, 112 in all, which takes the top's synthesis to 19,798 flops.
+The variant costs 7 flops a slice, 112 in all, which takes the top's synthesis to 19,798 flops, so the top has 26 chains of its own (see Scan).
 The two variants can be combined, with four copies of the handshake selected by the registered valid and ready, but no slice of the top uses both.
 
 Every channel's settings, status and counters live in its station of the register bus, in the ``clk`` domain.
@@ -1305,7 +1305,7 @@ The flops of each clock domain are cut into vertical strips from west to east, a
 A chain changes clock domain as seldom as possible, and a lockup latch (``DLLx1``) stands wherever it does.
 Another lockup latch ends every chain, so that the next level's first flop may take any clock branch.
 
-Each partition chain runs straight to its own pair of top ports, so channel ``c`` owns chains ``24c`` to ``24c + 23``, and the top's own chains are 192 to 215.
+Each partition chain runs straight to its own pair of top ports, so channel ``c`` owns chains ``24c`` to ``24c + 23``, and the top's own chains are 192 to 217.
 Chain 192 begins with the TAP's ten asynchronous flops (``DFFASRHQNx1`` behind a multiplexer), which the RTL puts on it, and continues after a lockup latch with its share of the top's flops.
 A chain may hold at most 800 flops, and the chains of one level may differ by at most 5%.
 
@@ -1323,13 +1323,17 @@ A chain may hold at most 800 flops, and the chains of one level may differ by at
      - 717 or 718
      - 24, one at each chain end, since every flop is on ``clk``
    * - top
-     - 16,102
-     - 24, ``scan_in[215:192]``
-     - 670 or 671, and the TAP's 10 ahead of them on chain 192
-     - 24 at the chain ends, one after the TAP's flops, and one at each change between ``clk``, ``hclk`` and ``tck``
+     - 19,798
+     - 26, ``scan_in[217:192]``
+     - 761 or 762, and the TAP's 10 ahead of them on chain 192
+     - 26 at the chain ends, one after the TAP's flops, and one at each change between ``clk``, ``hclk`` and ``tck``
 
-The partition's lengths are those of its stitched chains in run 005, the top's those of run 016 (``build/mce_top/scan_chains.txt``).
-Chains of 718 flops leave room for 11% more flops before one reaches 800, and the longest top chain (681 flops with the TAP's) is within 2% of the shortest.
+The partition's lengths are those of its stitched chains in run 005.
+The top's flops are those of its synthesis with both bare slice variants, and its lengths are that count shared over 26 chains, since no layout has stitched them yet.
+The last stitched top, that of run 016, had 16,102 flops in 24 chains of 670 or 671, and its count matched its synthesis exactly.
+Chains of 718 flops leave room for 11% more flops before one reaches 800.
+The longest top chain (772 flops with the TAP's) leaves room for 3.6% more, and it is within 1.5% of the shortest.
+With 25 chains, chain 192 would hold 801 or 802 flops with the TAP's.
 
 BIST
 ~~~~

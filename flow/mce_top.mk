@@ -38,7 +38,7 @@ $(TOP_DIR)/%: private IO_PLACER_V = M5
 $(TOP_DIR)/%: private SCAN_ENABLE_PORT = scan_en
 $(TOP_DIR)/%: private SCAN_IN_PORT = scan_in
 $(TOP_DIR)/%: private SCAN_OUT_PORT = scan_out
-$(TOP_DIR)/%: private SCAN_CHAINS = 24
+$(TOP_DIR)/%: private SCAN_CHAINS = 26
 $(TOP_DIR)/%: private SCAN_FIRST_CHAIN = 192
 
 # taps and power grid

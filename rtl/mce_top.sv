@@ -11,8 +11,8 @@ module mce_top (
   input  logic          test_clk,
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [215:0]  scan_in,
-  output logic [215:0]  scan_out,
+  input  logic [217:0]  scan_in,
+  output logic [217:0]  scan_out,
 
   input  logic [7:0]    fab_req_valid,
   output logic [7:0]    fab_req_ready,
@@ -313,11 +313,11 @@ module mce_top (
   // The top's own chains are stitched after placement. Only the tap's asynchronous flops, which carry
   // their own scan multiplexer, stand on a chain (192) in rtl.
   assign scan_out[192] = tap_scan_out;
-  assign scan_out[215:193] = '0;
+  assign scan_out[217:193] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{haddr[31:12], haddr[1:0], hburst, hprot, scan_in[215:193]};
+  assign unused_inputs = ^{haddr[31:12], haddr[1:0], hburst, hprot, scan_in[217:193]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // link slices, fabric pair on the north gate and controller pair on the south gate; the fabric pair

@@ -68,7 +68,7 @@ lib = { slow = "$build/mce_channel/routed_views/mce_channel_slow.lib", typical =
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched by placement after global placement; chains 0 to 191 pass straight to the partitions, 24 each, and 192 holds the tap's own chain"
+reason = "flops become scan flops after the floorplan and are stitched by placement after global placement; chains 0 to 191 pass straight to the partitions, 24 each, and 192 to 217 are the top's 26, of which 192 holds the tap's own flops in rtl"
 
 [[allow]]
 what = "unread_input"

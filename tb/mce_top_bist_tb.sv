@@ -25,7 +25,7 @@ module mce_top_bist_tb;
   logic          test_clk = 1'b0;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
-  logic [215:0]   scan_in = '0;
+  logic [217:0]   scan_in = '0;
   logic [7:0]    fab_req_valid = '0;
   logic [2047:0] fab_req_data = '0;
   logic [207:0]  fab_req_addr = '0;
@@ -48,7 +48,7 @@ module mce_top_bist_tb;
   logic [31:0]   hwdata = '0;
 
   wire           tdo;
-  wire [215:0]    scan_out;
+  wire [217:0]    scan_out;
   wire [7:0]     fab_req_ready;
   wire [7:0]     fab_rsp_valid;
   wire [2047:0]  fab_rsp_data;

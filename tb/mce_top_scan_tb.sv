@@ -4,7 +4,7 @@ module mce_top_scan_tb;
   timeprecision 1ps;
 
   localparam int HalfPeriod = 5000;
-  localparam int Chains = 216;
+  localparam int Chains = 218;
 
   // every root takes test_clk in shift, so the functional clocks stay low
   logic clk = 1'b0;

@@ -21,7 +21,7 @@ module mce_top_tb;
   logic test_clk = 0;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [215:0] scan_in = '0;
+  logic [217:0] scan_in = '0;
   bit clocks_stopped = 0;
   logic rst_n = 1;
   logic hresetn = 1;
@@ -32,7 +32,7 @@ module mce_top_tb;
   logic tms = 1;
   logic tdi = 0;
   logic tdo;
-  logic [215:0] scan_out;
+  logic [217:0] scan_out;
 
   logic [7:0]    fab_req_valid;
   logic [7:0]    fab_req_ready;
@@ -1170,8 +1170,9 @@ module mce_top_tb;
 
   // scan modes: the tester stops clk and hclk while test_mode and scan_en change, and test_clk
   // then clocks every root
-  localparam int SCAN_CHAINS = 216;
-  localparam int GROUP_CHAINS = 24;
+  localparam int SCAN_CHAINS = 218;
+  localparam int CHANNEL_CHAINS = 24;
+  localparam int TOP_CHAINS = 26;
   localparam int TAP_CHAIN = 192;
   localparam int TAP_FLOPS = 10;
   localparam int CHAIN_LIMIT = 800;
@@ -1276,12 +1277,13 @@ module mce_top_tb;
     return pattern_delay(TAP_CHAIN, inverted) != TAP_FLOPS || inverted;
   endfunction
 
-  // each partition owns 24 chains and the top the last 24, and the layout stitches a level's chains
+  // each partition owns 24 chains and the top the last 26, and the layout stitches a level's chains
   // together; a level still in RTL leaves its chains open (scan_out at 0) except for chain 192, which
   // then holds the TAP's ten flops alone
   task automatic check_chains();
     bit stitched;
     int first;
+    int last;
     int shortest;
     int longest;
     int inverting;
@@ -1296,16 +1298,17 @@ module mce_top_tb;
       fail($sformatf("chain %0d inverts the TAP's flops", TAP_CHAIN));
 
     for (int group = 0; group <= CHANNELS; group++) begin
-      first = group * GROUP_CHAINS;
+      first = group * CHANNEL_CHAINS;
+      last = first + (group < CHANNELS ? CHANNEL_CHAINS : TOP_CHAINS) - 1;
       level = group < CHANNELS ? $sformatf("channel %0d", group) : "the top";
       stitched = 0;
-      for (int c = first; c < first + GROUP_CHAINS; c++)
+      for (int c = first; c <= last; c++)
         if (chain_length[c] > (c == TAP_CHAIN ? TAP_FLOPS : 0))
           stitched = 1;
       shortest = CHAIN_LIMIT;
       longest = 0;
       inverting = 0;
-      for (int c = first; c < first + GROUP_CHAINS; c++) begin
+      for (int c = first; c <= last; c++) begin
         if (stitched) begin
           if (chain_length[c] < 0)
             fail($sformatf("chain %0d returns no pattern within %0d shifts, while other chains of %s do", c, CHAIN_LIMIT, level));
@@ -1327,11 +1330,11 @@ module mce_top_tb;
       end
       if (stitched)
         $display("scan: %s, chains %0d to %0d of %0d to %0d flops, %0d of them inverting", level, first,
-                 first + GROUP_CHAINS - 1, shortest, longest, inverting);
+                 last, shortest, longest, inverting);
       else if (group == CHANNELS && chain_length[TAP_CHAIN] == TAP_FLOPS)
         $display("scan: %s, chain %0d of the TAP's %0d flops and the rest open", level, TAP_CHAIN, TAP_FLOPS);
       else
-        $display("scan: %s, chains %0d to %0d open", level, first, first + GROUP_CHAINS - 1);
+        $display("scan: %s, chains %0d to %0d open", level, first, last);
     end
   endtask
 
