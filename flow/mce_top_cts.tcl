@@ -210,22 +210,49 @@ if {$port_driver ne "NULL"} {
 }
 set mux_y $south_y
 
+# Placement repair buffered test_clk as a long signal net toward wherever the multiplexer then stood.
+# The leg starts at the port's own buffer, and the repair buffers that fed only the multiplexer go.
+set test_port_net [[$block findBTerm $::env(TEST_CLOCK_PORT)] getNet]
 set test_input [$core_mux findITerm $::env(CORE_CLOCK_MUX_TEST_PIN)]
 set test_net [$test_input getNet]
+set test_chain {}
+while {$test_net ne $test_port_net} {
+  set driver [$test_net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    error "test_clk reaches the core multiplexer through [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  if {$source eq $test_port_net} break
+  lappend test_chain [$driver getInst]
+  set test_net $source
+}
+$test_input disconnect
+set removed 0
+foreach inst $test_chain {
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads} break
+  set dead [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $dead
+  incr removed
+}
 set test_driver [$test_net getFirstOutput]
 if {$test_driver eq "NULL"} {
   set test_from [[$block findBTerm $::env(TEST_CLOCK_PORT)] getFirstPinLocation]
   set test_x [expr {[lindex $test_from 1] / double($dbu)}]
   set test_y [expr {[lindex $test_from 2] / double($dbu)}]
 } else {
+  [$test_driver getInst] swapMaster [[ord::get_db] findMaster $::env(CORE_CLOCK_PORT_BUFFER)]
   lassign [micron_xy [$test_driver getInst]] test_x test_y
 }
-$test_input disconnect
 set net [repeated_leg $test_net $test_x $test_y $test_x $south_y]
 set net [repeated_leg $net $test_x $south_y [expr {$root_x - 3.0}] $south_y]
 upright $net
 $test_input connect $net
-puts [format "cts: test_clk leg of %.0f um to the core root" [expr {abs($root_x - $test_x) + abs($south_y - $test_y)}]]
+puts [format "cts: test_clk leg of %.0f um to the core root, %d repair buffers taken off" [expr {abs($root_x - $test_x) + abs($south_y - $test_y)}] $removed]
 
 set root [place_cell $::env(CLOCK_TRUNK_BUFFER) clock_trunk_root [expr {$root_x + 1.0}] $south_y]
 lappend trunk_cells $root
@@ -574,12 +601,30 @@ foreach corner $corners {
 # tree only in shift. Their delay buffers gain about 1.65 times as much at the slow corner as at the
 # fast one, against 1.4 along the core trunk, so one corner alone left the core groups 100 to 119 ps
 # behind them at the other; on the mean of both the gap splits into opposite halves.
+#
+# In shift the core tree runs on test_clk through its leg from the west edge, while the hclk and tck
+# roots take test_clk at the west edge, so the roots' targets lie later by the leg's delay less the
+# clk port's path to the multiplexer.
+unset_case_analysis [get_ports $::env(TEST_CLOCK_PORT)]
+create_clock -name test_leg -period 10000 [get_ports $::env(TEST_CLOCK_PORT)]
+set_propagated_clock [get_clocks test_leg]
+estimate_parasitics -placement
+foreach corner [lsort -unique [concat $corners $::env(SHIFT_ROOT_CORNERS)]] {
+  set shift_offset($corner) [expr {[rising_arrival [get_pins $::env(CORE_CLOCK_MUX)/$::env(CORE_CLOCK_MUX_TEST_PIN)] $corner] \
+    - [rising_arrival [get_pins $::env(CORE_CLOCK_MUX)/$::env(CORE_CLOCK_MUX_FUNCTION_PIN)] $corner]}]
+  puts [format "cts: test_clk reaches the core root %.1f ps after clk at the %s corner" $shift_offset($corner) $corner]
+}
+delete_clock [get_clocks test_leg]
+set_case_analysis 0 [get_ports $::env(TEST_CLOCK_PORT)]
+
 proc group_gap {group} {
-  global arrivals latest
-  set corners [expr {[lindex $group 0] eq "root" ? $::env(SHIFT_ROOT_CORNERS) : $::env(CLOCK_BALANCE_CORNERS)}]
+  global arrivals latest shift_offset
+  set root [expr {[lindex $group 0] eq "root"}]
+  set corners [expr {$root ? $::env(SHIFT_ROOT_CORNERS) : $::env(CLOCK_BALANCE_CORNERS)}]
   set sum 0.0
   foreach corner $corners {
-    set sum [expr {$sum + $latest($corner) - [dict get $arrivals($corner) $group]}]
+    set target [expr {$latest($corner) + ($root ? $shift_offset($corner) : 0.0)}]
+    set sum [expr {$sum + $target - [dict get $arrivals($corner) $group]}]
   }
   expr {$sum / [llength $corners]}
 }
@@ -649,9 +694,11 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 estimate_parasitics -placement
-# the kit's delay cells, which the platform bars with every weak cell, serve hold repair: one of them
-# stands for three or four buffers
+# The kit's SLVT delay cells, which the platform bars with every weak cell, serve hold repair: they
+# cost the least setup at the slow corner for each picosecond of fast-corner hold (make hold-delay).
+# Buffers of the other flavours are barred while hold is repaired, or the repair takes them instead.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners functional
 
@@ -683,6 +730,7 @@ report_scenes shift_before {slow fast shift_slow shift_fast}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SHIFT_HOLD_SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_scenes shift_repaired {slow fast shift_slow shift_fast}
+unset_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 
 detailed_placement
 optimize_mirroring

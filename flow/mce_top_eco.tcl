@@ -159,6 +159,7 @@ if {[llength $out_of_reach]} {
   set_false_path -hold -to $out_of_reach
 }
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count -hold_missed_only -skip_cell_moves -skip_placing_again
 if {[llength $out_of_reach]} {
@@ -169,6 +170,7 @@ remove_late_buffers $before repair_hold_kept
 
 # setup where it can, by sizing and buffering in place
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_cell_moves -skip_placing_again
 report_eco repair_setup
 remove_late_buffers $before repair_setup_kept

@@ -26,7 +26,9 @@ $(TOP_DIR)/%: private CLOCK_TRUNK_Y = 9.0
 $(TOP_DIR)/%: private CLOCK_TRUNK_STEP = 150
 $(TOP_DIR)/%: private CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 $(TOP_DIR)/%: private CLOCK_TRUNK_REPEATER = INVx11_ASAP7_75t_SL
-$(TOP_DIR)/%: private CLOCK_TRUNK_NDR = 1
+# The router writes rule wires tapered, at default width and spacing (runs 013 and 026), so the trunks
+# keep the default rule and the estimates see the wires as they will be routed.
+$(TOP_DIR)/%: private CLOCK_TRUNK_NDR = 0
 $(TOP_DIR)/%: private FUNCTION_CLOCK_MUXES = u_clock_reset.u_ahb_clock_mux.u_mux u_clock_reset.u_tap_clock_mux.u_mux
 # the enable register of each partition's root gate takes the partition pin's early clock
 $(TOP_DIR)/%: private PARTITION_ENABLE_CELLS = *u_idle_controller.channel*root_enable_q*
@@ -42,6 +44,7 @@ $(TOP_DIR)/%: private CLOCK_DELAY_LIMIT = 16
 $(TOP_DIR)/%: private CLOCK_BALANCE_TOLERANCE = 8
 $(TOP_DIR)/%: private CLOCK_BALANCE_CORNERS = slow fast
 $(TOP_DIR)/%: private HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL
+$(TOP_DIR)/%: private HOLD_BARRED_CELLS = */BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L
 $(TOP_DIR)/%: private CLOCK_BALANCE_SAMPLE = 40
 # the partition's insertion delay behind its clk pin, read from its routed views at each corner
 $(TOP_DIR)/%: private PARTITION_CLOCK_REPORTS = $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt
@@ -72,19 +75,23 @@ TOP_ROUTED_STAGE ?= 5_3_eco
 $(TOP_DIR)/%: private ROUTED_STAGE = $(TOP_ROUTED_STAGE)
 # a thread count of its own, so that a rerun on the same database gives the same layout
 $(TOP_DIR)/%: private ECO_THREADS = 4
-$(TOP_DIR)/%: private ECO_HOLD_MARGIN = 10
-$(TOP_DIR)/%: private ECO_SETUP_MARGIN = 10
-# a delay cell takes 2.0 to 2.4 times as long at the slow corner as at the fast one, and the late
-# derate over the early one adds a tenth; an end whose hold at the fast corner needs more than its
-# slow setup slack over this ratio is left to the clock tree
-$(TOP_DIR)/%: private ECO_HOLD_DELAY_RATIO = 2.2
+# Sign-off read the link inputs' hold at the fast corner up to 25 ps worse than the flow's last
+# repair had left it (run 026), and those ends had 80 ps of setup slack or more at the slow corner.
+$(TOP_DIR)/%: private ECO_HOLD_MARGIN = 25
+# Sign-off picks the register nearest the mean arrival one corner at a time, and it read the link
+# inputs' setup 19 ps worse than the flow's repair had left it (run 026).
+$(TOP_DIR)/%: private ECO_SETUP_MARGIN = 25
+# an SLVT delay cell takes 2.4 times as long at the slow corner with the late derate as at the fast
+# one with the early derate (make hold-delay); an end whose hold at the fast corner needs more than
+# its slow setup slack over this ratio is left to the clock tree
+$(TOP_DIR)/%: private ECO_HOLD_DELAY_RATIO = 2.4
 # reach in um from an input port to its farthest load, above which its net gets a buffer halfway
 $(TOP_DIR)/%: private ECO_PORT_REACH = 150
 $(TOP_DIR)/%: private ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # scan-enable pins that one buffer may drive where the repair splits a net
 $(TOP_DIR)/%: private ECO_SCAN_ENABLE_LOADS = 24
 
-$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CORE_CLOCK_MUX_FUNCTION_PIN CORE_CLOCK_MUX_TEST_PIN TEST_CLOCK_PORT CORE_CLOCK_PORT CLOCK_LEG_BUFFER CORE_CLOCK_PORT_BUFFER CORE_CLOCK_MUX_CELL TOP_CLOCK_GATES TOP_CLOCK_GATE_CELL CLOCK_GATE_TAP_LOADS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_REPEATER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
+$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CORE_CLOCK_MUX_FUNCTION_PIN CORE_CLOCK_MUX_TEST_PIN TEST_CLOCK_PORT CORE_CLOCK_PORT CLOCK_LEG_BUFFER CORE_CLOCK_PORT_BUFFER CORE_CLOCK_MUX_CELL TOP_CLOCK_GATES TOP_CLOCK_GATE_CELL CLOCK_GATE_TAP_LOADS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_REPEATER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS HOLD_BARRED_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 cts-top: $(TOP_DIR)/4_cts.odb
 
 # insertion delay of the routed partition, one corner a session
@@ -100,7 +107,7 @@ $(TOP_DIR)/reports/partition_clock_%.txt: $(CHANNEL_DIR)/routed_views/mce_channe
 # global route, detailed route and fill
 $(eval $(call layout_stage,$(TOP_DIR),5_1_grt,flow/mce_top_global_route.tcl,$(TOP_DIR)/4_cts.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_1_grt.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout_stage,$(TOP_DIR),5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT))
-$(eval $(call layout_stage,$(TOP_DIR),5_3_eco,flow/mce_top_eco.tcl,$(TOP_DIR)/5_2_route.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
+$(eval $(call layout_stage,$(TOP_DIR),5_3_eco,flow/mce_top_eco.tcl,$(TOP_DIR)/5_2_route.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
 $(eval $(call layout_stage,$(TOP_DIR),6_final,flow/final.tcl,$(TOP_DIR)/$(TOP_ROUTED_STAGE).odb $(wildcard sdc/mce_top/*.sdc),FILL_CELLS TAP_CELL_NAME ROUTED_STAGE))
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
