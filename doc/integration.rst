@@ -139,10 +139,10 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 
      - minimum and maximum delay outside, in and out
    * - ``fab_*``
      - ``clk``
-     - 0 and 320 ps
+     - 0 and 320 ps; inputs held still in shift
    * - ``pc_*``
      - ``clk``
-     - 0 and 285 ps
+     - 0 and 285 ps; inputs held still in shift
    * - AHB-Lite (``h*``, ``hresetn`` included)
      - ``hclk``; ``test_clk`` in shift and capture
      - 0 and 1.0 ns; 0 and 2.5 ns in shift and capture
@@ -279,7 +279,7 @@ Test access
      - ``clk``, ``hclk``, ``tck``, with ``BIST_CTRL`` written through the TAP
 
 The tester changes ``test_mode`` and ``scan_en`` only with every clock stopped and gives the next edge no sooner than one ``test_clk`` period later.
-In shift it drives ``scan_in`` and strobes ``scan_out`` a quarter of the ``test_clk`` period (2.5 ns) from the edge.
+In shift it drives ``scan_in`` and strobes ``scan_out`` a quarter of the ``test_clk`` period (2.5 ns) from the edge, and holds the link inputs (``fab_req_*``, ``fab_rsp_ready``, ``pc_rsp_*``, ``pc_req_ready``) still, since every flop then takes its scan input and the link is not in use.
 ``scan_en`` opens every clock gate and ``test_mode`` holds ``trst_n`` inactive, so every flop shifts.
 
 The block has 218 chains.

@@ -747,6 +747,8 @@ The core root multiplexer, beside the ``clk`` pin in the south strip, selects ``
 The tester stops both clocks while ``scan_en`` changes, so the multiplexer needs no glitch protection.
 The tester changes ``test_mode`` and ``scan_en`` only while ``clk`` and ``test_clk`` are stopped, and gives the next edge at any root no sooner than one ``test_clk`` period (10 ns) after the change.
 The flow therefore gives paths from these inputs four core periods, and the scan benches assert the rule.
+In shift the tester holds the link inputs still, as it holds ``scan_in`` still outside shift, so the shift constraints hold them by case analysis; every flop then takes its scan input and the link is not in use.
+The link outputs keep their budgets in every mode.
 
 The kit's scan flops have no asynchronous reset, so registers use synchronous resets, with the exceptions below.
 

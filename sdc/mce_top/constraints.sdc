@@ -106,15 +106,25 @@ if {$timing_mode in {shift capture}} {
   set tap_budget 8000
 }
 
+# The tester holds the link inputs still in shift, as it holds the scan inputs outside it: every
+# flop then takes its scan input, and the link is not in use.
+if {$timing_mode eq "shift"} {
+  set_case_analysis 0 [concat $fabric_inputs $controller_inputs]
+}
+
 # fabric link, router one tile away
-set_input_delay {*}$core -max 320 $fabric_inputs
-set_input_delay {*}$core -min 0 $fabric_inputs
+if {$timing_mode ne "shift"} {
+  set_input_delay {*}$core -max 320 $fabric_inputs
+  set_input_delay {*}$core -min 0 $fabric_inputs
+}
 set_output_delay {*}$core -max 320 $fabric_outputs
 set_output_delay {*}$core -min 0 $fabric_outputs
 
 # controller link
-set_input_delay {*}$core -max 285 $controller_inputs
-set_input_delay {*}$core -min 0 $controller_inputs
+if {$timing_mode ne "shift"} {
+  set_input_delay {*}$core -max 285 $controller_inputs
+  set_input_delay {*}$core -min 0 $controller_inputs
+}
 set_output_delay {*}$core -max 285 $controller_outputs
 set_output_delay {*}$core -min 0 $controller_outputs
 
