@@ -35,6 +35,13 @@ output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
+# The top launches the root gate enable from a register on the leaf that drives the clk pin, so its
+# budget counts from the clock at the pin.
+[[timing.port]]
+name = ["clk_en"]
+input_ns = [0.0, 0.200]
+against = "pin"
+
 [[macro]]
 name = "fakeram_256x64"
 

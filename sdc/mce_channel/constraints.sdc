@@ -46,7 +46,8 @@ set fabric_inputs [get_ports {fab_req_valid fab_req_data[*] fab_req_addr[*] fab_
 set fabric_outputs [get_ports {fab_req_ready fab_rsp_valid fab_rsp_data[*] fab_rsp_id[*] fab_rsp_last}]
 set controller_inputs [get_ports {pc_req_ready pc_rsp_valid pc_rsp_data[*] pc_rsp_last}]
 set controller_outputs [get_ports {pc_req_valid pc_req_data[*] pc_req_addr[*] pc_req_write pc_req_strb[*] pc_req_last pc_rsp_ready}]
-set control_inputs [get_ports {rst_n clk_en cfg_compress cfg_meta_base[*] cfg_flush bist_mode bist_start}]
+set control_inputs [get_ports {rst_n cfg_compress cfg_meta_base[*] cfg_flush bist_mode bist_start}]
+set root_gate_enable [get_ports clk_en]
 set control_outputs [get_ports {sts_flush_done sts_read_line sts_write_line sts_raw_line sts_meta_miss busy bist_done bist_fail[*]}]
 set test_inputs [get_ports {test_mode scan_en}]
 set scan_inputs [get_ports {scan_in[*]}]
@@ -72,11 +73,17 @@ set_input_delay {*}$core -min 0 $controller_inputs
 set_output_delay {*}$core -max 200 $controller_outputs
 set_output_delay {*}$core -min 0 $controller_outputs
 
-# reset, settings, status, root gate enable and bist
+# reset, settings, status and bist
 set_input_delay {*}$core -max 200 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max 200 $control_outputs
 set_output_delay {*}$core -min 0 $control_outputs
+
+# The top launches the root gate enable from a register on the leaf that drives clk, so the enable
+# changes a clock-to-output after the clock at the pin and not after the registers' mean arrival.
+# Its budget counts from the clock at the pin.
+set_input_delay -clock clk -max 200 $root_gate_enable
+set_input_delay -clock clk -min 0 $root_gate_enable
 
 # test controls, which sign-off holds by case analysis
 if {$timing_mode eq "flow"} {
