@@ -55,48 +55,6 @@ estimate_parasitics -placement
 # The enable is held by case analysis in every timed mode, so repair neither balances it nor minds
 # its slew. The buffers on it are replaced by a tree of equal depth from the port, built by bisecting
 # the placed loads, and kept from later repair.
-proc bisect_groups {items groups} {
-  if {$groups <= 1} {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set lower_groups [expr {$groups / 2}]
-  set split [expr {round([llength $items] * double($lower_groups) / $groups)}]
-  return [concat [bisect_groups [lrange $sorted 0 [expr {$split - 1}]] $lower_groups] \
-    [bisect_groups [lrange $sorted $split end] [expr {$groups - $lower_groups}]]]
-}
-
-# a point inside a macro's halo moves to the nearest side outside it
-proc clear_of_macros {x y} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {![info exists ::macro_boxes]} {
-    set margin [expr {round(($::env(MACRO_HALO_X) + 1.0) * $dbu)}]
-    set ::macro_boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      }
-    }
-  }
-  foreach box $::macro_boxes {
-    lassign $box lx ly ux uy
-    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
-    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
-      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-  }
-  lassign [core_box] core_lx core_ly core_ux core_uy
-  set x [expr {min(max($x, round($core_lx * $dbu)), round(($core_ux - 2.0) * $dbu))}]
-  set y [expr {min(max($y, round($core_ly * $dbu)), round(($core_uy - 0.3) * $dbu))}]
-  return [list $x $y]
-}
-
 if {[info exists ::env(SCAN_ENABLE_LEAF_LOADS)] && $::env(SCAN_ENABLE_LEAF_LOADS) ne ""} {
   set block [ord::get_db_block]
   set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]

@@ -1,6 +1,6 @@
 PYTHON_EXE ?= python3
 
-.PHONY: grt-channel route-channel final-channel gds-channel congestion-picture-channel routed-timing-channel routed-views-channel
+.PHONY: grt-channel route-channel final-channel gds-channel congestion-picture-channel routed-timing-channel routed-views-channel clock-arrivals-channel
 
 # global route, detailed route and fill of the partition
 $(eval $(call layout_stage,$(CHANNEL_DIR),5_1_grt,flow/global_route.tcl,$(CHANNEL_DIR)/4_cts.odb $(wildcard sdc/mce_channel/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_1_grt.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT ROUTE_HOLD_SLACK_MARGIN SHIFT_SDC_FILE ANTENNA_RATIO_MARGIN))
@@ -41,6 +41,15 @@ $(CHANNEL_DIR)/reports/6_final_timing_%.txt: $(CHANNEL_DIR)/6_final.odb flow/rou
 	  $(LAYOUT_RUN) flow/routed_timing.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	@mv $@.log $@
 	@echo "$*: $$(grep -E '^routed:' $@ | tr '\n' ' ')"
+
+# register clock arrivals of the routed partition at both corners
+clock-arrivals-channel: $(CHANNEL_DIR)/reports/6_final_clock_arrivals.txt
+$(CHANNEL_DIR)/reports/6_final_clock_arrivals.txt: $(CHANNEL_DIR)/6_final.odb flow/clock_arrivals.tcl flow/load.tcl $(wildcard sdc/mce_channel/*.sdc)
+	@mkdir -p $(@D)
+	@$(level_environment) STAGE=6_final CLOCK_REPORT=$@ $(LAYOUT_RUN) flow/clock_arrivals.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@grep '^clock arrival' $@.log > $@
+	@mv $@.log $(CHANNEL_DIR)/logs/6_final_clock_arrivals.log
+	@cat $@
 
 # hand-off views of the routed partition, each corner in a session of its own
 ROUTED_VIEWS = $(CHANNEL_DIR)/routed_views
