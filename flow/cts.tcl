@@ -202,13 +202,13 @@ foreach group [compact_groups $free_sinks $group_size $group_span] {
 puts "cts: $index groups of [llength $free_sinks] free registers"
 
 # The tree is built here and not by the tree builder, which rooted it anew at the partition's middle,
-# went down and back up the core and took eight levels. The root gate drives one wide leg up to the
+# went down and back up the core and took eight levels. The root gate drives a repeated leg up to the
 # core's centre. Each level splits its node's sinks into columns and rows of equal count, and every
-# part gets a driver of its own at the node, so that each driver has one branch of wire to carry.
-# At the last level's nodes, tap drivers each feed a few leaves of equal load.
-set tree_cells [list {*}$::env(CLOCK_TRUNK_CELLS) $::env(CLOCK_TAP_CELL) $::env(CLOCK_LEAF_CELL)]
-if {[llength $::env(CLOCK_TRUNK_CELLS)] != [llength $::env(CLOCK_TREE_SPLITS)] || [llength $::env(CLOCK_BRANCH_LEAD)] != [llength $::env(CLOCK_TREE_SPLITS)]} {
-  error "a trunk cell and a branch lead are needed for each level of $::env(CLOCK_TREE_SPLITS)"
+# part gets a driver of its own at the node, so that each driver carries one branch. At the last
+# level's nodes, tap drivers each feed a few leaves of equal load.
+set tree_cells [list {*}[lrepeat $::env(CLOCK_LEG_REPEATERS) $::env(CLOCK_LEG_CELL)] {*}$::env(CLOCK_TRUNK_CELLS) $::env(CLOCK_TAP_CELL) $::env(CLOCK_LEAF_CELL)]
+if {[llength $::env(CLOCK_TRUNK_CELLS)] != [llength $::env(CLOCK_TREE_SPLITS)]} {
+  error "a trunk cell is needed for each level of $::env(CLOCK_TREE_SPLITS)"
 }
 if {[llength [lsearch -all -regexp $tree_cells {^(INV|CKINV)}]] % 2} {
   error "the clock tree's cells ($tree_cells) invert the clock"
@@ -233,10 +233,21 @@ proc split_sinks {items columns rows} {
 }
 
 lassign [core_box] core_lx core_ly core_ux core_uy
-set nodes [list [list $sinks $root_net [expr {($core_lx + $core_ux) / 2.0 * $dbu}] [expr {($core_ly + $core_uy) / 2.0 * $dbu}]]]
+set centre_x [expr {($core_lx + $core_ux) / 2.0 * $dbu}]
+set centre_y [expr {($core_ly + $core_uy) / 2.0 * $dbu}]
 set trunk_nets [list [$root_net getName]]
+
+# repeaters evenly along the leg
+set leg_net $root_net
+set repeaters $::env(CLOCK_LEG_REPEATERS)
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set y [expr {$gate_y + ($centre_y - $gate_y) * $index / ($repeaters + 1.0)}]
+  set leg_net [clock_driver $::env(CLOCK_LEG_CELL) clock_leg_$index $leg_net $centre_x $y]
+  lappend trunk_nets [$leg_net getName]
+}
+set nodes [list [list $sinks $leg_net $centre_x $centre_y]]
 set level 0
-foreach split $::env(CLOCK_TREE_SPLITS) cell $::env(CLOCK_TRUNK_CELLS) lead $::env(CLOCK_BRANCH_LEAD) {
+foreach split $::env(CLOCK_TREE_SPLITS) cell $::env(CLOCK_TRUNK_CELLS) {
   incr level
   lassign [split [string tolower $split] x] columns rows
   set next {}
@@ -244,15 +255,8 @@ foreach split $::env(CLOCK_TREE_SPLITS) cell $::env(CLOCK_TRUNK_CELLS) lead $::e
   foreach node $nodes {
     lassign $node members net x y
     foreach part [split_sinks $members $columns $rows] {
-      # a driver may stand a little way toward its part, so that wide branches leave a crowded
-      # node apart
-      lassign [centroid $part] part_x part_y
-      set driver_x [expr {$x + ($part_x - $x) * $lead}]
-      set driver_y [expr {$y + ($part_y - $y) * $lead}]
-      set part_net [clock_driver $cell clock_trunk_${level}_[incr index] $net $driver_x $driver_y]
-      if {$level <= $::env(CLOCK_WIDE_LEVELS)} {
-        lappend trunk_nets [$part_net getName]
-      }
+      set part_net [clock_driver $cell clock_trunk_${level}_[incr index] $net $x $y]
+      lappend trunk_nets [$part_net getName]
       lappend next [list $part $part_net {*}[centroid $part]]
     }
   }
@@ -280,10 +284,13 @@ foreach node $nodes {
     }
   }
 }
-puts "cts: leg to the centre, [llength $nodes] tap nodes with $tap_index taps, $leaf_index leaves; [llength $trunk_nets] wide nets"
+puts "cts: leg of $repeaters repeaters to the centre, [llength $nodes] tap nodes with $tap_index taps, $leaf_index leaves"
 detailed_placement
 
-create_ndr -name clock_trunk -width *5 -spacing *3
+# The trunk is double-spaced at default width. Sign-off's extraction reads wires of a wider rule at
+# default width, so a wide trunk would be timed 20 to 30 ps later there than in the flow and in the
+# partition's views.
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
