@@ -827,6 +827,7 @@ A halo of 2.16 um surrounds every macro, and the rows under it are cut.
 Fabric pins are on the partition's north edge and every other pin on its south edge, on M5 and at least two tracks apart.
 The north edge takes the 560 fabric pins in about 1,100 places, so they fill half of it.
 The 24 pairs of scan pins are spread along the south edge 4.41 um apart, so that each chain's strip of flops lies above its own pins.
+``clk`` stands on the south edge at the die's centre line, with ``clk_en`` 0.48 um west of it, so that the clock tree's leg runs straight up from the root gate beside the pin to the core's centre.
 Signals route on M2 to M6 and clock nets on M4 to M6.
 
 Top floorplan
@@ -966,32 +967,85 @@ Clock tree
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
-A partition's clock enters at its ``clk`` pin and passes the root gate ``u_root_gate``, which is placed beside the pin and takes ``scan_en`` as its test enable.
-The clock tree stage (``make cts-channel``) builds the tree below it from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` SLVT buffers, with ``BUFx12f`` at the root, clusters of at most 24 sinks within 20 um, and a skew bound of 25 ps.
-The five macros' clock pins are held out of the tree and then hung on a nearby leaf of the register tree, because the tree builder would otherwise give them a tree of their own.
-After the tree the port budgets are read again, so that they follow it, and setup and hold are repaired in the functional mode with a hold margin of 10 ps, then hold in the shift mode.
+A partition's clock enters at its ``clk`` pin and passes the root gate ``u_root_gate``, which takes ``scan_en`` as its test enable.
+The gate is an SLVT ``ICGx8DC`` fixed beside the pin, because the top launches its enable ``clk_en`` from a register on the leaf that drives the pin.
+The pin stands on the south edge below the core's centre, so that the gate drives one straight leg up M5 to the top of the tree at the centre.
+The clock tree stage (``make cts-channel``) builds the tree itself from SLVT cells, level by level:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, run 006
-     - value
-   * - insertion delay
-     - 269.5 to 286.5 ps
-   * - skew
-     - 16.9 ps
-   * - largest slew at a register
-     - 38.2 ps
-   * - clock wire
-     - 31,828 um
-   * - worst setup after repair, functional mode
-     - +19.5 ps
-   * - worst hold after repair, functional mode
-     - +10.0 ps, with 1,929 hold buffers
+   * - level
+     - cells (run 024)
+     - load of each
+   * - leg
+     - the root gate and one ``BUFx12f`` halfway
+     - 72 um of M5
+   * - centre
+     - 4 ``BUFx12f``
+     - one branch to a quarter of the sinks
+   * - second level
+     - 16 ``BUFx12f``
+     - one branch to a sixteenth of the sinks
+   * - taps
+     - 69 ``BUFx12f``
+     - up to four leaves
+   * - leaves
+     - 265 ``BUFx12f``
+     - up to 12 gates or free groups within 30 um
+   * - gates and free groups
+     - 1,891 ``ICGx4`` and 183 ``BUFx8``
+     - up to 18 registers within 20 um
 
-These figures are the worst over the slow and fast corners, with clock wires estimated on M5.
-That tree had not been routed, and the shift figures of that run are void.
-Routed and extracted, the partition's mean register arrival is 248.0 ps at the slow corner and 162.7 ps at the fast one (run 012), and sign-off's clocks check, which holds the port registers to 30 ps of the mean at every corner, passes.
+Each level splits its node's sinks into two columns of equal count and each column into two rows of equal count, so every branch carries the same load.
+Every part gets a driver of its own at the node, so that each driver carries one branch of wire and the net into the node only the drivers' pins.
+The leg and the branches of both levels are double-spaced at default width.
+A buffer costs about 17 ps at the slow corner before any load, so the tree keeps to seven cells from the pin to a register and lightens each driver by giving it one branch, rather than adding levels.
+
+Synthesis may use only the weakest clock gate cell, so it gives each inferred gate about six registers.
+Left as placed, the 2,631 inferred gates would load the leaves with 2,631 clock pins of 2.2 fF, and a gate's registers could lie 100 um apart where placement had pulled the gate toward its enable logic.
+The tree stage therefore regroups the registers of each enable (the gates' ``ENA`` and ``SE`` nets) by place into groups of at most 18 registers within 20 um, each behind an ``ICGx4`` at its centroid.
+The groups reuse the existing gates and copy one where an enable needs more groups than it had gates.
+Free registers get a ``BUFx8`` for each group of the same size, so that gated and free registers lie behind the same number of cells and arrive together.
+The five macros' clock pins are held out of the tree, and each then gets a leaf buffer of its own beside the pin, fed from the net above a nearby register leaf, with the feed and size whose arrival is nearest the registers' mean.
+After the tree the port budgets are read again, so that they follow it, and setup and hold are repaired in the functional mode with a hold margin of 10 ps, then hold in the shift mode.
+
+The tree builder of the layout tool is not used.
+It moved the root gate to the middle of the partition, buffered the pin's net to reach it, and then took eight levels that went down and back up the core (mean register arrival 261 ps at the slow corner at the tree stage).
+With the gate held at the pin it took nine levels and 302 ps (run 024).
+A trunk of 0.12 um wires, the next width in the kit's width table for M4 and M5, gave 197 ps routed, but sign-off's extraction reads such wires at default width, so it is not used (run 024).
+
+The table gives the register clock arrivals of run 024, each register's arrival taken midway between its early and late arrival, measured from the ``clk`` port with the input driver of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree stage, slow
+     - tree stage, fast
+     - routed, slow
+     - routed, fast
+   * - mean arrival
+     - 232.8 ps
+     - 168.4 ps
+     - 223.0 ps
+     - 161.4 ps
+   * - earliest early and latest late arrival
+     - 185.6 to 275.6 ps
+     - 131.6 to 201.4 ps
+     - 178.6 to 267.5 ps
+     - 127.2 to 196.8 ps
+   * - registers on port paths against the mean
+     - -26.5 to +18.2 ps
+     - -24.1 to +14.4 ps
+     - -25.1 to +19.2 ps
+     - -21.5 to +15.8 ps
+
+At the tree stage the parasitics are estimated, and the routed figures come from extraction (``make clock-arrivals-channel``).
+The worst clock-pin slew is 39.8 ps at the slow corner after the tree and 40.3 ps routed.
+Sign-off's clocks check reads a mean arrival of 224.9 ps at the slow corner, 183.7 ps at the typical one and 164.1 ps at the fast one, with the port registers within 28.0 ps of the mean, and the top reads an insertion delay of 208.1 ps (slow) and 154.3 ps (fast) from the routed views, which have no input driver (run 024).
+Port registers must lie within 30 ps of the mean arrival at every corner, which sign-off's clocks check holds.
+At the fast corner the long branches are timed mostly by their wire, which does not speed up with the cells, so the fast corner gains far less than the slow one.
 
 Top clock tree
 ~~~~~~~~~~~~~~

@@ -122,8 +122,7 @@ proc compact_groups {items size span} {
 # Synthesis gives each clock gate about six registers, because its gate cell is weak, and placement
 # leaves the gate wherever its enable logic pulled it. The leaves would then drive over 2,600 gate
 # pins of 2.2 fF, and a gate's registers may lie 100 um apart. The registers of one enable are
-# regrouped by place into compact groups of up to a leaf's size, each behind a stronger copy of the
-# gate at its middle.
+# regrouped by place into compact groups, each behind a stronger copy of the gate at its middle.
 set group_size $::env(CLOCK_GATE_GROUP_SIZE)
 set group_span [expr {$::env(CLOCK_GATE_GROUP_SPAN) * $dbu}]
 set by_enable {}

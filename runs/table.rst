@@ -404,6 +404,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      -
      - 12 min of sign-off (-j 4)
+   * - 024
+     - mce_channel
+     - 59,674
+     - 105.73 x 291.60
+     - partition tree built from the centre, routed (mean register arrival 223.0 ps slow, 161.4 ps fast); sign-off slack, clocks and electrical pass (SIGNOFF PARTIAL)
+     - +16.0 (sign-off, SS)
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 58.8% after the tree
+     - 9.2%
+     - 230 s from synthesis to final
 
 Paths for the RTL
 -----------------
