@@ -976,7 +976,7 @@ The clock tree stage (``make cts-channel``) builds the tree itself from SLVT cel
    :header-rows: 1
 
    * - level
-     - cells (run 024)
+     - cells (run 025)
      - load of each
    * - leg
      - the root gate and one ``BUFx12f`` halfway
@@ -1012,10 +1012,10 @@ After the tree the port budgets are read again, so that they follow it, and setu
 
 The tree builder of the layout tool is not used.
 It moved the root gate to the middle of the partition, buffered the pin's net to reach it, and then took eight levels that went down and back up the core (mean register arrival 261 ps at the slow corner at the tree stage).
-With the gate held at the pin it took nine levels and 302 ps (run 024).
-A trunk of 0.12 um wires, the next width in the kit's width table for M4 and M5, gave 197 ps routed, but sign-off's extraction reads such wires at default width, so it is not used (run 024).
+With the gate held at the pin it took nine levels and 302 ps (run 025).
+A trunk of 0.12 um wires, the next width in the kit's width table for M4 and M5, gave 197 ps routed, but sign-off's extraction reads such wires at default width, so it is not used (run 025).
 
-The table gives the register clock arrivals of run 024, each register's arrival taken midway between its early and late arrival, measured from the ``clk`` port with the input driver of the constraints.
+The table gives the register clock arrivals of run 025, each register's arrival taken midway between its early and late arrival, measured from the ``clk`` port with the input driver of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -1043,7 +1043,7 @@ The table gives the register clock arrivals of run 024, each register's arrival 
 
 At the tree stage the parasitics are estimated, and the routed figures come from extraction (``make clock-arrivals-channel``).
 The worst clock-pin slew is 39.8 ps at the slow corner after the tree and 40.3 ps routed.
-Sign-off's clocks check reads a mean arrival of 224.9 ps at the slow corner, 183.7 ps at the typical one and 164.1 ps at the fast one, with the port registers within 28.0 ps of the mean, and the top reads an insertion delay of 208.1 ps (slow) and 154.3 ps (fast) from the routed views, which have no input driver (run 024).
+Sign-off's clocks check reads a mean arrival of 224.9 ps at the slow corner, 183.7 ps at the typical one and 164.1 ps at the fast one, with the port registers within 28.0 ps of the mean, and the top reads an insertion delay of 208.1 ps (slow) and 154.3 ps (fast) from the routed views, which have no input driver (run 025).
 Port registers must lie within 30 ps of the mean arrival at every corner, which sign-off's clocks check holds.
 At the fast corner the long branches are timed mostly by their wire, which does not speed up with the cells, so the fast corner gains far less than the slow one.
 

@@ -404,7 +404,7 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      -
      - 12 min of sign-off (-j 4)
-   * - 024
+   * - 025
      - mce_channel
      - 59,674
      - 105.73 x 291.60
