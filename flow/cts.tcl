@@ -254,9 +254,12 @@ foreach split $::env(CLOCK_TREE_SPLITS) cell $::env(CLOCK_TRUNK_CELLS) {
   foreach node $nodes {
     lassign $node members net x y
     foreach part [split_sinks $members $columns $rows] {
-      set part_net [clock_driver $cell clock_trunk_${level}_[incr index] $net $x $y]
+      lassign [centroid $part] part_x part_y
+      set driver_x [expr {$x + ($part_x - $x) * $::env(CLOCK_DRIVER_SPREAD)}]
+      set driver_y [expr {$y + ($part_y - $y) * $::env(CLOCK_DRIVER_SPREAD)}]
+      set part_net [clock_driver $cell clock_trunk_${level}_[incr index] $net $driver_x $driver_y]
       lappend trunk_nets [$part_net getName]
-      lappend next [list $part $part_net {*}[centroid $part]]
+      lappend next [list $part $part_net $part_x $part_y]
     }
   }
   set nodes $next

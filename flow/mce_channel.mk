@@ -75,6 +75,9 @@ $(CHANNEL_DIR)/%: private CLOCK_LEG_REPEATERS = 1
 $(CHANNEL_DIR)/%: private CLOCK_LEG_CELL = BUFx12f_ASAP7_75t_SL
 $(CHANNEL_DIR)/%: private CLOCK_TREE_SPLITS = 2x2 2x2
 $(CHANNEL_DIR)/%: private CLOCK_TRUNK_CELLS = BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# A node's drivers stand this share of the way toward their parts: side by side at the node, the four
+# drivers of the first split set the partition's worst static drop (0.69% on VSS against 0.5%, run 025).
+$(CHANNEL_DIR)/%: private CLOCK_DRIVER_SPREAD = 0.15
 $(CHANNEL_DIR)/%: private CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
 $(CHANNEL_DIR)/%: private CLOCK_TAP_FANOUT = 4
 $(CHANNEL_DIR)/%: private CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_SL
