@@ -99,13 +99,15 @@ $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.odb
 $(TOP_DIR)/%: private SHIFT_ROOT_CORNERS = slow fast
 # setup slack that the shift hold repair leaves in hand for global routing (ps)
 $(TOP_DIR)/%: private SHIFT_HOLD_SETUP_MARGIN = 50
+# hold in hand (ps) on the words between the core tree and the hclk and tck roots in the shift repair
+$(TOP_DIR)/%: private SHIFT_CROSSING_HOLD_MARGIN = 80
 # link ports, whose registers must lie within this window of the mean arrival (ps)
 $(TOP_DIR)/%: private CLOCK_PORT_PATTERNS = fab_* pc_*
 $(TOP_DIR)/%: private CLOCK_PORT_WINDOW = 30
 
 # the tree stage also reads these, which its own list of inputs leaves out
 TOP_CLOCK_FILES = flow/mce_top_clock_spread.tcl
-TOP_CLOCK_SETTINGS = SHIFT_ROOT_CORNERS SHIFT_HOLD_SETUP_MARGIN CLOCK_PORT_PATTERNS CLOCK_PORT_WINDOW
+TOP_CLOCK_SETTINGS = SHIFT_ROOT_CORNERS SHIFT_HOLD_SETUP_MARGIN SHIFT_CROSSING_HOLD_MARGIN CLOCK_PORT_PATTERNS CLOCK_PORT_WINDOW
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/sums/4_cts_clock.sum
 $(TOP_DIR)/sums/4_cts_clock.sum: $(TOP_CLOCK_FILES) FORCE
 	@mkdir -p $(@D)

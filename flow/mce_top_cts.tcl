@@ -690,6 +690,8 @@ report_corners cts
 read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
 source_hook 4_cts
+# sign-off wants a buffer at every port that switches, and the setup repair took one off a scan input
+set_dont_touch [get_cells port_buffer*]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
@@ -721,6 +723,22 @@ read_sdc $::env(SHIFT_SDC_FILE)
 set link_ports [get_ports $::env(CLOCK_PORT_PATTERNS)]
 set_false_path -hold -from [get_ports $link_ports -filter "direction == input"]
 set_false_path -hold -to [get_ports $link_ports -filter "direction == output"]
+
+# The hclk and tck roots meet the core tree only in shift, and routing moved them against it by up to
+# 72 ps from the estimates here (run 026), so the words between the roots and the core keep that much
+# more hold in hand in this repair.
+set root_cells {}
+dict for {group name} $group_driver {
+  if {[lindex $group 0] ne "root"} continue
+  foreach entry [registers_and_gates [[[$block findInst $name] findITerm Y] getNet]] {
+    set pin [lindex $entry 0]
+    lappend root_cells [string map {[ \[ ] \]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  }
+}
+set root_cells [get_cells $root_cells]
+set_min_delay $::env(SHIFT_CROSSING_HOLD_MARGIN) -to $root_cells
+set_min_delay $::env(SHIFT_CROSSING_HOLD_MARGIN) -from $root_cells
+puts "cts: [llength $root_cells] hclk and tck registers keep $::env(SHIFT_CROSSING_HOLD_MARGIN) ps of hold in hand in shift"
 set_mode func
 estimate_parasitics -placement
 report_scenes shift_before {slow fast shift_slow shift_fast}
