@@ -129,3 +129,125 @@ position, so ``test_clk`` reached the core root 436 ps after ``clk`` at the slow
 fast one, and balancing the tck root on the mean of both left it 100 ps off at each corner in shift.
 The tree stage now starts the leg at the port's own buffer and removes the repair buffers, and the
 post-route setup margin is 25 ps.
+
+Third and fourth layouts (026c, 026d)
+-------------------------------------
+
+026c is the first top built on the partition of run 025 (insertion 208.1 ps slow, 154.3 ps fast), with
+the ``test_clk`` leg starting at the port's buffer (``test_clk`` now reaches the core root 194 ps after
+``clk`` at the slow corner and 158 ps at the fast one) and a 25 ps setup margin after routing.
+Sign-off's probe passed setup and hold in func, capture and bist at every corner; shift hold missed by
+72 ps on the partitions' ``bist_fail`` outputs into ``u_bist_controller.fail_q``, and one port lost its buffer.
+
+026d (commits 91ae5b1 and 65dfb3e) is the layout of this commit's flow: the partition's trunk drivers are
+spread for its static drop, the top keeps its port buffers through the tree stage's repairs, and the
+tree stage's shift repair keeps 80 ps of hold in hand on the words between the core tree and the hclk
+and tck roots.
+A clean clone of 65dfb3e built both levels byte for byte the same in CI's flow step (2,854 s).
+
+Tree stage of 026d (estimates, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - partition insertion from its routed views
+     - 207.4 ps
+     - 152.5 ps
+   * - mean register arrival at the top
+     - 524.8 ps
+     - 371.8 ps
+   * - port registers against the mean (10,528)
+     - within 15.5 ps
+     - within 18.1 ps
+   * - latest group before balancing
+     - north slices of channel 0 behind their gate, 519.7 ps
+     - 381.9 ps
+
+Worst setup at the slow corner and hold at the fast one of each port class after the tree stage's
+repair (``find_timing_paths`` on ``4_cts.odb`` with the functional constraints; the flow's 10 ps hold margin is in the figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, slow (ps)
+     - hold, fast (ps)
+     - setup, slow, of the five worst hold ends (ps)
+   * - fabric request inputs
+     - +7.5
+     - +13.2
+     - 67.9 to 74.3
+   * - controller response inputs
+     - +68.4
+     - +27.7
+     - 71.1 to 124.5
+   * - ready inputs (``fab_rsp_ready``, ``pc_req_ready``)
+     - +41.1
+     - +20.8
+     - 50.4 to 68.4
+   * - fabric outputs
+     - -4.5
+     - +25.4
+     - 20.6 to 61.7
+   * - controller outputs
+     - +4.8
+     - +8.5
+     - 34.1 to 36.2
+
+Every class has a window at the tree stage: where setup is short, hold has room, and the reverse.
+
+Sign-off's probe of 026d (``--only slack,clocks,electrical``; the clocks audit was stopped unfinished):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - func
+     - met
+     - met
+     - met
+   * - capture
+     - met
+     - met
+     - output hold -3.5 ps on 5 ends (``hrdata`` on ``test_clk``)
+   * - bist
+     - met
+     - met
+     - met
+   * - shift
+     - met
+     - -135.9 ps on 14 ends
+     - -87.2 ps on 48 ends
+
+The flow's own routed timing of 026d (CI's slack step) passes func and bist at both corners and capture at
+the slow one, and misses capture hold at the fast corner (-60.8 ps, AHB-Lite read data) and shift hold
+(-149.9 ps slow, -98.4 ps fast, the same ``bist_fail`` words).
+Electrical fails on one port: the post-route repair removed the input buffer of ``haddr[8]``, which
+the tree stage does not keep, since the placement repair names input buffers ``input*``.
+
+What remains
+------------
+
+The link ports, which missed by 24 ps of setup and 63 ps of hold in run 022, now pass sign-off in every
+functional mode at both corners.
+The shift misses and the capture output hold all come from the tck root's tree: it reaches the BIST fail
+registers, which placement spreads beside the eight partitions, so it spans the die, and routing left it
+about 150 ps later than the tree stage's estimate.
+In shift it meets the core tree on one clock, so the ``bist_fail`` words miss hold, and in capture it moves
+the mean arrival of the registers on ``test_clk`` against the AHB-Lite read data.
+Holding the BIST controller's registers in the west column beside the TAP would make that tree short and
+its estimate sound; it was not tried in this run.
+
+The mean register arrival of 525 ps at the tree stage is above the plan's aim of 360 to 380 ps.
+Before balancing, the north slices behind their gates and the partition pins are the latest groups:
+the 300 um leg up the channel is one unbuffered wire (the channels hold no rows), the inverter trunks run
+at about 0.37 ps per um whatever their step or repeater (trials 2, 3 and 6), and the partition adds
+207 ps, not the 170 ps aimed at (run 025).
+The windows are nonetheless open at this latency, as the tables above show.
+The SLVT share of the top's cells is 28.7% (limit 32%), since the hold cells are SLVT.

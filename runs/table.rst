@@ -417,6 +417,32 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      - 58.8% after the tree
      - 9.2%
      - 230 s from synthesis to final
+   * - 026a
+     - mce_top
+     - 59,476, 19,686
+     - 976.21 x 332.64
+     - tree from the south strip on run 021's partition, bare input slices, routed; sign-off probe of slack and clocks
+     - +26.0 (sign-off, SS)
+     - 0 (sign-off)
+     - -25.2 (FF), shift -70.4 (FF) (sign-off)
+     - 1 edge left to the router
+     - 0
+     -
+     -
+     - about 55 min from synthesis to final (4 threads)
+   * - 026d
+     - mce_top
+     - 59,009, 19,798
+     - 976.21 x 332.64
+     - flow of 65dfb3e on run 025's partition, routed, post-route repair, GDS; sign-off probe of slack and electrical
+     - met in every mode (sign-off, SS); +7.1 func (routed)
+     - 0
+     - func met at every corner; capture output -3.5 (FF), shift -135.9 (SS), -87.2 (FF) (sign-off); capture -60.8 (FF), shift -149.9 (SS) (routed)
+     - 1 edge left to the router
+     - 0
+     - 81.3% placed
+     - 28.7%
+     - 2,231 s of stages (4 threads); CI's flow step 2,854 s
 
 Paths for the RTL
 -----------------
