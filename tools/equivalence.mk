@@ -37,7 +37,7 @@ EQUIVALENCE_LEFS_mce_top = $(BUILD)/mce_channel/routed_views/mce_channel.lef
 # root clock multiplexers (AO22 kit cells) no register has a named clock, and no relation is found.
 # Both designs take a buffer from the functional input in their place, which test_mode = 0 selects;
 # the multiplexers' select and test inputs go unchecked.
-EQUIVALENCE_CLOCK_MUXES_mce_top = $(foreach root,core ahb tap,u_clock_reset.u_$(root)_clock_mux.u_mux)
+EQUIVALENCE_CLOCK_MUXES_mce_top = u_core_clock_mux.u_mux $(foreach root,ahb tap,u_clock_reset.u_$(root)_clock_mux.u_mux)
 
 # cells without logic that the placed and routed netlists hold
 EQUIVALENCE_PHYSICAL_CELLS = TAPCELL% FILLER% DECAP%
