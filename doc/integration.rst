@@ -3,7 +3,7 @@ Joinery-MCE integration notes
 
 The block ``mce_top`` is a hard macro of 976.21 x 332.64 um that holds eight placed copies of the partition ``mce_channel`` in one row, with the link slices in a strip above and below them and the shared control in a column at the west end.
 Fabric pins stand on the north edge above their channel's partition and controller pins on the south edge below it.
-The core clock pin ``clk`` stands on the south edge at x = 509.1 um, the centre of the 12 um channel between partitions 3 and 4, and its root multiplexer ``u_clock_reset.u_core_clock_mux`` is placed beside it.
+The core clock pin ``clk`` stands on the south edge at x = 509.1 um, the centre of the 12 um channel between partitions 3 and 4, and its root multiplexer ``u_core_clock_mux`` is placed beside it.
 The AHB-Lite, TAP, test and reset pins, ``hclk``, ``tck`` and ``test_clk`` stand on the west edge.
 Signals use M1 to M7, and M8 and M9 carry power only.
 The ports, registers and reset behaviour are specified in the interface document, and the floorplan, power grid, clock tree and test structures in the specification.
@@ -332,7 +332,7 @@ Open items
 ----------
 
 ``signoff/pending`` lists every miss of the last sign-off runs.
-All of them lie at the top's link ports, and the partition has none.
+The link ports pass sign-off's setup and hold in func, capture and bist at every corner on the layout of run 026d, and the partition has no open item of its own.
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +340,18 @@ All of them lie at the top's link ports, and the partition has none.
    * - item
      - figure
      - cause
-   * - sign-off slack of the top, func, capture and bist
-     - setup -23.8 ps at the slow corner on 611 ends; hold -58.1 ps (slow) and -63.2 ps (fast) on up to 6,847 ends (run 022)
-     - 606 of the setup ends and every hold end are link port registers; the budgets count from the mean arrival, and the early and late arrivals of the 650 to 690 ps tree lie 9.4% either side of it, which leaves the port paths too narrow a window at both corners (run 019); five setup ends are internal flags that cross the die
    * - sign-off slack of the top, shift
-     - hold -65.8 ps at the fast corner on 6,931 ends (run 022)
-     - the link ports keep their functional budgets in shift and miss as in func
-   * - flat timing of the top with its partitions
-     - setup -41.4 ps, hold -52.5 ps (run 020)
-     - the same port ends; across the partition boundary every mode passes, setup +30.1 ps and hold +3.4 ps at the least
+     - hold -135.9 ps (slow), -87.2 ps (fast) on up to 48 ends (run 026d)
+     - the partitions' ``bist_fail`` outputs into the BIST controller's fail registers; the tck root's tree, which reaches those registers beside every partition, came out of routing far later than the tree stage's estimate, and in shift it meets the core tree on one clock
+   * - sign-off slack of the top, capture
+     - output hold -3.5 ps at the fast corner on 5 ends (run 026d)
+     - AHB-Lite read data on ``test_clk``, whose budget counts from the mean arrival of the hclk and tck roots' registers, which the late tck tree moves
+   * - electrical, top
+     - ``haddr[8]`` has no input buffer (run 026d)
+     - the post-route repair removed it
+   * - flat timing of the top with its partition
+     - not run on run 026d's layout
+     - on run 020's layout it failed only at the top's own port ends
 
-An integrator who times the block from its views will see the same port misses.
-The shorter tree from the root beside the ``clk`` pin is meant to close them, and the block is released only on a layout that passes sign-off.
+An integrator who times the block from its views will see the same misses.
+The block is released only on a layout that passes sign-off.

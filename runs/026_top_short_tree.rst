@@ -251,3 +251,24 @@ at about 0.37 ps per um whatever their step or repeater (trials 2, 3 and 6), and
 207 ps, not the 170 ps aimed at (run 025).
 The windows are nonetheless open at this latency, as the tables above show.
 The SLVT share of the top's cells is 28.7% (limit 32%), since the hold cells are SLVT.
+
+Arrivals on sign-off's extraction of 026d, read with the project's session (sign-off's own clocks check
+was stopped unfinished):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slow, against the mean of 491.0 ps
+     - fast, against the mean of 343.7 ps
+   * - north slices (11,488)
+     - -22.6 to -5.1 ps
+     - -3.4 to +9.5 ps
+   * - south slices (6,144)
+     - +0.8 to +42.1 ps
+     - -16.3 to +12.9 ps
+
+Run 022 read a mean of 686 ps (slow) and 479 ps (fast).
+At the slow corner the south slices came out of routing later than the north ones, the reverse of the tree
+stage's estimate, and some lie beyond the 35.7 ps window; this stands in ``signoff/pending`` until
+sign-off's clocks check has run on the layout.
