@@ -266,3 +266,17 @@ The routed timing reports of the flow (``make routed-timing-channel``) were not 
 The tree with 0.12 um trunk wires would give 197 ps if sign-off's extraction read its width.
 The build was made with the flow of commit 380e88c; the later commit that carries this record changes a
 comment of ``flow/cts.tcl`` alone, so the tree stage's input sum differs from that of the build.
+
+Whole sign-off run on the layout of 65dfb3e
+-------------------------------------------
+
+Its first whole run (on 380e88c's layout) failed static drop only: 0.51% on VDD and 0.69% on VSS, at
+the four first-level trunk drivers standing side by side at the partition's centre.
+Commit 91ae5b1 moves each driver 15% of the way toward its part, and the whole run on that layout
+(``signoff run signoff/mce_channel.toml -j 5 --record``, 5,253 s beside other jobs) ends SIGNOFF FAIL
+with 27 checks passed and ir failed: VDD now passes, and VSS reads 0.749% along one row at y = 98.3 um
+east of x = 97 um, beside the south-east staging macros.
+The cells that draw that row's current were not read; the row is listed in ``signoff/pending``.
+Clocks (with ``clk_en`` timed against the pin), sdc, constrained, exceptions, slack, electrical, drc,
+lvs, equivalence, gatesim, coverage, mutants and the bench all pass, and the figures are recorded in
+``runs/signoff.csv``.
