@@ -16,11 +16,17 @@ module mce_bist_controller (
   logic [7:0]  done_q;
   logic [39:0] fail_q;
 
-  // fail bits cross without a synchronizer: they are stable while their channel's done is 1
+  // The fail bits cross without a synchronizer. They are taken once, at the edge where the
+  // synchronized done rises, and held until it falls, because rst_n clears them at the engine while
+  // done still passes the synchronizer.
   always_ff @(posedge tck) begin
     done_q <= bist_done_tck;
     for (int c = 0; c < 8; c++) begin
-      fail_q[5*c +: 5] <= bist_done_tck[c] ? bist_fail[5*c +: 5] : 5'b00000;
+      if (!bist_done_tck[c]) begin
+        fail_q[5*c +: 5] <= 5'b00000;
+      end else if (!done_q[c]) begin
+        fail_q[5*c +: 5] <= bist_fail[5*c +: 5];
+      end
     end
   end
 

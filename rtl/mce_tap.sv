@@ -54,13 +54,27 @@ module mce_tap (
   logic [AsyncBits-1:0] async_d;
   logic [AsyncBits-1:0] async_q;
   logic [AsyncBits:0]   async_chain;
+  logic                 tdo_next;
 
   assign async_d = {bist_ctrl_next, instruction_next, state_next};
   assign state = tap_state_t'(async_q[3:0]);
   assign instruction = async_q[7:4];
   assign bist_ctrl = async_q[9:8];
 
-  assign async_chain[0] = scan_in;
+  // The tdo flop is reset with the rest, so that tdo is low with tck stopped. It is clocked on the
+  // falling edge and leads the chain, so that its capture still shifts out ahead of the rising-edge
+  // flops behind it.
+  mce_async_flop u_tdo_flop (
+    .clk     (~tck),
+    .reset_n (tap_reset_n),
+    .set_n   (1'b1),
+    .d       (tdo_next),
+    .q       (tdo),
+    .scan_en (scan_en),
+    .scan_in (scan_in)
+  );
+
+  assign async_chain[0] = tdo;
 
   for (genvar i = 0; i < AsyncBits; i++) begin : g_async
     mce_async_flop u_flop (
@@ -175,13 +189,13 @@ module mce_tap (
   end
 
   // test data output on the falling edge
-  always_ff @(negedge tck) begin
+  always_comb begin
     if (state == ShiftIr) begin
-      tdo <= instruction_shift[0];
+      tdo_next = instruction_shift[0];
     end else if (state == ShiftDr) begin
-      tdo <= data_shift[0];
+      tdo_next = data_shift[0];
     end else begin
-      tdo <= 1'b0;
+      tdo_next = 1'b0;
     end
   end
 

@@ -151,6 +151,11 @@ module mce_top (
   logic [Channels-1:0]     pc_req_occupied;
   logic [Channels-1:0]     pc_rsp_occupied;
 
+  // a flush is done once its write-backs have also left the pc_req slice
+  logic [Channels-1:0]     flush_done;
+
+  assign flush_done = sts_flush_done & ~pc_req_occupied;
+
   // Core root beside the clk pin in the south strip, at the centre of the channel between partitions 3
   // and 4, so that the tree runs along the strips from there. test_clk reaches it from the west edge.
   logic core_select_test;
@@ -239,7 +244,7 @@ module mce_top (
     .cfg_compress           (cfg_compress),
     .cfg_meta_base          (cfg_meta_base),
     .cfg_flush              (cfg_flush),
-    .sts_flush_done         (sts_flush_done),
+    .sts_flush_done         (flush_done),
     .sts_read_line          (sts_read_line),
     .sts_write_line         (sts_write_line),
     .sts_raw_line           (sts_raw_line),

@@ -136,7 +136,7 @@ reason = "done of each channel, a level synchronized into tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_channel*.bist_fail"]
-reason = "fail bits held on clk, stable while their channel's done is 1, taken on tck only with the synchronized done"
+reason = "fail bits held on clk and final before done rises; tck takes them once, at the edge where the synchronized done rises two tck edges after the engine's, and holds them until it falls, so their clearing at rst_n while done still passes the synchronizer is not taken"
 
 [[crossing]]
 scheme = "static"
