@@ -4,8 +4,8 @@ if {$timing_mode ni {func shift capture bist flow}} {
   error "timing_mode $timing_mode is none of func, shift, capture, bist and flow"
 }
 
-# clocks at their ports; each root multiplexer in u_clock_reset passes the clock that case analysis
-# selects, so no clock is generated behind it
+# clocks at their ports; each root multiplexer (u_core_clock_mux beside the clk pin, the hclk and tck
+# ones in u_clock_reset) passes the clock that case analysis selects, so no clock is generated behind it
 if {$timing_mode ne "shift"} {
   create_clock -name clk -period 714 [get_ports clk]
 }
