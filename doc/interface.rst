@@ -132,7 +132,7 @@ Partition ports
    * - ``busy``
      - out
      - 1
-     - a request, command, response or flush is in flight in the partition, or its tag array is being cleared after reset; 1 in reset
+     - a request, command, response or flush is in flight in the partition, or its tag array is being cleared after reset; 1 in reset. It is a register, high from the second cycle after a request's first beat moves and from the third after ``cfg_flush`` first rises at the pin.
    * - ``clk_en``
      - in
      - 1

@@ -114,6 +114,7 @@ The kept lengths, base and prefixes take at most 123 bits, so the first controll
 Value 0 always codes as same, because its previous exponent is the base, and the first four distinct candidates become dictionary hits.
 The longest header the encoder makes is therefore 310 bits (value 0 same, four dictionary hits and eleven literals), and the mantissas of values 0 to 3 end at bit 517 at the latest, in beat 4.
 The decoder accepts any header up to the format's 359 bits (sixteen literal codes), whose first group ends at bit 566, also in beat 4.
+It decodes each value by its prefix alone, so a value may take any case whose condition holds for it (a literal always does), a dictionary index may name any matching entry, and the four entries may hold any values.
 
 Burst codes
 ~~~~~~~~~~~
@@ -343,7 +344,7 @@ History entries are only cleared by reset, because the newest entry of a set alw
      - none
      - none
    * - miss, LRU way valid and dirty
-     - replay
+     - replay (a prefetch too, which fills when it is issued again)
      - tag word with that way invalid
      - write-back of its way word
    * - miss, LRU way clean or invalid, a fill slot free
@@ -374,7 +375,8 @@ Fills and prefetch
 Two fill slots hold the set and way of each outstanding fill in command order, and a returning way word belongs to the older slot.
 A read miss, and the first read hit to a group that a prefetch has filled, request the way word of the next group (``g + 1``).
 Two entries remember prefetched groups that no read has touched yet.
-A prefetch is dropped when it hits, or when no fill slot or victim is free.
+A prefetch is dropped when it hits, or when both fill slots are in use or its victim is not free, which is only while the victim waits for a fill.
+A prefetch whose victim is dirty writes the victim back as a request does, and fills when it is issued again.
 A write-back is a separate decision ahead of the fill, so the dirty victim's command always leaves first.
 
 .. list-table::
@@ -404,11 +406,14 @@ A write-back is a separate decision ahead of the fill, so the dirty victim's com
 Flush
 ~~~~~
 
-While ``cfg_flush`` is high, ``fab_req_ready`` is low from the next request boundary on; a write whose first beat was taken is taken whole.
+If ``cfg_flush`` is first high at the pin in cycle ``t``, ``fab_req_ready`` is low from cycle ``t+2`` on.
+A write whose first beat moved before then is taken whole, and the port closes in the cycle after its last beat.
+Every request whose first beat moved before the port closed belongs to the flush.
 The flush waits until every accepted request has committed, every fill has returned and no prefetch waits, then steps through the 256 sets.
 It writes back each dirty way word and writes the tag word to zero, waits until every command has left on ``pc_req``, and raises ``sts_flush_done``.
-Done stays high, and the port stays closed, until ``cfg_flush`` falls; done falls one cycle later.
-``busy`` is low while done is high.
+Done stays high, and the port stays closed, until ``cfg_flush`` falls.
+If ``cfg_flush`` is first low at the pin in cycle ``t``, done is low from cycle ``t+2``.
+``busy`` is low while done is high once the reads accepted before the flush have returned, since a response in staging or the decoder keeps it high.
 
 Reset, BIST and events
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -432,7 +437,7 @@ Clearing ``cfg_compress`` makes later requests raw, and a line written compresse
    * - ``sts_meta_miss``
      - a read or write miss requests a fill (prefetches are not counted)
    * - ``busy``
-     - a request is buffered, queued or in the pipeline, a fill, prefetch, command or read is outstanding, a response is in staging or the decoder, or a flush runs
+     - a request is buffered, queued or in the pipeline, a fill, prefetch, command or read is outstanding, a response is in staging or the decoder, or a flush runs. It is a register, high from cycle ``t+2`` when a request's first beat moves in cycle ``t``, and from cycle ``t+3`` when ``cfg_flush`` is first high at the pin in cycle ``t``. A flush requested during BIST or the tag clear counts only from its start, which follows the clear, so ``busy`` can be low between the two. The top's idle controller counts a pending flush itself.
 
 Protocol models
 ~~~~~~~~~~~~~~~
