@@ -35,7 +35,7 @@ Controller requests
 A command is the beats up to and including the one with ``pc_req_last``.
 A write of ``n`` bursts is ``2*n`` beats, two a burst, each carrying the burst address, data and byte strobes.
 A read of ``n`` bursts is ``n`` beats, one a burst with its burst address, and its data and strobes are zero.
-Line writes and reads use consecutive bursts from burst 0 of the line.
+Line writes and reads use consecutive bursts from burst 0 of the line, and a line write sets all 16 strobes on every beat.
 A metadata fill reads one burst, and a write-back writes one burst whose strobes select the way word's 8 bytes.
 
 Controller responses
@@ -365,6 +365,8 @@ Every ERROR response takes the usual two cycles, ``hreadyout`` low and then high
      - 0
      - metadata misses, wrapping
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+The busy bits of ``STATUS`` are live, so ``STATUS`` reads 0x0000ffff while the partitions clear their tag arrays after ``rst_n``.
 An unmapped address ends with ERROR.
 A write to a read-only register is ignored with OKAY.
 
