@@ -59,7 +59,7 @@ Clocks
    * - pin
      - edge
      - frequency
-     - root multiplexer in ``u_clock_reset``
+     - root multiplexer
      - drives
    * - ``clk``
      - south, x = 509.1 um
@@ -69,12 +69,12 @@ Clocks
    * - ``hclk``
      - west
      - 500 MHz
-     - ``u_ahb_clock_mux``; ``test_clk`` while ``test_mode`` is 1
+     - ``u_clock_reset.u_ahb_clock_mux``; ``test_clk`` while ``test_mode`` is 1
      - AHB-Lite registers
    * - ``tck``
      - west
      - 50 MHz at most
-     - ``u_tap_clock_mux``; ``test_clk`` while ``test_mode`` is 1
+     - ``u_clock_reset.u_tap_clock_mux``; ``test_clk`` while ``test_mode`` is 1
      - TAP, BIST control and result registers
    * - ``test_clk``
      - west
@@ -82,7 +82,8 @@ Clocks
      - none
      - every root in the scan modes
 
-``clk``, ``hclk`` and ``tck`` are asynchronous to each other, and every crossing between them lies in ``u_clock_reset``.
+``clk``, ``hclk`` and ``tck`` are asynchronous to each other.
+Every synchronizer between them lies in ``u_clock_reset``, and the BIST fail bits, which cross without one, are taken into ``tck`` in ``u_bist_controller``.
 The root multiplexers have no glitch protection, so the tester stops every clock while ``test_mode`` or ``scan_en`` changes.
 Behind the core root each channel has three clock gates: the partition's root gate ``u_root_gate`` at its ``clk`` pin and the north and south slice gates in ``u_idle_controller``.
 

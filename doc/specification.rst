@@ -661,7 +661,7 @@ Top
      - the idle decision, root gate enable and slice clock gates of each channel
    * - clock and reset unit
      - ``mce_clock_reset``, ``mce_clock_mux``, ``mce_sync``
-     - the hclk and tck root multiplexers, reset synchronizers and pipelines, and every crossing between clocks; the core root multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin
+     - the hclk and tck root multiplexers, reset synchronizers and pipelines, and every synchronizer between clocks; the core root multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin, and the BIST fail bits cross into ``tck`` in ``mce_bist_controller``
 
 Synthesis of the top, with the partitions as black boxes, gives 46,870 cells and 15,982 flops (run 005), against the early estimate of about 28,000 cells and within the top's sign-off limit of 56,000.
 The slices hold 13,872 of those flops.
@@ -717,7 +717,10 @@ Clocks, resets and modes
      - every root in the scan modes
 
 The three functional clocks are asynchronous to each other.
-Every root has its multiplexer in the clock and reset unit ``mce_clock_reset`` at the west end of the top, and every crossing lies in that unit, so a partition sees ``clk`` alone.
+The ``hclk`` and ``tck`` roots have their multiplexers in the clock and reset unit ``mce_clock_reset`` at the west end of the top, and the core root's multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin.
+Every synchronizer between the clocks lies in the clock and reset unit.
+The BIST fail bits cross without one and are taken into ``tck`` in ``mce_bist_controller``.
+No crossing lies in a partition, so a partition sees ``clk`` alone.
 
 .. list-table::
    :header-rows: 1
