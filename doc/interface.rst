@@ -271,7 +271,7 @@ Each of the three resets clears one domain, and any of them may be asserted alon
      - The AHB-Lite side resets on one ``hclk`` edge, and the register bus in ``clk`` must also see the reset through its synchronizer so that it takes no command from a cut access.
    * - ``trst_n``
      - 1 ns, with ``tck`` running or stopped
-     - The TAP state, IR and ``BIST_CTRL`` flops are reset asynchronously, and 1 ns covers their minimum reset pulse width in the kit's Liberty (under 0.33 ns at the slow corner).
+     - The TAP state, IR, ``BIST_CTRL`` and ``tdo`` flops are reset asynchronously, and 1 ns covers their minimum reset pulse width in the kit's Liberty (under 0.33 ns at the slow corner).
 
 ``rst_n`` alone resets every partition (its functional units and BIST engine), every link slice, the settings, ``FLUSH``, ``STATUS`` and the counters, and the idle controller's decisions.
 Beats held in the slices are dropped, posted writes that have not left for the controller are lost, reads in flight are not answered, and dirty way words in the metadata caches are lost.
@@ -333,7 +333,7 @@ Every ERROR response takes the usual two cycles, ``hreadyout`` low and then high
      - ``FLUSH``
      - RW
      - 0
-     - write 1 to bit ``c`` to flush channel ``c``; a bit reads 1 until that flush is done
+     - write 1 to bit ``c`` to flush channel ``c``; the bit reads 1 until the partition's flush is done and every write-back of it has left the block on ``pc_req``
    * - 0x010
      - ``STATUS``
      - RO
@@ -403,6 +403,7 @@ The TAP follows the IEEE 1149.1 state machine and serves the memory test alone.
 It has no boundary-scan register, so the codes that the standard reserves for EXTEST and SAMPLE/PRELOAD select ``BYPASS``, like every code that is not assigned.
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling edge, so a tester reads it on the next rising edge.
 ``tdo`` is driven low outside Shift-IR and Shift-DR and is never left floating.
+Its register is reset by ``trst_n``, so ``tdo`` is low after ``trst_n`` with ``tck`` running or stopped.
 The TAP is reset asynchronously by ``trst_n`` and, with ``tck`` running, by five rising edges with ``tms`` high.
 Both resets put it in Test-Logic-Reset, select ``IDCODE`` and clear ``BIST_CTRL``.
 
@@ -519,7 +520,8 @@ A scan of more bits than the register holds passes the extra bits through from `
      - A read of that macro returned a word that differed from the expected one in at least one bit. It reads 0 while done of channel ``c`` is 0.
 
 The done bits cross into ``tck`` through a two-stage synchronizer and a result register, so a done bit shows in ``BIST_STATUS`` from the third ``tck`` edge after it rises.
-The fail bits are sticky from the start of a run until the next run starts or ``rst_n`` is asserted, and they are taken into the result register only while their channel's done bit is 1, when they no longer change.
+The fail bits are sticky from the start of a run until the next run starts or ``rst_n`` is asserted.
+They cross without a synchronizer, and each channel's fail bits are taken into the result register once, at the edge that sets the channel's done bit there, and held until done falls.
 
 .. list-table:: Macro of each fail bit (``u_channelc`` is the partition of channel ``c``, and the bit is ``8 + 5c + m``)
    :header-rows: 1

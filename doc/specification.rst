@@ -688,6 +688,8 @@ The variant costs 7 flops a slice, 112 in all, which takes the top's synthesis t
 The two variants can be combined, with four copies of the handshake selected by the registered valid and ready, but no slice of the top uses both.
 
 Every channel's settings, status and counters live in its station of the register bus, in the ``clk`` domain.
+A station raises its partition's ``cfg_flush`` for a written ``FLUSH`` bit and lowers it once the partition's ``sts_flush_done`` is high with the channel's ``pc_req`` slice empty, so every write-back of the flush has left the block on ``pc_req`` before the bit reads 0.
+A ``FLUSH`` write during a flush is held, and the next flush is raised once done has fallen.
 The bus is pipelined through the stations of channels 0, 2, 4, 6, 7, 5, 3 and 1 in that order, so it leaves the west column and returns to it.
 The AHB-Lite side reaches the bus through a request and acknowledge handshake between ``hclk`` and ``clk``, which crosses in the clock and reset unit.
 The core reset pipeline follows the same route, so a register access launched after the reset always runs behind the reset's end.
@@ -774,12 +776,12 @@ The kit's scan flops have no asynchronous reset, so registers use synchronous re
      - the AHB-Lite side of the registers
    * - ``trst_n``
      - asynchronous
-     - the TAP, its IR and ``BIST_CTRL``
+     - the TAP, its IR, ``BIST_CTRL`` and the ``tdo`` register
 
 The minimum length of each reset, and what the ports do after it ends, are given in the interface document's Resets section.
 The synchronized core reset reaches each partition through a register pipeline and is the partition's synchronous ``rst_n``.
 The AHB-Lite registers take ``hresetn`` directly, because AHB-Lite releases it on an ``hclk`` edge, and its synchronized copy serves the crossings alone.
-The TAP state, the IR and ``BIST_CTRL`` use the kit's asynchronous set and reset flop (``DFFASRHQNx1``), reset by ``trst_n`` and kept on a scan chain by a multiplexer ahead of D.
+The TAP state, the IR, ``BIST_CTRL`` and the ``tdo`` register use the kit's asynchronous set and reset flop (``DFFASRHQNx1``), reset by ``trst_n`` and kept on a scan chain by a multiplexer ahead of D.
 In the scan modes ``test_mode`` holds ``trst_n`` inactive.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -1370,7 +1372,8 @@ A chain changes clock domain as seldom as possible, and a lockup latch (``DLLx1`
 Another lockup latch ends every chain, so that the next level's first flop may take any clock branch.
 
 Each partition chain runs straight to its own pair of top ports, so channel ``c`` owns chains ``24c`` to ``24c + 23``, and the top's own chains are 192 to 217.
-Chain 192 begins with the TAP's ten asynchronous flops (``DFFASRHQNx1`` behind a multiplexer), which the RTL puts on it, and continues after a lockup latch with its share of the top's flops.
+Chain 192 begins with the TAP's 11 asynchronously reset flops (``DFFASRHQNx1`` behind a multiplexer), which the RTL puts on it, the ``tdo`` flop first on the falling edge of ``tck`` and then the ten rising-edge flops of the state, the IR and ``BIST_CTRL``.
+It continues after a lockup latch with its share of the top's flops.
 A chain may hold at most 800 flops, and the chains of one level may differ by at most 5%.
 
 .. list-table::
@@ -1389,15 +1392,15 @@ A chain may hold at most 800 flops, and the chains of one level may differ by at
    * - top
      - 19,798
      - 26, ``scan_in[217:192]``
-     - 761 or 762, and the TAP's 10 ahead of them on chain 192
+     - 761 or 762, and the TAP's 11 ahead of them on chain 192
      - 26 at the chain ends, one after the TAP's flops, and one at each change between ``clk``, ``hclk`` and ``tck``
 
 The partition's lengths are those of its stitched chains in run 005.
 The top's flops are those of its synthesis with both bare slice variants, and its lengths are that count shared over 26 chains, since no layout has stitched them yet.
 The last stitched top, that of run 016, had 16,102 flops in 24 chains of 670 or 671, and its count matched its synthesis exactly.
 Chains of 718 flops leave room for 11% more flops before one reaches 800.
-The longest top chain (772 flops with the TAP's) leaves room for 3.6% more, and it is within 1.5% of the shortest.
-With 25 chains, chain 192 would hold 801 or 802 flops with the TAP's.
+The longest top chain (773 flops with the TAP's) leaves room for 3.5% more, and it is within 1.6% of the shortest.
+With 25 chains, chain 192 would hold 802 or 803 flops with the TAP's.
 
 BIST
 ~~~~
@@ -1406,11 +1409,12 @@ Each partition's BIST engine runs two March C- sequencers at once, one for the t
 March C- takes 10 operations a word, one a cycle, so 2,560 cycles for the 256-word macros and 640 for the 64-word ones, 1.83 us at 1.4 GHz.
 Each wrapper's input register and capture register put a read's data three cycles after its request, and the engine compares in two further stages, so ``bist_done`` rises a few cycles after the last operation.
 Each partition's done bit and five fail bits reach ``BIST_STATUS`` in the TAP, which the interface document describes with the run sequence.
+The done bits pass a two-stage synchronizer into ``tck``, and the result register in ``mce_bist_controller`` takes each channel's fail bits once, at the edge that first sees its synchronized done high, and holds them until done falls.
 
 Known risks
 -----------
 
-The requirements name five risks of this design.
+The requirements name five risks of this design, and the last row adds one found in the RTL.
 Each row gives what answers it and the run that shows it; the slacks are the worst path of each kind on the routed layouts.
 
 .. list-table::
@@ -1435,3 +1439,6 @@ Each row gives what answers it and the run that shows it; the slacks are the wor
    * - Shift at the fast corner stresses hold on the chains that placement reorders.
      - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and the top's chains +9.8 ps between registers. The top's chain heads miss by 4.3 ps from ``scan_in``, beside the link port misses of up to -65.8 ps in shift that ``signoff/pending`` lists. The shift simulation returns the pattern on all 216 chains exactly as the hand-off lists give them.
      - 024 (paths, shift simulation), 021 and 022 (sign-off)
+   * - ``rst_n`` reaches a partition's BIST engine within about two ``tck`` cycles after its done rose.
+     - Nothing yet. The reset clears the engine's done and fail bits together, but the result register takes the fail bits at the edge that first sees the synchronized done high, the third ``tck`` edge after the engine's done rose. A reset before that edge can leave ``BIST_STATUS`` showing done with fail bits that the reset has already cleared, until the synchronized done falls, so a failed run can read as passed.
+     - none, found by reasoning on the RTL
