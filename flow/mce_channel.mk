@@ -38,6 +38,10 @@ $(CHANNEL_DIR)/%: private PDN_TCL = flow/mce_channel_pdn.tcl
 $(CHANNEL_DIR)/%: private MACRO_MASTERS = fakeram_256x64 fakeram7_64x256
 $(CHANNEL_DIR)/%: private MACRO_HALO_X = 2.16
 $(CHANNEL_DIR)/%: private MACRO_HALO_Y = 2.16
+# The grid's halo above and below the macros is a row short of the rows' own, so that the straps reach
+# the ground rail of the first row beyond it. With the same halo the straps began one rail higher, and
+# that rail hung on 38 um of M2 beside the staging macros (0.749% VSS drop).
+$(CHANNEL_DIR)/%: private PDN_HALO_Y = 1.89
 $(CHANNEL_DIR)/%: private TAP_DISTANCE = 25
 $(CHANNEL_DIR)/%: private M5_STRAP_WIDTH = 0.12
 $(CHANNEL_DIR)/%: private M5_STRAP_PITCH = 5.4

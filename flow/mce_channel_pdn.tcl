@@ -14,7 +14,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps across the macros reach their M4 supply pins
-define_pdn_grid -name macros -macro -cells $::env(MACRO_MASTERS) -halo [concat $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)] -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells $::env(MACRO_MASTERS) -halo [concat $::env(MACRO_HALO_X) $::env(PDN_HALO_Y) $::env(MACRO_HALO_X) $::env(PDN_HALO_Y)] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
