@@ -99,7 +99,7 @@ reason = "core reset state synchronized into hclk, so that an access during core
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 asynchronous reset of the tap state, instruction and BIST_CTRL flops, which must act with tck stopped; test_mode holds it inactive in the scan modes"
+reason = "IEEE 1149.1 asynchronous reset of the tap state, instruction, BIST_CTRL and tdo flops, which must act with tck stopped; test_mode holds it inactive in the scan modes"
 
 # ahb-lite register access handshake
 [[crossing]]
