@@ -40,6 +40,14 @@ foreach inst [$block getInsts] {
     if {$place ne ""} break
   }
   if {$place eq ""} {
+    foreach pattern $::env(WEST_ANCHOR_CELLS) {
+      if {[string match $pattern $name]} {
+        set place [list west ""]
+        break
+      }
+    }
+  }
+  if {$place eq ""} {
     foreach pattern $::env(STATION_ANCHOR_CELLS) {
       if {[string match $pattern $name] && [regexp $::env(CHANNEL_INDEX_REGEXP) $name -> index]} {
         set place [list south [station_channel $index $count]]
@@ -52,12 +60,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each cell moves the least way into its strip, between the partition's channel centres
+# each cell moves the least way into its strip, between the partition's channel centres, or into
+# the west column
+set west_ux [expr {$core_lx + round($::env(WEST_COLUMN_WIDTH) * $dbu)}]
 set moved 0
 foreach entry $anchored {
   lassign $entry inst side index
-  set box [dict get $partitions $index]
   set master [$inst getMaster]
+  if {$side eq "west"} {
+    lassign [$inst getLocation] x y
+    set new_x [expr {min($x, $west_ux - [$master getWidth])}]
+    set new_y [expr {min(max($y, $core_ly), $core_uy - [$master getHeight])}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+    $inst setPlacementStatus FIRM
+    continue
+  }
+  set box [dict get $partitions $index]
   set x1 [expr {max([$box xMin] - $half_channel, $core_lx)}]
   set x2 [expr {min([$box xMax] + $half_channel, $core_ux) - [$master getWidth]}]
   if {$side eq "north"} {
@@ -76,7 +97,7 @@ foreach entry $anchored {
   }
   $inst setPlacementStatus FIRM
 }
-puts "anchors: [llength $anchored] cells held in their strips, $moved of them moved there"
+puts "anchors: [llength $anchored] cells held in their strips and the west column, $moved of them moved there"
 
 # the rest settles around them; netlist changes wait for the repair stage
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \

@@ -10,6 +10,8 @@ proc registers_and_gates {net {gates 0}} {
       lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $gates]
       continue
     }
+    # registers behind an inverter take the falling edge, which the means leave out
+    if {[string match INV* [$master getName]]} continue
     set depth [expr {[string match ICG* [$master getName]] ? $gates + 1 : $gates}]
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {

@@ -690,8 +690,9 @@ report_corners cts
 read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
 source_hook 4_cts
-# sign-off wants a buffer at every port that switches, and the setup repair took one off a scan input
-set_dont_touch [get_cells port_buffer*]
+# sign-off wants a buffer at every port that switches, and the setup repairs took one off a scan input
+# and, after routing, one off an address input
+set_dont_touch [get_cells {port_buffer* input* output*}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
