@@ -26,7 +26,7 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
 
 .PHONY: risk-paths signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
   check-slice case-slice check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
-  case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan
+  case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending
 
 # the own checks on what sign-off judged, those that run before there is a layout, and each check on its
 # bad input, where a case passes only when its check fails
@@ -34,7 +34,7 @@ FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt chec
   check-flat-timing check-ir-drop check-idle-power
 RTL_CHECKS = check-reset-rtl check-bist-rtl check-slice check-coverage-top
 CHECK_CASES = case-reset case-slice case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
-  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay
+  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay case-pending
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -228,6 +228,12 @@ case-flat-timing-missing:
 	@$(EXPECT_FAIL) 'FAIL flat_timing: missing tests/cases/flat_timing/missing.spef' $(FLAT_CHECK) --instances u_channel0 u_channel1 --top-netlist $(FLAT_CASE)/mce_top.v --block-netlist $(FLAT_CASE)/mce_channel.v \
 	  --top-spef SS=$(FLAT_CASE)/mce_top.spef --block-spef SS=$(FLAT_CASE)/missing.spef \
 	  --libs 'SS=$(FLAT_CASE_LIBS)' --sdc func=$(FLAT_CASE)/func.sdc --out $(CHECKS_DIR)/cases/flat_timing_missing
+
+# the pending check on a slack report with an unlisted item, one below its row's bound and one whose row
+# gives no bound
+case-pending:
+	@$(EXPECT_FAIL) 'shift_slow_hold fails at -151.2 ps, below its row' env PENDING_FILE=tests/cases/pending/pending \
+	  scripts/check_pending.sh slack/mce_top tests/cases/pending/slack_check.txt
 
 # static drop of both levels
 check-ir-drop:

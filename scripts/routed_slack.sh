@@ -1,27 +1,31 @@
 #!/usr/bin/env bash
-# one item for each routed timing report: setup, hold and TNS must not be negative
+# two items for each routed timing report, MODE_CORNER_setup and MODE_CORNER_hold: neither worst
+# slack may be negative
 set -u
 level=$1
 shift
 passed=0
 failed=0
 for report in "$@"; do
-  item=$(basename "$report" .txt)
-  item=${item#6_final_timing_}
+  run=$(basename "$report" .txt)
+  run=${run#6_final_timing_}
   line=$(grep '^routed: setup ' "$report")
   if [[ ! $line =~ ^routed:\ setup\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ tns\ (-?[0-9.]+)$ ]]; then
-    echo "FAIL $item: no routed figures in $report"
-    failed=$((failed + 1))
+    for kind in setup hold; do
+      echo "FAIL ${run}_$kind: no routed figures in $report"
+      failed=$((failed + 1))
+    done
     continue
   fi
-  setup=${BASH_REMATCH[1]}
-  hold=${BASH_REMATCH[2]}
-  if [[ $setup == -* || $hold == -* ]]; then
-    echo "FAIL $item: setup $setup ps, hold $hold ps"
-    failed=$((failed + 1))
-  else
-    echo "PASS $item: setup $setup ps, hold $hold ps"
-    passed=$((passed + 1))
-  fi
+  for kind in setup hold; do
+    if [[ $kind == setup ]]; then slack=${BASH_REMATCH[1]}; else slack=${BASH_REMATCH[2]}; fi
+    if [[ $slack == -* ]]; then
+      echo "FAIL ${run}_$kind: $slack ps"
+      failed=$((failed + 1))
+    else
+      echo "PASS ${run}_$kind: $slack ps"
+      passed=$((passed + 1))
+    fi
+  done
 done
 echo "slack check of $level: $passed items passed, $failed failed"
