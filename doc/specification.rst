@@ -1054,7 +1054,7 @@ The table gives the register clock arrivals of run 025, each register's arrival 
 At the tree stage the parasitics are estimated, and the routed figures come from extraction (``make clock-arrivals-channel``).
 The worst clock-pin slew is 39.8 ps at the slow corner after the tree and 40.3 ps routed.
 Sign-off's clocks check reads a mean arrival of 224.9 ps at the slow corner, 183.7 ps at the typical one and 164.1 ps at the fast one, with the port registers within 28.0 ps of the mean, and the top reads an insertion delay of 208.1 ps (slow) and 154.3 ps (fast) from the routed views, which have no input driver (run 025).
-Port registers must lie within 30 ps of the mean arrival at every corner, which sign-off's clocks check holds.
+Port registers must lie within 35.7 ps (5% of the period) of the mean arrival at every corner, which sign-off's clocks check holds.
 At the fast corner the long branches are timed mostly by their wire, which does not speed up with the cells, so the fast corner gains far less than the slow one.
 
 Top clock tree
@@ -1078,7 +1078,7 @@ Delay cells then balance the groups against the partition's insertion delay, whi
 A group's gap is taken as its mean over the slow and fast corners, because the leg's wire gains less at the slow corner than the repeaters do.
 The hclk and tck roots meet the core tree only in shift, where all three run on ``test_clk``, and are balanced on the mean of both corners as well.
 
-Port registers at both levels must lie within 30 ps of the mean arrival, which is the window that sign-off applies on this kit (5% of the period would be 35.7 ps).
+Port registers at both levels must lie within 35.7 ps (5% of the period) of the mean arrival, the window that sign-off's clocks check applies on this kit (run 022), and the tree stage holds them within 30 ps to leave room for routing.
 Port budgets count from the mean arrival with a minimum of 0, and a referenced input delay earns no common-path credit.
 The early and late arrivals at one register lie about 9.4% of the latency either side of its middle: 5% from the derates and about 4.5% from the Liberty's minimum and maximum pin capacitances.
 A port path thus loses about 19% of the latency from its window at each corner, and the hold delay that the fast corner needs costs about 2.4 times as much at the slow corner (SLVT delay cells, see below).
