@@ -135,14 +135,15 @@ module mce_top_scan_tb;
   end
 
   // a new random bit on every chain each cycle; scan_out is read at the end of the low phase,
-  // after the lockup latches have passed the last flops' values
+  // after the lockup latches have passed the last flops' values. scan_in changes 1 ps after the
+  // falling edge, where the tap's tdo flop at the head of chain 192 samples it.
   int cycles = 1000;
 
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      scan_in = Chains'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-      #(HalfPeriod - 1);
+      #1 scan_in = Chains'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      #(HalfPeriod - 2);
       $display("shift %0d %b %b", cycle, scan_in, scan_out);
       #1 test_clk = 1'b1;
       #(HalfPeriod) test_clk = 1'b0;

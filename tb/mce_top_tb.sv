@@ -1174,7 +1174,7 @@ module mce_top_tb;
   localparam int CHANNEL_CHAINS = 24;
   localparam int TOP_CHAINS = 26;
   localparam int TAP_CHAIN = 192;
-  localparam int TAP_FLOPS = 10;
+  localparam int TAP_FLOPS = 11;
   localparam int CHAIN_LIMIT = 800;
   localparam int SCAN_SHIFTS = CHAIN_LIMIT + 64;
   localparam int PROBE_SHIFTS = 64;
@@ -1196,12 +1196,14 @@ module mce_top_tb;
     repeat (4) @(posedge clk);
   endtask
 
-  // every chain at once, scan_out strobed ahead of each rising edge
+  // every chain at once, scan_out strobed ahead of each rising edge. scan_in changes a quarter
+  // period after the falling edge, since the tdo flop at the head of chain 192 samples it there.
   task automatic scan_shift(int first, int last);
     scan_shifted = last;
     for (int i = first; i < last; i++) begin
+      #(TEST_CLK_NS / 4.0);
       scan_in = scan_shifted_in[i];
-      #(TEST_CLK_NS / 2.0);
+      #(TEST_CLK_NS / 4.0);
       scan_shifted_out[i] = scan_out;
       test_clk = 1;
       #(TEST_CLK_NS / 2.0);
@@ -1209,8 +1211,9 @@ module mce_top_tb;
     end
   endtask
 
-  // the TAP's flops lead chain 192, so the last ten bits shifted in land there, async_q[9] first
-  task automatic load_tap_flops(int length, bit [9:0] load);
+  // the TAP's flops lead chain 192, so the last eleven bits shifted in land there, async_q[9] first
+  // and the tdo flop last
+  task automatic load_tap_flops(int length, bit [TAP_FLOPS-1:0] load);
     for (int i = 0; i < TAP_FLOPS; i++)
       scan_shifted_in[length - TAP_FLOPS + i][TAP_CHAIN] = load[TAP_FLOPS - 1 - i];
   endtask
@@ -1236,9 +1239,9 @@ module mce_top_tb;
 
   // the TAP's flops leave chain 192 last, after every flop that the layout put behind them, and
   // with the chain's polarity, since they take scan_in as it is
-  task automatic check_tap_flops(bit [9:0] expected, string what);
+  task automatic check_tap_flops(bit [TAP_FLOPS-1:0] expected, string what);
     int length;
-    bit [9:0] captured;
+    bit [TAP_FLOPS-1:0] captured;
     length = chain_length[TAP_CHAIN];
     if (length < TAP_FLOPS)
       return;
@@ -1279,7 +1282,7 @@ module mce_top_tb;
 
   // each partition owns 24 chains and the top the last 26, and the layout stitches a level's chains
   // together; a level still in RTL leaves its chains open (scan_out at 0) except for chain 192, which
-  // then holds the TAP's ten flops alone
+  // then holds the TAP's eleven flops alone
   task automatic check_chains();
     bit stitched;
     int first;
@@ -1361,7 +1364,7 @@ module mce_top_tb;
     // capture is unloaded by the pattern, which also loads the second
     foreach (scan_shifted_in[i])
       scan_shifted_in[i] = '0;
-    load_tap_flops(TAP_FLOPS, {2'b00, IR_BIST_STATUS, 4'h5});
+    load_tap_flops(TAP_FLOPS, {2'b00, IR_BIST_STATUS, 4'h5, 1'b0});
     scan_shift(0, TAP_FLOPS);
     scan_capture(1);
 
@@ -1372,27 +1375,36 @@ module mce_top_tb;
     end
     // the probe decides whether the capture follows its last shift or the chain limit's, so the
     // TAP's load goes in at both
-    load_tap_flops(PROBE_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf});
-    load_tap_flops(SCAN_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf});
+    load_tap_flops(PROBE_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf, 1'b1});
+    load_tap_flops(SCAN_SHIFTS, {2'b00, IR_BIST_STATUS, 4'hf, 1'b1});
     scan_shift(0, PROBE_SHIFTS);
     if (chains_stitched())
       scan_shift(PROBE_SHIFTS, SCAN_SHIFTS);
     check_chains();
-    check_tap_flops({2'b00, IR_BIST_STATUS, 4'h7}, "Update-DR to Select-DR-Scan");
+    check_tap_flops({2'b00, IR_BIST_STATUS, 4'h7, 1'b0}, "Update-DR to Select-DR-Scan");
     scan_capture(0);
 
     tap_length = chain_length[TAP_CHAIN] < TAP_FLOPS ? TAP_FLOPS : chain_length[TAP_CHAIN];
     foreach (scan_shifted_in[i])
       scan_shifted_in[i] = '0;
-    load_tap_flops(tap_length, {2'b00, IR_BIST_CTRL, 4'h2});
+    load_tap_flops(tap_length, {2'b00, IR_BIST_CTRL, 4'h2, 1'b1});
     scan_shift(0, tap_length);
-    check_tap_flops({2'b00, IR_IDCODE, 4'hc}, "Test-Logic-Reset to Run-Test/Idle");
+    check_tap_flops({2'b00, IR_IDCODE, 4'hc, 1'b0}, "Test-Logic-Reset to Run-Test/Idle");
     scan_capture(1);
+
+    // the tdo flop captures on the falling edge of the capture cycle, after Capture-IR has loaded
+    // the instruction's 0101, so it takes a 1 in Shift-IR
+    foreach (scan_shifted_in[i])
+      scan_shifted_in[i] = '0;
+    load_tap_flops(tap_length, {2'b10, IR_BIST_CTRL, 4'he, 1'b0});
+    scan_shift(0, tap_length);
+    check_tap_flops({2'b00, IR_BIST_CTRL, 4'h1, 1'b0}, "Shift-DR to Exit1-DR");
+    scan_capture(0);
 
     foreach (scan_shifted_in[i])
       scan_shifted_in[i] = '0;
     scan_shift(0, tap_length);
-    check_tap_flops({2'b00, IR_BIST_CTRL, 4'h1}, "Shift-DR to Exit1-DR");
+    check_tap_flops({2'b10, IR_BIST_CTRL, 4'ha, 1'b1}, "Capture-IR to Shift-IR");
 
     #(TEST_CLK_NS);
     scan_en = 0;
