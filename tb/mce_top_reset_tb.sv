@@ -7,14 +7,19 @@ module mce_top_reset_tb;
   localparam int AhbResetCycles = 2;
   localparam int TapResetPs = 1000;
   localparam int WatchCycles = 800;
+  localparam int TckStartCycles = 400;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic tck = 1'b0;
+  logic tck = 1'b1;
+
+  // tck stays stopped through trst_n and the first half of the watch, then runs at 50 MHz. It stops
+  // high, because its step from unknown to 0 at time zero would already clock a falling-edge flop.
+  bit tck_running = 1'b0;
 
   always #357 clk = ~clk;
   always #1000 hclk = ~hclk;
-  always #10000 tck = ~tck;
+  always #10000 tck = tck_running ? ~tck : 1'b1;
 
   // inputs held idle
   logic          rst_n = 1'b0;
@@ -115,13 +120,6 @@ module mce_top_reset_tb;
     .hresp         (hresp)
   );
 
-  // tdo is driven on the falling edge of tck, so it is judged only after the first one
-  bit tck_fell = 1'b0;
-
-  always @(negedge tck) begin
-    tck_fell <= 1'b1;
-  end
-
   // control outputs
   int unknown_ports = 0;
   bit flagged [string];
@@ -146,7 +144,7 @@ module mce_top_reset_tb;
     note(listing, "pc_rsp_ready", $isunknown(pc_rsp_ready), cycle);
     note(listing, "hreadyout", $isunknown(hreadyout), cycle);
     note(listing, "hresp", $isunknown(hresp), cycle);
-    note(listing, "tdo", tck_fell && $isunknown(tdo), cycle);
+    note(listing, "tdo", $isunknown(tdo), cycle);
   endtask
 
   // every reset at its minimum length from an unknown start: trst_n for 1 ns, hresetn over
@@ -170,6 +168,9 @@ module mce_top_reset_tb;
     for (int cycle = 1; cycle <= WatchCycles; cycle++) begin
       @(negedge clk);
       sample(1'b0, cycle);
+      if (cycle == TckStartCycles) begin
+        tck_running = 1'b1;
+      end
     end
     $display("reset_x mce_top: %0d cycles watched, %0d control ports unknown", WatchCycles, unknown_ports);
     $finish;

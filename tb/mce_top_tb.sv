@@ -375,6 +375,45 @@ module mce_top_tb;
     trst_n = 1;
   endtask
 
+  // trst_n for 1 ns in the low phase of tck after tdo has turned to bit 0 of IDCODE in Shift-DR;
+  // tdo is sampled every 0.1 ns from then to the next rising edge, which finds the TAP reset
+  task automatic trst_n_in_shift_dr();
+    bit unused;
+    bit [63:0] out;
+    int steps;
+    int high_from;
+    repeat (5) tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    tms = 1;
+    #(TCK_NS / 8.0);
+    if (tdo !== 1'b1)
+      fail($sformatf("tdo is %b in Shift-DR after the falling edge, expected IDCODE bit 0", tdo));
+    trst_n = 0;
+    steps = int'((TCK_NS / 2.0 - TCK_NS / 8.0) * 10.0);
+    high_from = -1;
+    for (int step = 1; step <= steps; step++) begin
+      #(0.1);
+      if (step == 10)
+        trst_n = 1;
+      if (tdo !== 1'b0 && high_from < 0)
+        high_from = step;
+    end
+    if (high_from >= 0)
+      fail($sformatf("tdo is not 0 from %0.1f ns after trst_n fell in Shift-DR, and is %b at the next rising edge of tck",
+                     0.1 * real'(high_from), tdo));
+    tck = 1;
+    #(TCK_NS / 2.0);
+    tck = 0;
+    tap_selected = 0;
+    tap_clock(0, 0, unused);
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08x after trst_n in Shift-DR", out[31:0]));
+  endtask
+
   // power-on: every reset together at its minimum length; each falls a little
   // after time zero, so that asynchronous resets see an edge
   task automatic power_on();
@@ -790,6 +829,10 @@ module mce_top_tb;
     bit [25:0] pool [$];
     bit [63:0] out;
 
+    // tck has not toggled since power-on, so tdo shows the reset by trst_n alone
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo is %b after trst_n with tck never toggled", tdo));
+
     reg_write(REG_IDLE, 32'h00000101);
     set_channels(8'h0f, REGION_BASE);
     tap_clock(0, 0, out[0]);
@@ -810,6 +853,8 @@ module mce_top_tb;
     tap_scan_paused(0, 32, 13, 0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE %08x through Pause-DR", out[31:0]));
+    mark("trst_n in Shift-DR");
+    trst_n_in_shift_dr();
 
     mark("trst_n in mid-traffic");
     for (int c = 1; c < CHANNELS; c += 3) begin
