@@ -79,6 +79,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=resets",
+      "+test=flush_reset",
       "+test=tap",
       "+test=bist +mem_fault=u_channel1.u_write_staging +mem_fault_bit=37",
       "+test=idle",

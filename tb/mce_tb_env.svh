@@ -419,11 +419,11 @@
           if (fab_rsp_ready[c]) begin
             read_expect_t head;
             head = read_expect[c][0];
-            if (fab_rsp_id[c*8 +: 8] != head.id)
+            if (fab_rsp_id[c*8 +: 8] !== head.id)
               fail($sformatf("channel %0d response id %02x, expected %02x (line %07x)", c, fab_rsp_id[c*8 +: 8], head.id, head.line));
-            if (fab_rsp_last[c] != (rsp_beat[c] == 3))
+            if (fab_rsp_last[c] !== (rsp_beat[c] == 3))
               fail($sformatf("channel %0d fab_rsp_last %0d on beat %0d", c, fab_rsp_last[c], rsp_beat[c]));
-            if (head.check && fab_rsp_data[c*256 +: 256] != head.data[256*rsp_beat[c] +: 256])
+            if (head.check && fab_rsp_data[c*256 +: 256] !== head.data[256*rsp_beat[c] +: 256])
               fail($sformatf("channel %0d line %07x beat %0d data %064x expected %064x", c, head.line, rsp_beat[c], fab_rsp_data[c*256 +: 256], head.data[256*rsp_beat[c] +: 256]));
             if (rsp_beat[c] == 3) begin
               if (head.check)

@@ -823,6 +823,91 @@ module mce_top_tb;
     end
   endtask
 
+  // a flush whose write-back waits in the pc_req slice, then rst_n as soon as FLUSH reads done. The
+  // write-back must have left the block by then, or the reset drops it and the line reads back with
+  // the region's old code.
+  task automatic test_flush_reset();
+    int channel;
+    int vec;
+    int hold;
+    int flushed_at;
+    int written_back;
+    int polls;
+    bit released;
+    int candidates [$];
+    bit [25:0] line;
+    bit [31:0] data;
+
+    for (int i = RANDOM_BASE; i < RANDOM_BASE + RANDOM_COUNT; i++)
+      if (vec_bursts[i] == 2 || vec_bursts[i] == 3)
+        candidates.push_back(i);
+    if (candidates.size() == 0) begin
+      fail("no vector of 2 or 3 bursts for the flush");
+      return;
+    end
+    channel = rnd_range(0, CHANNELS - 1);
+    vec = candidates[rnd() % candidates.size()];
+    hold = rnd_range(1500, 3000);
+    line = data_line(13'h1c8, 70 + channel, 5);
+
+    // one compressed write, whose miss leaves a dirty way word in the cache
+    reg_write(REG_IDLE, 32'h00000101);
+    set_channels(8'(1 << channel), REGION_BASE);
+    push_write(channel, line, vec);
+    drain(8'(1 << channel), 3000);
+    if (line_writes[channel] != 1)
+      fail($sformatf("channel %0d wrote %0d lines to the controller, expected 1", channel, line_writes[channel]));
+
+    mark($sformatf("flush of channel %0d with pc_req_ready low for %0d cycles", channel, hold));
+    pc_req_ready_pct[channel] = 0;
+    written_back = writebacks[channel];
+    released = 0;
+    fork
+      begin
+        repeat (hold) @(posedge clk);
+        pc_req_ready_pct[channel] = 100;
+        released = 1;
+      end
+    join_none
+    reg_write(REG_FLUSH, 32'(1 << channel));
+    flushed_at = int'(cycle);
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+      if (!data[channel] && (writebacks[channel] == written_back || command[channel].size() != 0 || pc_req_valid[channel]))
+        fail($sformatf("FLUSH bit %0d reads 0 %0d cycles after the write, with %0d way words written back and pc_req_valid %0d",
+                       channel, int'(cycle) - flushed_at, writebacks[channel] - written_back, pc_req_valid[channel]));
+    end while (data[channel] && int'(cycle) < flushed_at + hold + 3000);
+    if (data[channel])
+      fail($sformatf("FLUSH bit %0d still reads 1 after %0d polls", channel, polls));
+    else
+      mark($sformatf("FLUSH done after %0d polls, %0d way words written back", polls, writebacks[channel] - written_back));
+    if (!data[channel] && writebacks[channel] - written_back > 1)
+      fail($sformatf("channel %0d flush wrote back %0d way words for one dirty group", channel, writebacks[channel] - written_back));
+
+    // rst_n at once; the channel is prepared again and the line must read back as written
+    mark("rst_n after the flush");
+    pulse_rst_n(0.1);
+    wait_core_ready();
+    wait (released);
+    reg_write(REG_META_BASE + 4 * channel, {23'b0, REGION_BASE});
+    env_base[channel] = REGION_BASE;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+    end while (data[channel] && polls < 100);
+    if (data[channel])
+      fail($sformatf("channel %0d still busy after rst_n", channel));
+    reg_write(REG_CTRL, 32'(1 << channel));
+    env_compress[channel] = 1;
+    // the models forget the channel at rst_n, but a flushed line must still read back
+    sb_line[line_key(channel, line)] = vec_line[vec];
+    push_read(channel, line);
+    drain(8'(1 << channel), 3000);
+  endtask
+
   // the TAP's registers, trst_n alone in mid-traffic with tck stopped, and trst_n in
   // each clk cycle of the bist_mode crossing
   task automatic test_tap();
@@ -1511,6 +1596,7 @@ module mce_top_tb;
       "workload": test_workload();
       "random": test_random();
       "resets": test_resets();
+      "flush_reset": test_flush_reset();
       "tap": test_tap();
       "bist": test_bist();
       "idle": test_idle();
