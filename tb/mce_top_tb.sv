@@ -1128,6 +1128,90 @@ module mce_top_tb;
     drain(8'hff, 5000);
   endtask
 
+  // BIST_STATUS scans until every done bit is 1, with the fail bits that +mem_fault gives; the
+  // idle cycles put the first capture just after the end of a run that began with the last scan
+  task automatic bist_status_done(bit [39:0] expected_fail, string what);
+    bit [63:0] out;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (45) tap_clock(0, 0, out[0]);
+      tap_dr(48, 0, out);
+      polls++;
+    end while (out[7:0] != 8'hff && polls < 8);
+    if (out[7:0] != 8'hff)
+      fail($sformatf("BIST_STATUS done bits %02x after %0d polls, %s", out[7:0], polls, what));
+    else if (out[47:8] != expected_fail)
+      fail($sformatf("BIST_STATUS fail bits %010x, expected %010x, %s", out[47:8], expected_fail, what));
+  endtask
+
+  // a run with a failing macro, then rst_n with BIST_CTRL kept at 11, so that the engines run again
+  // as their reset ends. Each run takes one capture of BIST_STATUS, the next tck edge after rst_n in
+  // the first, the second in the next, until one shows every done bit fallen; no capture may show a
+  // done bit beside fail bits that differ from the run's.
+  task automatic test_bist_reset();
+    bit [39:0] expected_fail;
+    bit [63:0] out;
+    real phase;
+    bit fallen;
+
+    expected_fail = memory_fault();
+    if (expected_fail == 0)
+      fail("the run needs +mem_fault");
+    phase = 0.5 + 0.1 * real'(rnd() % 190);
+
+    tap_clock(0, 0, out[0]);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(2, 64'h1, out);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    hold_window = 1;
+    tap_dr(2, 64'h3, out);
+    tap_ir(IR_BIST_STATUS);
+    bist_status_done(expected_fail, "first run");
+
+    mark($sformatf("rst_n %0.1f ns after a rising edge of tck", phase));
+    fallen = 0;
+    for (int edges = 1; edges <= 8 && !fallen; edges++) begin
+      // rst_n falls between the third and fourth rising edges from here, and the scan behind
+      // the idle cycles captures at the given rising edge after it
+      fork
+        begin
+          #(2.5 * TCK_NS + phase);
+          rst_n = 0;
+          #(real'(RST_CYCLES) * period_ns);
+          rst_n = 1;
+        end
+        begin
+          repeat (edges) tap_clock(0, 0, out[0]);
+          tap_dr(48, 0, out);
+        end
+      join
+      for (int c = 0; c < CHANNELS; c++)
+        if (out[c] ? out[8 + 5 * c +: 5] != expected_fail[5 * c +: 5] : out[8 + 5 * c +: 5] != 0)
+          fail($sformatf("BIST_STATUS captured at rising edge %0d of tck after rst_n: done %02x, fail bits %010x, expected %010x while done",
+                         edges, out[7:0], out[47:8], expected_fail));
+      fallen = out[7:0] == 0;
+      if (fallen)
+        mark($sformatf("done bits fallen at rising edge %0d of tck after rst_n", edges));
+      bist_status_done(expected_fail, $sformatf("run after rst_n at capture edge %0d", edges));
+    end
+    if (!fallen)
+      fail("BIST_STATUS never showed the done bits fallen after rst_n");
+
+    // BIST ends, and the channels take traffic again
+    tap_ir(IR_BIST_CTRL, 1);
+    @(negedge clk);
+    hold_window = 0;
+    tap_dr(2, 64'h0, out);
+    wait_core_ready();
+    for (int c = 0; c < CHANNELS; c += 3) begin
+      push_write(c, data_line(13'h1e6, 80 + c, c), CORNER_BASE + c);
+      push_read(c, data_line(13'h1e6, 80 + c, c));
+    end
+    drain(8'hff, 3000);
+  endtask
+
   // idle gating: requests arriving as a root gate closes, and a flush to a gated channel
   task automatic test_idle();
     bit [31:0] data;
@@ -1599,6 +1683,7 @@ module mce_top_tb;
       "flush_reset": test_flush_reset();
       "tap": test_tap();
       "bist": test_bist();
+      "bist_reset": test_bist_reset();
       "idle": test_idle();
       "registers": test_registers();
       "scan": test_scan();
