@@ -26,15 +26,16 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
 
 .PHONY: risk-paths signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
   check-slice case-slice check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
-  case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending
+  case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending check-scan-flops case-scan-flops
 
 # the own checks on what sign-off judged, those that run before there is a layout, and each check on its
 # bad input, where a case passes only when its check fails
 FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
   check-flat-timing check-ir-drop check-idle-power
-RTL_CHECKS = check-reset-rtl check-bist-rtl check-slice check-coverage-top
+RTL_CHECKS = check-reset-rtl check-bist-rtl check-slice check-coverage-top check-scan-flops
 CHECK_CASES = case-reset case-slice case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
-  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay case-pending
+  case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay case-pending \
+  case-scan-flops
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -228,6 +229,14 @@ case-flat-timing-missing:
 	@$(EXPECT_FAIL) 'FAIL flat_timing: missing tests/cases/flat_timing/missing.spef' $(FLAT_CHECK) --instances u_channel0 u_channel1 --top-netlist $(FLAT_CASE)/mce_top.v --block-netlist $(FLAT_CASE)/mce_channel.v \
 	  --top-spef SS=$(FLAT_CASE)/mce_top.spef --block-spef SS=$(FLAT_CASE)/missing.spef \
 	  --libs 'SS=$(FLAT_CASE_LIBS)' --sdc func=$(FLAT_CASE)/func.sdc --out $(CHECKS_DIR)/cases/flat_timing_missing
+
+# the scan flops ignore D while SE is 1, the proof behind the false paths to their D pins in shift
+SCAN_FLOP_LIBS = $(sort $(foreach lib,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+check-scan-flops:
+	@$(CHECK_PYTHON) scripts/check_scan_flops.py $(SCAN_FLOP_LIBS)
+
+case-scan-flops:
+	@$(EXPECT_FAIL) 'FAIL SDFHx1_BAD .*with SE 1 the next state follows D' $(CHECK_PYTHON) scripts/check_scan_flops.py tests/cases/scan_flops/bad_scan_flop.lib
 
 # the pending check on a slack report with an unlisted item, one below its row's bound and one whose row
 # gives no bound
