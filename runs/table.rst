@@ -443,6 +443,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      - 81.3% placed
      - 28.7%
      - 2,231 s of stages (4 threads); CI's flow step 2,854 s
+   * - 027
+     - mce_channel
+     - 59,674
+     - 105.73 x 291.60
+     - grid halo of its own above and below the macros, routed; sign-off's whole run SIGNOFF PASS (28 passed)
+     - +15.4 (sign-off, SS)
+     - 0
+     - +11.6 (FF, sign-off)
+     - 0
+     - 0
+     -
+     -
+     - about 200 s from floorplan to final (8 threads)
 
 Paths for the RTL
 -----------------
