@@ -281,6 +281,7 @@ Test access
 
 The tester changes ``test_mode`` and ``scan_en`` only with every clock stopped and gives the next edge no sooner than one ``test_clk`` period later.
 In shift it drives ``scan_in`` and strobes ``scan_out`` a quarter of the ``test_clk`` period (2.5 ns) from the edge, and holds the link inputs (``fab_req_*``, ``fab_rsp_ready``, ``pc_rsp_*``, ``pc_req_ready``) still, since every flop then takes its scan input and the link is not in use.
+The shift constraints make the ``D`` pins of the top's scan flops false paths for the same reason, so a chip-level shift analysis that keeps them will report hold on functional paths that shift never samples.
 ``scan_en`` opens every clock gate and ``test_mode`` holds ``trst_n`` inactive, so every flop shifts.
 
 The block has 218 chains.

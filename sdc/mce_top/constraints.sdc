@@ -69,6 +69,16 @@ switch $timing_mode {
   }
 }
 
+# In shift every scan flop takes its scan input, and the tester changes scan_en only with the clocks
+# stopped, so no functional input of a scan flop is ever sampled there. Those inputs are false paths in
+# shift (make check-scan-flops proves that the kit's scan flops ignore D while SE is 1).
+if {$timing_mode eq "shift"} {
+  set scan_flop_inputs [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+  if {[llength $scan_flop_inputs]} {
+    set_false_path -to $scan_flop_inputs
+  }
+}
+
 # port groups
 set fabric_inputs [get_ports {fab_req_valid[*] fab_req_data[*] fab_req_addr[*] fab_req_write[*] fab_req_id[*] fab_rsp_ready[*]}]
 set fabric_outputs [get_ports {fab_req_ready[*] fab_rsp_valid[*] fab_rsp_data[*] fab_rsp_id[*] fab_rsp_last[*]}]
