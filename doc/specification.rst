@@ -758,6 +758,7 @@ The tester stops both clocks while ``scan_en`` changes, so the multiplexer needs
 The tester changes ``test_mode`` and ``scan_en`` only while ``clk`` and ``test_clk`` are stopped, and gives the next edge at any root no sooner than one ``test_clk`` period (10 ns) after the change.
 The flow therefore gives paths from these inputs four core periods, and the scan benches assert the rule.
 In shift the tester holds the link inputs still, as it holds ``scan_in`` still outside shift, so the shift constraints hold them by case analysis; every flop then takes its scan input and the link is not in use.
+Because every scan flop takes its scan input in shift, the shift constraints make the scan flops' ``D`` pins false paths, and ``make check-scan-flops`` shows from the kit's Liberty that every scan flop ignores ``D`` while ``SE`` is 1.
 The link outputs keep their budgets in every mode.
 
 The kit's scan flops have no asynchronous reset, so registers use synchronous resets, with the exceptions below.
@@ -911,6 +912,8 @@ A channel's two fabric slices hold 1,120 flops, which as scan flops of about 0.3
 That is 29% of the 1,413 um\ :sup:`2` of strip above a partition and its channel, before the slices' multiplexers, clock gate and repeaters.
 At a placement density of 0.8 the slices stay beside their own partition (13,866 of 13,872 slice cells in run 004), while at 0.6 about 9% of them spill out of the strip.
 The west column's 30 um is planned, and its fill has not been measured.
+Placement holds each channel's idle registers, register bus station and reset stage in the strip beside its partition, and the TAP and the BIST done register in the west column, so that the ``tck`` tree stays short.
+Each channel's five BIST fail bits and its stages of the done synchronizer stay in the south strip beside their partition, because the partition's own clock-to-output arc of ``bist_fail`` and ``bist_done`` is about 520 ps at the slow corner and the crossing into ``tck`` is bounded by one core period, which a wire to the west column from the far partitions broke by up to 340 ps.
 Both levels are routed to GDS (runs 012 and 013).
 
 Power grid
@@ -1086,6 +1089,7 @@ With the root in the west column the top's registers arrived at 647.8 ps at the 
 The tree from the south strip is judged at the tree stage by the mean, earliest and latest register arrival at both corners and by the worst setup and hold of each port class, before it is routed (run 026).
 
 Shift hold is repaired with the functional constraints loaded as a second scene, so that the delay cells on words that cross between ``clk``, ``hclk`` and ``tck`` keep to their functional bound of one core period.
+After routing, hold is repaired in shift once more, where only the chains and the scan ports are timed.
 After detailed routing a repair stage works on the extracted layout: input-port nets that reach over 150 um get a buffer halfway, slews and capacitances are repaired, hold is repaired only on ends whose setup slack at the slow corner can carry the delay cells, then setup, and the touched nets are routed again with the rest of the layout locked.
 Every mode holds ``scan_en`` by case analysis, which hides its nets from the slew repair, so the stage splits each net with more than 48 scan-enable loads into buffers of 24 and repairs slews once more with ``scan_en`` free.
 

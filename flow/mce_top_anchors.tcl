@@ -40,6 +40,15 @@ foreach inst [$block getInsts] {
     if {$place ne ""} break
   }
   if {$place eq ""} {
+    foreach entry $::env(CHANNEL_BIT_ANCHOR_CELLS) {
+      lassign [split $entry =] pattern width
+      if {[string match $pattern $name] && [regexp {\[([0-9]+)\\?\][^\[]*$} $name -> bit]} {
+        set place [list south [expr {$bit / $width}]]
+        break
+      }
+    }
+  }
+  if {$place eq ""} {
     foreach pattern $::env(WEST_ANCHOR_CELLS) {
       if {[string match $pattern $name]} {
         set place [list west ""]

@@ -211,6 +211,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 1 [get_ports scan_en]
 report_eco shift_repaired
 
+# Hold in shift, where the scan flops' functional inputs are false paths and only the chains and the
+# scan ports are timed, none of which the functional repair sees; routing left scan inputs up to 19 ps short.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count -hold_missed_only -skip_cell_moves -skip_placing_again
+report_eco shift_hold
+
 # new and changed cells are placed legally around the others, which stay where they stand
 set repaired [instance_state]
 set locked {}
