@@ -690,9 +690,8 @@ report_corners cts
 read_sdc $::env(PLACE_SDC_FILE)
 estimate_parasitics -placement
 source_hook 4_cts
-# sign-off wants a buffer at every port that switches, and the setup repairs took one off a scan input
-# and, after routing, one off an address input
-set_dont_touch [get_cells {port_buffer* input* output*}]
+# sign-off wants a buffer at every port that switches, and the setup repair took one off a scan input
+set_dont_touch [get_cells port_buffer*]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
@@ -750,6 +749,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_scenes shift_repaired {slow fast shift_slow shift_fast}
 unset_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
+source $::env(FLOW_DIR)/port_buffers.tcl
+restore_port_buffers $::env(PORT_BUFFER_CELL)
 
 detailed_placement
 optimize_mirroring

@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/load.tcl
 set_thread_count $::env(ECO_THREADS)
+# a later round names its own stage and the one it starts from
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 set ::clock_tree_built 1
 # Repairs go by the functional mode. Its crossing bounds of one core period then stay in force, which a
 # hold repair with the shift constraints alone would break (delay cells on words from clk to hclk and tck).
-load_corners 5_2_route $::env(PLACE_SDC_FILE)
+load_corners $eco_from $::env(PLACE_SDC_FILE)
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -28,7 +31,7 @@ proc report_eco {label} {
     and [sta::max_fanout_violation_count] fanout violations"
 }
 
-extract_routed 5_3_eco_before
+extract_routed ${eco_stage}_before
 report_eco before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -219,6 +222,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count -hold_missed_only -skip_cell_moves -skip_placing_again
 report_eco shift_hold
 
+# the post-route setup repair took the input buffer of haddr[8] off in run 026
+source $::env(FLOW_DIR)/port_buffers.tcl
+restore_port_buffers $::env(ECO_PORT_BUFFER)
+
 # new and changed cells are placed legally around the others, which stay where they stand
 set repaired [instance_state]
 set locked {}
@@ -261,23 +268,23 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets touched, $destroyed of them still had wires"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_stage}_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 connect_supplies
 
-source_hook 5_3_eco
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+source_hook $eco_stage
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0 && [info exists ::env(DETAIL_ROUTE_TIME_LIMIT)] && $::env(DETAIL_ROUTE_TIME_LIMIT) ne ""} {
   puts "eco: $violations violations after the first call"
-  source_hook 5_3_eco_retry
+  source_hook ${eco_stage}_retry
   set violations [detailed_route_num_drvs]
 }
 puts "eco: $violations violations left by the router"
-puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt] antenna violations"
+puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stage}_antennas.rpt] antenna violations"
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -289,12 +296,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted unrouted nets"
 
-extract_routed 5_3_eco_after
+extract_routed ${eco_stage}_after
 # the shift constraints are still loaded; the functional figures come from the final stage's timing
 report_eco shift_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 5_3_eco
+save_stage $eco_stage
 if {$violations > 0 || $unrouted > 0} {
   error "eco: $violations violations left by the router, $unrouted unrouted nets"
 }

@@ -69,9 +69,9 @@ $(TOP_DIR)/%: private CONGESTION_MARGIN = 5
 $(TOP_DIR)/%: private DETAIL_ROUTE_TIME_LIMIT = 1500
 $(TOP_DIR)/%: private FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach size,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(size)_ASAP7_75t_$(vt)))
 
-# repair of the extracted routed layout; the final stage reads its database, or with
+# repair of the extracted routed layout in two rounds; the final stage reads the second's database, or with
 # TOP_ROUTED_STAGE=5_2_route that of detailed routing
-TOP_ROUTED_STAGE ?= 5_3_eco
+TOP_ROUTED_STAGE ?= 5_4_eco
 $(TOP_DIR)/%: private ROUTED_STAGE = $(TOP_ROUTED_STAGE)
 # a thread count of its own, so that a rerun on the same database gives the same layout
 $(TOP_DIR)/%: private ECO_THREADS = 4
@@ -91,7 +91,7 @@ $(TOP_DIR)/%: private ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # scan-enable pins that one buffer may drive where the repair splits a net
 $(TOP_DIR)/%: private ECO_SCAN_ENABLE_LOADS = 24
 
-$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CORE_CLOCK_MUX_FUNCTION_PIN CORE_CLOCK_MUX_TEST_PIN TEST_CLOCK_PORT CORE_CLOCK_PORT CLOCK_LEG_BUFFER CORE_CLOCK_PORT_BUFFER CORE_CLOCK_MUX_CELL TOP_CLOCK_GATES TOP_CLOCK_GATE_CELL CLOCK_GATE_TAP_LOADS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_REPEATER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS HOLD_BARRED_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
+$(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl flow/port_buffers.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CORE_CLOCK_MUX_FUNCTION_PIN CORE_CLOCK_MUX_TEST_PIN TEST_CLOCK_PORT CORE_CLOCK_PORT CLOCK_LEG_BUFFER CORE_CLOCK_PORT_BUFFER CORE_CLOCK_MUX_CELL TOP_CLOCK_GATES TOP_CLOCK_GATE_CELL CLOCK_GATE_TAP_LOADS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_REPEATER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS HOLD_BARRED_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT PORT_BUFFER_CELL))
 cts-top: $(TOP_DIR)/4_cts.odb
 
 # insertion delay of the routed partition, one corner a session
@@ -107,11 +107,12 @@ $(TOP_DIR)/reports/partition_clock_%.txt: $(CHANNEL_DIR)/routed_views/mce_channe
 # global route, detailed route and fill
 $(eval $(call layout_stage,$(TOP_DIR),5_1_grt,flow/mce_top_global_route.tcl,$(TOP_DIR)/4_cts.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_1_grt.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout_stage,$(TOP_DIR),5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT))
-$(eval $(call layout_stage,$(TOP_DIR),5_3_eco,flow/mce_top_eco.tcl,$(TOP_DIR)/5_2_route.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
+$(eval $(call layout_stage,$(TOP_DIR),5_3_eco,flow/mce_top_eco.tcl,$(TOP_DIR)/5_2_route.odb flow/port_buffers.tcl $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
+$(eval $(call layout_stage,$(TOP_DIR),5_4_eco,flow/mce_top_eco_again.tcl,$(TOP_DIR)/5_3_eco.odb flow/mce_top_eco.tcl flow/port_buffers.tcl $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_4_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_4_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
 $(eval $(call layout_stage,$(TOP_DIR),6_final,flow/final.tcl,$(TOP_DIR)/$(TOP_ROUTED_STAGE).odb $(wildcard sdc/mce_top/*.sdc),FILL_CELLS TAP_CELL_NAME ROUTED_STAGE))
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
-eco-top: $(TOP_DIR)/5_3_eco.odb
+eco-top: $(TOP_DIR)/5_4_eco.odb
 final-top: $(TOP_DIR)/6_final.odb
 
 # the partitions' own layout goes in as the macro's cell; the reader finds a relative LEF path from the DEF's folder
