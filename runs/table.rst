@@ -456,6 +456,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      -
      - about 200 s from floorplan to final (8 threads)
+   * - 028d
+     - mce_top
+     - 59,227, 19,798
+     - 976.21 x 332.64
+     - RTL of 824d590 on run 027's partition; BIST crossing beside the partitions, scan D pins false in shift, two post-route repair rounds, GDS; sign-off probe of slack and electrical
+     - +5.9 (sign-off, SS); -10.2 func (routed)
+     - 0 (sign-off)
+     - +15.6 func, +16.0 shift, capture output -3.6 (FF, sign-off); capture -54.2 (FF, routed)
+     - 0
+     - 0
+     -
+     - 32.9%
+     - about 40 min from synthesis to GDS (8 threads)
 
 Paths for the RTL
 -----------------
