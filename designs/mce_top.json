@@ -82,7 +82,7 @@
       "+test=flush_reset",
       "+test=tap",
       "+test=bist +mem_fault=u_channel1.u_write_staging +mem_fault_bit=37",
-      "+test=bist_reset +mem_fault=u_channel0.u_read_staging +mem_fault_bit=200 +limit=45000",
+      "+test=bist_reset +mem_fault=u_read_staging +mem_fault_bit=200 +limit=45000",
       "+test=idle",
       "+test=registers",
       "+test=scan"

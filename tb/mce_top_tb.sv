@@ -986,24 +986,29 @@ module mce_top_tb;
     return -1;
   endfunction
 
-  // fail bit of the macro that +mem_fault names (u_channel<c>.u_write_staging or u_read_staging),
-  // whose memory model then returns a read data bit stuck at 1
+  // fail bits of the macro that +mem_fault names (u_channel<c>.u_write_staging or u_read_staging),
+  // whose memory model then returns a read data bit stuck at 1; a scope without a channel names that
+  // macro in every channel
   function automatic bit [39:0] memory_fault();
     string scope;
     int at;
     int channel;
     int macro;
+    bit every;
     bit [39:0] bits;
     bits = '0;
     if (!$value$plusargs("mem_fault=%s", scope))
       return bits;
     at = find(scope, "u_channel");
-    channel = at >= 0 && at + 9 < scope.len() ? int'(scope[at + 9]) - int'("0") : -1;
+    every = at < 0;
+    channel = every ? 0 : at + 9 < scope.len() ? int'(scope[at + 9]) - int'("0") : -1;
     macro = find(scope, "u_write_staging") >= 0 ? 3 : find(scope, "u_read_staging") >= 0 ? 4 : -1;
     if (channel < 0 || channel >= CHANNELS || macro < 0)
-      fail($sformatf("+mem_fault=%s names no staging macro of a channel", scope));
+      fail($sformatf("+mem_fault=%s names no staging macro", scope));
     else
-      bits[5 * channel + macro] = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (every || c == channel)
+          bits[5 * c + macro] = 1'b1;
     return bits;
   endfunction
 
