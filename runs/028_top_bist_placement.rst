@@ -96,3 +96,27 @@ The hold repairs inserted 23,202 delay cells, all of them SLVT (14,052 in the tr
 repair and 7,474 in the first post-route round's), which took the SLVT share over its limit; it was not
 brought back under 32% in this run.
 The slew pin, the capture output hold and the slow-corner port window stand in ``signoff/pending``.
+
+Whole run and CI
+----------------
+
+``signoff run signoff/mce_top.toml -j 8 --record`` was started at commit 61240ec on trial d's layout.
+It passed lock, size, placement, structure, design, crossings, grid, macros, rtl, lvs, power, bench (16
+of 16), equiv, parasitics, corners, ir, gatesim (20 of 20) and routing.
+Slack and electrical were open only on their pending items, and the drop maps give 1.377% on VDD and
+1.443% on VSS at the top (limit 1.9%), 1.86% and 1.91% with the partition's.
+Mutants failed: 25 of 30 caught, against 26.
+The survivor ``u_bist_done_sync.data_out[3] stuck at 1 as the condition of 'fail_q <= 0'`` keeps channel
+3's fail bits cleared, and the bench faulted only channel 0's and channel 1's macros.
+The ``bist_reset`` run now faults the read staging macro of every channel (commit 89301f8); it fails on
+that mutant (fail bits 8421004210 against 8421084210) and passes on the RTL.
+Drc, coverage, clocks and the timing audit had not ended when this record was written.
+
+A dry run of CI on a clean clone of 61240ec (``make ci`` at two steps and two sign-off cores side by
+side, beside the whole run) passed design, coverage, flow, slack, early, layout, floorplan, the
+floorplan case and equivalence, and failed mutants with the same draw (25 of 30).
+Run again on 89301f8, its design step passed (bench 16 of 16) and its mutant step passed on both
+levels: the top 26 of 30 and 18 of 20.
+The survivors left without a test are the BIST engine's drain term (``~(|small_check)`` stuck at 1), a
+stop term of one link slice, one write of the request queue's memory, and the request queue's flush
+drain term (``!drained`` with ``drained`` stuck at 0).
