@@ -110,7 +110,7 @@ The survivor ``u_bist_done_sync.data_out[3] stuck at 1 as the condition of 'fail
 3's fail bits cleared, and the bench faulted only channel 0's and channel 1's macros.
 The ``bist_reset`` run now faults the read staging macro of every channel (commit 89301f8); it fails on
 that mutant (fail bits 8421004210 against 8421084210) and passes on the RTL.
-Drc, coverage, clocks and the timing audit had not ended when this record was written.
+The run ended before drc, coverage, clocks and the timing audit finished (drc was in its windows and the coverage build of the whole top had run 40 minutes), so it wrote no verdict and no figures.
 
 A dry run of CI on a clean clone of 61240ec (``make ci`` at two steps and two sign-off cores side by
 side, beside the whole run) passed design, coverage, flow, slack, early, layout, floorplan, the
