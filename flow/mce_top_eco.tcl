@@ -64,6 +64,33 @@ set before [instance_state]
 
 global_route -start_incremental
 
+# Port registers against the clock's mean, on the routed layout. Routing put channel 1's south slices 31 ps
+# later at the slow corner than the tree stage had estimated (run 028), past sign-off's window of 5% of the
+# period, so each group of them is moved back into a narrower window by its delay buffers.
+source $::env(FLOW_DIR)/mce_top_clock_rebalance.tcl
+set port_groups [port_groups]
+report_port_groups port_groups_before $port_groups {slow fast}
+set delay_count 0
+set unit {}
+set sample [lindex [find_insts clock_delay_*] 0]
+foreach corner {slow fast} {
+  dict set unit $corner [cell_delay $sample $corner]
+}
+# each move shifts the mean too, so the groups are judged again until none moves
+for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
+  set moved 0
+  dict for {name pins} $port_groups {
+    set count [rebalance_group $name $pins {slow fast} $::env(ECO_CLOCK_WINDOW) $unit]
+    if {$count} {
+      puts "eco: pass $pass, $name [expr {$count > 0 ? "takes" : "gives up"}] [expr {abs($count)}] delay buffers"
+      incr moved
+    }
+  }
+  puts "eco: pass $pass moved $moved clock groups toward the mean"
+  if {!$moved} break
+}
+report_port_groups port_groups_moved $port_groups {slow fast}
+
 # On a long wire sign-off reads the slew at the far load up to half as high again as this session
 # (364 against 240 ps on a scan input 200 um from its first buffer), and the session's repairs leave
 # it. An input port's net that reaches that far gets a buffer halfway to its farthest load.
@@ -178,19 +205,80 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(T
 report_eco repair_setup
 remove_late_buffers $before repair_setup_kept
 
+# The hold repairs' delay cells are all SLVT, which took the share of SLVT cells past 32% (run 028). In the
+# last round, logic cells of that flavour with ample setup slack at the slow corner are listed here and
+# take the LVT master once routed; the masters share one footprint and pins, and the change slows them.
+set vt_swaps {}
+if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_SL$} $master _L target] || [$inst isDoNotTouch] || [[ord::get_db] findMaster $target] eq "NULL"} continue
+    set outputs 0
+    set spare 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set spare 0
+      }
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin slack_max]
+      if {[sta::is_clock $pin] || ($slack ne "INF" && $slack < $::env(ECO_VT_SWAP_SLACK))} {
+        set spare 0
+      }
+    }
+    if {$outputs && $spare} {
+      lappend vt_swaps [$inst getName] $target
+    }
+  }
+  puts "eco: [expr {[llength $vt_swaps] / 2}] SLVT cells with $::env(ECO_VT_SWAP_SLACK) ps of setup slack or more take LVT once routed"
+}
+
+# In capture the AHB-Lite and TAP registers run on test_clk, whose mean lies between the hclk tree at the
+# AHB-Lite port and the tck tree in the west column, about 100 ps apart at the fast corner, so the register
+# nearest it can stand in either; read data missed output hold at that corner by up to 3.6 ps (run 028).
+# Those outputs get delay cells in capture, where their setup has a quarter of the 10 ns period. With
+# both corners loaded the budgets count from a register of the tck tree, 75 ps later than sign-off's
+# reference in run 028, so no margin is added.
+unset_case_analysis [get_ports {test_mode scan_en test_clk}]
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $::env(CAPTURE_SDC_FILE)
+set test_clock_outputs [get_ports $::env(ECO_TEST_CLOCK_OUTPUTS)]
+report_eco capture_before
+set delayed 0
+for {set round 1} {$round <= $::env(ECO_OUTPUT_HOLD_CELLS)} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -to $test_clock_outputs -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $path endpoint]]
+  }
+  if {![llength $short]} break
+  unset_dont_use [get_lib_cells */$::env(ECO_OUTPUT_HOLD_CELL)]
+  foreach port $short {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(ECO_OUTPUT_HOLD_CELL) \
+      -buffer_name output_hold -net_name output_hold
+    incr delayed
+  }
+  set_dont_use [get_lib_cells */$::env(ECO_OUTPUT_HOLD_CELL)]
+}
+puts "eco: $delayed delay cells at the outputs on test_clk in capture"
+report_eco capture_repaired
+
 # Shift gets slews only. Its timing is otherwise only reported, after the functional repairs, and
 # its scan chain nets are constants in the functional mode, so their slews show only here. The
-# functional case analysis comes off first, since a later read of constraints adds to it.
-unset_case_analysis [get_ports {test_mode scan_en test_clk}]
+# capture case analysis comes off first, since a later read of constraints adds to it.
+unset_case_analysis [get_ports {test_mode scan_en hclk tck}]
 unset_case_analysis [get_ports {scan_in[*]}]
 read_sdc $::env(SHIFT_SDC_FILE)
 report_eco shift_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Every mode holds scan_en by case analysis, which hides its nets' slews from the repair, though sign-off
-# still judges them: one buffer that drove 147 scan-enable pins of a register station read 358 ps there
-# and under the limit here. Nets with many scan-enable loads are split into groups first.
-unset_case_analysis [get_ports scan_en]
+# Every mode holds scan_en and test_mode by case analysis, which hides their nets' slews from the repair,
+# though sign-off still judges them: one buffer that drove 147 scan-enable pins of a register station read
+# 358 ps there and under the limit here, and a test_mode buffer 117 um from its driver 332 ps (run 028).
+# Nets with many scan-enable loads are split into groups first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -211,7 +299,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $split buffers split the nets with many scan-enable loads"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 report_eco shift_repaired
 
 # Hold in shift, where the scan flops' functional inputs are false paths and only the chains and the
@@ -296,7 +384,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted unrouted nets"
 
+set swapped 0
+foreach {name target} $vt_swaps {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr swapped
+  }
+}
+puts "eco: $swapped cells swapped from SLVT to LVT"
+
+
 extract_routed ${eco_stage}_after
+report_port_groups port_groups_after [port_groups] {slow fast}
 # the shift constraints are still loaded; the functional figures come from the final stage's timing
 report_eco shift_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators

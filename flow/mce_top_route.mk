@@ -90,6 +90,22 @@ $(TOP_DIR)/%: private ECO_PORT_REACH = 150
 $(TOP_DIR)/%: private ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # scan-enable pins that one buffer may drive where the repair splits a net
 $(TOP_DIR)/%: private ECO_SCAN_ENABLE_LOADS = 24
+# Port registers' window after and before the clock's mean in the repair, inside sign-off's 35.7 ps,
+# since the rerouted clock nets move them again. Moving a group earlier costs setup on its inputs, which
+# had 43 ps or more on the late slices (run 028), and moving it later costs setup on its outputs, which
+# had 21 ps on the earliest, so the window reaches further before the mean. Clocks, test controls and
+# scan inputs, constant or free in the functional mode, have no registers of their own.
+$(TOP_DIR)/%: private ECO_CLOCK_WINDOW = 20 30
+$(TOP_DIR)/%: private ECO_CLOCK_PASSES = 3
+$(TOP_DIR)/%: private ECO_CLOCK_FREE_PORTS = clk hclk tck test_clk test_mode scan_en scan_in*
+$(TOP_DIR)/%: private ECO_CLOCK_GROUP_DRIVERS = ^clock_(pin|south|north|west)(_gates)?(_[0-9]+)?$$
+# outputs on test_clk in capture, and at most this many delay cells each for their hold
+$(TOP_DIR)/%: private CAPTURE_SDC_FILE = sdc/mce_top/capture.sdc
+$(TOP_DIR)/%: private ECO_TEST_CLOCK_OUTPUTS = hreadyout hrdata[*] hresp tdo
+$(TOP_DIR)/%: private ECO_OUTPUT_HOLD_CELLS = 4
+$(TOP_DIR)/%: private ECO_OUTPUT_HOLD_CELL = HB2xp67_ASAP7_75t_R
+# setup slack at the slow corner that an SLVT cell needs to take the LVT master
+$(TOP_DIR)/%: private ECO_VT_SWAP_SLACK = 300
 
 $(eval $(call layout_stage,$(TOP_DIR),4_cts,flow/mce_top_cts.tcl,$(TOP_DIR)/3_place.odb flow/mce_top_clock_spread.tcl flow/port_buffers.tcl $(TOP_DIR)/reports/partition_clock_slow.txt $(TOP_DIR)/reports/partition_clock_fast.txt $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/4_cts.tcl),CORE_CLOCK_MUX CORE_CLOCK_MUX_FUNCTION_PIN CORE_CLOCK_MUX_TEST_PIN TEST_CLOCK_PORT CORE_CLOCK_PORT CLOCK_LEG_BUFFER CORE_CLOCK_PORT_BUFFER CORE_CLOCK_MUX_CELL TOP_CLOCK_GATES TOP_CLOCK_GATE_CELL CLOCK_GATE_TAP_LOADS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_TRUNK_Y CLOCK_TRUNK_STEP CLOCK_TRUNK_BUFFER CLOCK_TRUNK_REPEATER CLOCK_TRUNK_NDR FUNCTION_CLOCK_MUXES PARTITION_ENABLE_CELLS REGISTER_MASTERS CLOCK_DELAY_BUFFER CLOCK_DELAY_UNIT CLOCK_LEAF_BALANCE CLOCK_LEAF_UNIT CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_CORNERS CLOCK_BALANCE_SAMPLE HOLD_DELAY_CELLS HOLD_BARRED_CELLS PARTITION_CLOCK_REPORTS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SHIFT_SDC_FILE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT PORT_BUFFER_CELL))
 cts-top: $(TOP_DIR)/4_cts.odb
@@ -107,8 +123,8 @@ $(TOP_DIR)/reports/partition_clock_%.txt: $(CHANNEL_DIR)/routed_views/mce_channe
 # global route, detailed route and fill
 $(eval $(call layout_stage,$(TOP_DIR),5_1_grt,flow/mce_top_global_route.tcl,$(TOP_DIR)/4_cts.odb $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_1_grt.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout_stage,$(TOP_DIR),5_2_route,flow/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_2_route_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT))
-$(eval $(call layout_stage,$(TOP_DIR),5_3_eco,flow/mce_top_eco.tcl,$(TOP_DIR)/5_2_route.odb flow/port_buffers.tcl $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
-$(eval $(call layout_stage,$(TOP_DIR),5_4_eco,flow/mce_top_eco_again.tcl,$(TOP_DIR)/5_3_eco.odb flow/mce_top_eco.tcl flow/port_buffers.tcl $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_4_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_4_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS))
+$(eval $(call layout_stage,$(TOP_DIR),5_3_eco,flow/mce_top_eco.tcl,$(TOP_DIR)/5_2_route.odb flow/port_buffers.tcl flow/mce_top_clock_rebalance.tcl flow/mce_top_clock_spread.tcl $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_3_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS REGISTER_MASTERS CLOCK_DELAY_BUFFER ECO_CLOCK_WINDOW ECO_CLOCK_PASSES ECO_CLOCK_FREE_PORTS ECO_CLOCK_GROUP_DRIVERS CAPTURE_SDC_FILE ECO_TEST_CLOCK_OUTPUTS ECO_OUTPUT_HOLD_CELLS ECO_OUTPUT_HOLD_CELL ECO_VT_SWAP_SLACK))
+$(eval $(call layout_stage,$(TOP_DIR),5_4_eco,flow/mce_top_eco_again.tcl,$(TOP_DIR)/5_3_eco.odb flow/mce_top_eco.tcl flow/port_buffers.tcl flow/mce_top_clock_rebalance.tcl flow/mce_top_clock_spread.tcl $(wildcard sdc/mce_top/*.sdc) $(wildcard $(LAYOUT_HOOKS_DIR)/5_4_eco.tcl) $(wildcard $(LAYOUT_HOOKS_DIR)/5_4_eco_retry.tcl),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN HOLD_DELAY_CELLS HOLD_BARRED_CELLS HOLD_BUFFER_PERCENT SHIFT_SDC_FILE TNS_END_PERCENT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_DELAY_RATIO ECO_PORT_REACH ECO_PORT_BUFFER ECO_SCAN_ENABLE_LOADS REGISTER_MASTERS CLOCK_DELAY_BUFFER ECO_CLOCK_WINDOW ECO_CLOCK_PASSES ECO_CLOCK_FREE_PORTS ECO_CLOCK_GROUP_DRIVERS CAPTURE_SDC_FILE ECO_TEST_CLOCK_OUTPUTS ECO_OUTPUT_HOLD_CELLS ECO_OUTPUT_HOLD_CELL ECO_VT_SWAP_SLACK))
 $(eval $(call layout_stage,$(TOP_DIR),6_final,flow/final.tcl,$(TOP_DIR)/$(TOP_ROUTED_STAGE).odb $(wildcard sdc/mce_top/*.sdc),FILL_CELLS TAP_CELL_NAME ROUTED_STAGE))
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
