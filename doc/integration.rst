@@ -14,7 +14,7 @@ The partition is signed off (run 021).
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from the flow's final stage (``6_final``, which at the top follows the post-route repair ``5_3_eco``) and copies it into ``build/handoff/LEVEL/``, where LEVEL is ``mce_channel`` or ``mce_top``.
+``make handoff`` builds every view of both levels from the flow's final stage (``6_final``, which at the top follows the second round of post-route repair, ``5_4_eco``) and copies it into ``build/handoff/LEVEL/``, where LEVEL is ``mce_channel`` or ``mce_top``.
 ``build/handoff/MANIFEST.json`` names each file with its sha256, level, view, corner or mode, the stage that it comes from, the script that wrote it and the commit of the checkout that built it.
 The target fails if any view is missing or empty.
 Nothing under ``build/`` is committed.

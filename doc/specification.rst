@@ -1091,7 +1091,20 @@ The tree from the south strip is judged at the tree stage by the mean, earliest 
 Shift hold is repaired with the functional constraints loaded as a second scene, so that the delay cells on words that cross between ``clk``, ``hclk`` and ``tck`` keep to their functional bound of one core period.
 After routing, hold is repaired in shift once more, where only the chains and the scan ports are timed.
 After detailed routing a repair stage works on the extracted layout: input-port nets that reach over 150 um get a buffer halfway, slews and capacitances are repaired, hold is repaired only on ends whose setup slack at the slow corner can carry the delay cells, then setup, and the touched nets are routed again with the rest of the layout locked.
-Every mode holds ``scan_en`` by case analysis, which hides its nets from the slew repair, so the stage splits each net with more than 48 scan-enable loads into buffers of 24 and repairs slews once more with ``scan_en`` free.
+Every mode holds ``scan_en`` and ``test_mode`` by case analysis, which hides their nets from the slew repair, so the stage splits each net with more than 48 scan-enable loads into buffers of 24 and repairs slews once more with both free.
+The stage runs twice, the second time on the first one's routed layout.
+
+Routing moves the port registers against the mean, because the tree's routed wires differ from the estimates by a few percent and the south groups carry most of the delay cells.
+The repair stage therefore measures each group's port registers on the extracted layout at both corners and moves any group whose registers lie more than 20 ps after or 30 ps before the mean, by taking delay buffers out of the chain ahead of the group's driver or adding them, and judges the groups again after each move, since the mean moves with them.
+The window reaches further before the mean because a later group costs setup on its outputs, which have the least slack.
+
+In capture the AHB-Lite and TAP registers run on ``test_clk``, whose registers form two clusters at the fast corner, the ``hclk`` tree at the AHB-Lite port and the ``tck`` tree in the west column, about 100 ps apart, so the register nearest the mean, from which their output budgets count, can fall in either.
+The repair stage therefore adds delay cells at ``hrdata``, ``hreadyout``, ``hresp`` and ``tdo`` until their output hold is met in capture at the fast corner against a register of the ``tck`` tree, which the stage's two-corner session picks.
+Their setup has a quarter of the 10 ns period in capture and half the ``hclk`` period in the functional mode, so these cells cost nothing that binds.
+
+The hold repairs' delay cells are SLVT (see below), and they take the share of SLVT cells past the limit of 32%.
+In the second round of the repair stage, every SLVT logic cell whose setup slack at the slow corner is 300 ps or more takes the LVT master of the same function once the layout is routed.
+The masters share their footprint and pins, so no net is routed again, and the change only slows such a cell, which cannot cost hold.
 
 Hold delay at the two corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
