@@ -1070,7 +1070,7 @@ The tree therefore starts in the south strip.
 A binary tree of SLVT ``INVx11`` repeaters, 150 um apart, runs along the south strip to a leaf under each partition, which drives the partition's ``clk`` pin, the controller slices and the idle decisions, and from its first leaf the west column.
 One leg climbs the channel beside the root to the north strip, where a matching binary tree serves the fabric slices.
 The channels hold no rows, because the partitions' halos cut them, so the leg is one unbuffered wire driven by a ``BUFx24``.
-Trunk nets take a double-width, double-spacing rule, which the arrival estimates read from the start.
+Trunk nets keep the default width and spacing, because the router wrote wires of a wider rule tapered to the default (runs 013 and 026), and the arrival estimates then see the wires as they are routed.
 
 Under each leaf three taps serve the channel: the partition's ``clk`` pin together with the enable register of its root gate, the south slices, and the north slices.
 Synthesis infers no clock gates at the top, so every slice register sits behind its channel's idle gate alone.

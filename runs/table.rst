@@ -469,6 +469,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      - 32.9%
      - about 40 min from synthesis to GDS (8 threads)
+   * - 029
+     - mce_top
+     - 59,227, 19,798
+     - 976.21 x 332.64
+     - run 028d's routed layout through two new post-route repair rounds: port groups moved toward the mean, capture output hold, test_mode slews, SLVT to LVT; GDS; sign-off probe of slack and electrical
+     - +21.0 (sign-off, SS); +15.0 (routed)
+     - 0 (sign-off)
+     - +6.4 (FF, sign-off); +2.5 capture (FF, routed)
+     - 0
+     - 0
+     -
+     - 23.8%
+     - about 50 min for the two repair rounds (4 threads)
 
 Paths for the RTL
 -----------------
