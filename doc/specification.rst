@@ -1106,6 +1106,13 @@ The hold repairs' delay cells are SLVT (see below), and they take the share of S
 In the second round of the repair stage, every SLVT logic cell whose setup slack at the slow corner is 300 ps or more takes the LVT master of the same function once the layout is routed.
 The masters share their footprint and pins, so no net is routed again, and the change only slows such a cell, which cannot cost hold.
 
+Sign-off's extraction keeps fewer nodes on a long route than the flow's and reads the slew at its far end up to 1.6 times as high.
+A net between the strips spans about 295 um with no row between its ends, so it cannot be buffered, and behind a ``BUFx12f`` one such net read 457 ps against the limit of 320 ps (run 029).
+In its second round the repair stage therefore gives every signal net whose pins span 200 um or more double width and spacing, which halves its resistance, and routes it again, and a port buffer of the two weakest sizes whose net spans more than 75 um takes the ``BUFx4`` of the repair, since the port buffers are held against resizing.
+The clock's unbuffered leg to the north strip shares its channel with such nets, and one routed beside it made the leg 17 ps slower at the fast corner, so in the same round the leg takes triple spacing from its neighbours and is routed again.
+Once that round is routed, a driver whose loads see more than 200 ps on the flow's extraction takes the SLVT master of the same footprint, where its own hold slack is at least 25 ps, because a rerouted net can still come out longer than its span.
+Done in the first round, the wide nets and port buffers gave the second round 9,636 changes against 412 and left the south slices of channels 4 to 7 up to 35.6 ps before the mean at the fast corner (run 030).
+
 Hold delay at the two corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -314,6 +314,45 @@ report_eco shift_hold
 source $::env(FLOW_DIR)/port_buffers.tcl
 restore_port_buffers $::env(ECO_PORT_BUFFER)
 
+# span of a net's pins, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+    / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Sign-off's extraction keeps fewer nodes on a long route and reads the slew at its far end up to 1.6
+# times as high as this session: 347 against 290 ps behind the BUFx2 buffer of scan_in[127], routed over
+# 163 um (run 029). In the last round a port buffer of the weakest sizes whose net spans that far takes
+# the stronger one. Done in the first round, this and the wide nets below gave the second round 9,636
+# changes against 412 and moved the south slices 10 ps further from the mean at the fast corner (run 030).
+set last_round [expr {[info exists ::env(ECO_WIDE_NETS)] && $::env(ECO_WIDE_NETS)}]
+set resized 0
+foreach inst [expr {$last_round ? [find_insts port_buffer*] : {}}] {
+  if {[[$inst getMaster] getName] ni $::env(ECO_WEAK_PORT_BUFFERS)} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [net_span $net] <= $::env(ECO_PORT_BUFFER_REACH)} continue
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  $inst setDoNotTouch 1
+  incr resized
+}
+puts "eco: $resized port buffers on nets over $::env(ECO_PORT_BUFFER_REACH) um take $::env(ECO_PORT_BUFFER)"
+
 # new and changed cells are placed legally around the others, which stay where they stand
 set repaired [instance_state]
 set locked {}
@@ -356,6 +395,39 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets touched, $destroyed of them still had wires"
+
+# A net between the strips spans about 295 um with no row between its ends, so it cannot be buffered, and
+# sign-off read 457 ps at the far end of one behind a BUFx12f (run 029). In the last round such nets take
+# double width and spacing, which halves their resistance, and are routed again.
+if {$last_round && [$block findNonDefaultRule long_net] eq "NULL"} {
+  create_ndr -name long_net -width *2 -spacing *2
+}
+set widened 0
+foreach net [expr {$last_round ? [$block getNets] : {}}] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+  if {[net_span $net] < $::env(ECO_WIDE_NET_SPAN)} continue
+  assign_ndr -ndr long_net -net [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr widened
+}
+puts "eco: $widened nets over $::env(ECO_WIDE_NET_SPAN) um take double width and spacing"
+
+# The clock's unbuffered leg to the north strip shares its channel with such nets; one routed beside it
+# raised its coupling from 3.4 to 12.2 fF and its delay at the fast corner by 17 ps (run 030). In the
+# last round the leg keeps triple spacing from its neighbours and is routed again.
+if {$last_round} {
+  if {[$block findNonDefaultRule clock_leg] eq "NULL"} {
+    create_ndr -name clock_leg -spacing *3
+  }
+  set leg [[[$block findInst $::env(ECO_CLOCK_LEG)] findITerm Y] getNet]
+  assign_ndr -ndr clock_leg -net [$leg getName]
+  if {[$leg getWire] ne "NULL"} {
+    odb::dbWire_destroy [$leg getWire]
+  }
+  puts "eco: [$leg getName] keeps triple spacing"
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_stage}_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
@@ -397,6 +469,39 @@ puts "eco: $swapped cells swapped from SLVT to LVT"
 
 extract_routed ${eco_stage}_after
 report_port_groups port_groups_after [port_groups] {slow fast}
+# Rerouting in the last round can still leave a long route behind a weak driver, after the last slew
+# repair: sign-off read 338.8 ps at the end of a 193 um route behind an RVT BUFx5 (run 030). Once routed,
+# a driver whose loads see more than the set slew here, and whose own hold slack can spare it, takes the
+# SLVT master of the same footprint, which needs no new route.
+if {$last_round} {
+  set faster 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    if {![regsub {_(R|L)$} [[$driver getMaster] getName] _SL target] || [[ord::get_db] findMaster $target] eq "NULL"} continue
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$load ne "INF" && $load > $slew} {
+        set slew $load
+      }
+    }
+    if {$slew <= $::env(ECO_FAST_DRIVER_SLEW)} continue
+    set hold [get_property [get_pins "[$driver getName]/[[$output getMTerm] getName]"] slack_min]
+    if {$hold ne "INF" && $hold < $::env(ECO_HOLD_MARGIN)} continue
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster $target]
+    $driver setDoNotTouch $held
+    incr faster
+  }
+  puts "eco: $faster drivers of loads over $::env(ECO_FAST_DRIVER_SLEW) ps take the SLVT master"
+  extract_routed ${eco_stage}_faster
+}
+
 # the shift constraints are still loaded; the functional figures come from the final stage's timing
 report_eco shift_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -3,4 +3,5 @@
 set ::env(ECO_FROM) 5_3_eco
 set ::env(ECO_STAGE) 5_4_eco
 set ::env(ECO_VT_SWAP) 1
+set ::env(ECO_WIDE_NETS) 1
 source $::env(FLOW_DIR)/mce_top_eco.tcl
