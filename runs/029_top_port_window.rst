@@ -93,3 +93,12 @@ faster master of either driver gains 5 to 8 ps on sign-off's parasitics.
 The third, ``max_length67868/A`` at 347.9 ps (SS only), ends the 163 um route of ``scan_in[127]`` behind
 its ``BUFx2_ASAP7_75t_R`` port buffer, which the repairs may not resize; a ``BUFx4`` there reads 217 ps.
 The three stand in ``signoff/pending``.
+
+Whole run
+---------
+
+``signoff run signoff/mce_top.toml -j 8 --record``, started at commit 7069802 on this layout, ends SIGNOFF
+OPEN after 3 h 27 min: 28 checks passed (clocks 35 of 35, slack 78 of 78, drc, lvs, coverage, mutants 26
+of 30 and 18 of 20, ir, gatesim, bench 16 of 16, equiv, routing among them) and electrical is open on the
+three slew pins above.
+The top bench's ten runs took 30.9 s (``rtl_simulation_s`` of ``--only design,bench``), under the 40 s aimed at.

@@ -19,18 +19,18 @@ mce_channel,timed_endpoints,149583
 mce_channel,wire_length_um,612663
 mce_top,bench_decode_latency_cycles,11
 mce_top,bench_read_line_cycles,4
-mce_top,bench_sustained_end_ns,1334.1
-mce_top,bench_sustained_start_ns,898.6
-mce_top,cell_area_um2,12212.1
+mce_top,bench_sustained_end_ns,1377.7
+mce_top,bench_sustained_start_ns,958.5
+mce_top,cell_area_um2,14510.9
 mce_top,core_area_um2,319092
 mce_top,die_area_um2,324727
-mce_top,excepted_endpoints,1492
-mce_top,exceptions,28
-mce_top,hold_slack_ns,-0.065772
+mce_top,excepted_endpoints,17897
+mce_top,exceptions,30
+mce_top,hold_slack_ns,0.006379
 mce_top,max_delays_ns,0.714
 mce_top,period_ns,0.714
-mce_top,power_mw,517.336
-mce_top,setup_slack_ns,-0.023751
-mce_top,synth_cells,58940
-mce_top,timed_endpoints,157657
-mce_top,wire_length_um,853863
+mce_top,power_mw,527.312
+mce_top,setup_slack_ns,0.020997
+mce_top,synth_cells,59219
+mce_top,timed_endpoints,167440
+mce_top,wire_length_um,953088

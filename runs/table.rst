@@ -482,6 +482,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      - 23.8%
      - about 50 min for the two repair rounds (4 threads)
+   * - 030d
+     - mce_top
+     - 59,227, 19,798
+     - 976.21 x 332.64
+     - run 029's first repair round; in the second, nets over 200 um widened, weak port buffers resized, the clock leg spaced, slow-load drivers to SLVT; GDS; sign-off probe of slack and electrical
+     - +19.2 (sign-off, SS); +14.8 (routed)
+     - 0 (sign-off)
+     - +5.1 (FF, sign-off); capture output -2.4 (FF, routed)
+     - 0
+     - 0
+     -
+     - 24.2%
+     - about 25 min for the second repair round (4 threads)
 
 Paths for the RTL
 -----------------
