@@ -79,6 +79,6 @@ With triple spacing on the leg (trial c) the port registers lie within -18.8 to 
 Trial c's one slew pin, ``_097968_/A1``, ends a 193 um route of a 111 um span behind an RVT ``BUFx5``
 that the second round's rerouting had lengthened; the flow's extraction reads 354 ps there once routed,
 but no repair runs after routing, so trial d's driver masters were added.
-Trial d's layout passes every slew item; sign-off's whole run has not been made on it.
+Trial d's layout passes every slew item, and sign-off's placement, grid, macros and routing checks (``--only placement,macros,grid,routing``) pass on it; sign-off's whole run has not been made on it.
 The flow's own routed timing reads capture output hold -2.4 ps on ``hrdata[29]`` at the fast corner there,
 where sign-off meets it, and stands in ``signoff/pending``.
