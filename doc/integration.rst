@@ -83,7 +83,7 @@ Clocks
      - every root in the scan modes
 
 ``clk``, ``hclk`` and ``tck`` are asynchronous to each other.
-Every synchronizer between them lies in ``u_clock_reset``, and the BIST fail bits, which cross without one, are taken into ``tck`` in ``u_bist_controller``.
+Every synchronizer between them lies in ``u_clock_reset``.
 The root multiplexers have no glitch protection, so the tester stops every clock while ``test_mode`` or ``scan_en`` changes.
 Behind the core root each channel has three clock gates: the partition's root gate ``u_root_gate`` at its ``clk`` pin and the north and south slice gates in ``u_idle_controller``.
 

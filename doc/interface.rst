@@ -519,9 +519,10 @@ A scan of more bits than the register holds passes the extra bits through from `
      - fail of macro ``m`` of channel ``c``
      - A read of that macro returned a word that differed from the expected one in at least one bit. It reads 0 while done of channel ``c`` is 0.
 
-The done bits cross into ``tck`` through a two-stage synchronizer and a result register, so a done bit shows in ``BIST_STATUS`` from the third ``tck`` edge after it rises.
 The fail bits are sticky from the start of a run until the next run starts or ``rst_n`` is asserted.
-They cross without a synchronizer, and each channel's fail bits are taken into the result register once, at the edge that sets the channel's done bit there, and held until done falls.
+Every done and fail bit crosses into ``tck`` through a two-stage synchronizer of its own.
+The result register takes a channel's six bits only at an edge where two successive synchronized samples of them agree, so a done bit shows in ``BIST_STATUS`` from the fourth ``tck`` edge after it rises, and falls by the fifth edge after ``rst_n`` clears it in the partition.
+Because ``rst_n`` clears a partition's done and fail bits at one ``clk`` edge, a ``tck`` edge that falls on it can take a mix of old and new bits, but never at two successive edges, so ``BIST_STATUS`` never shows a done bit with fail bits other than those of the run that set it.
 
 .. list-table:: Macro of each fail bit (``u_channelc`` is the partition of channel ``c``, and the bit is ``8 + 5c + m``)
    :header-rows: 1

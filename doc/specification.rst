@@ -661,7 +661,7 @@ Top
      - the idle decision, root gate enable and slice clock gates of each channel
    * - clock and reset unit
      - ``mce_clock_reset``, ``mce_clock_mux``, ``mce_sync``
-     - the hclk and tck root multiplexers, reset synchronizers and pipelines, and every synchronizer between clocks; the core root multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin, and the BIST fail bits cross into ``tck`` in ``mce_bist_controller``
+     - the hclk and tck root multiplexers, reset synchronizers and pipelines, and every synchronizer between clocks; the core root multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin
 
 Synthesis of the top, with the partitions as black boxes, gives 46,870 cells and 15,982 flops (run 005), against the early estimate of about 28,000 cells and within the top's sign-off limit of 56,000.
 The slices hold 13,872 of those flops.
@@ -721,7 +721,6 @@ Clocks, resets and modes
 The three functional clocks are asynchronous to each other.
 The ``hclk`` and ``tck`` roots have their multiplexers in the clock and reset unit ``mce_clock_reset`` at the west end of the top, and the core root's multiplexer ``u_core_clock_mux`` stands in the top beside the ``clk`` pin.
 Every synchronizer between the clocks lies in the clock and reset unit.
-The BIST fail bits cross without one and are taken into ``tck`` in ``mce_bist_controller``.
 No crossing lies in a partition, so a partition sees ``clk`` alone.
 
 .. list-table::
@@ -913,7 +912,7 @@ That is 29% of the 1,413 um\ :sup:`2` of strip above a partition and its channel
 At a placement density of 0.8 the slices stay beside their own partition (13,866 of 13,872 slice cells in run 004), while at 0.6 about 9% of them spill out of the strip.
 The west column's 30 um is planned, and its fill has not been measured.
 Placement holds each channel's idle registers, register bus station and reset stage in the strip beside its partition, and the TAP and the BIST done register in the west column, so that the ``tck`` tree stays short.
-Each channel's five BIST fail bits and its stages of the done synchronizer stay in the south strip beside their partition, because the partition's own clock-to-output arc of ``bist_fail`` and ``bist_done`` is about 520 ps at the slow corner and the crossing into ``tck`` is bounded by one core period, which a wire to the west column from the far partitions broke by up to 340 ps.
+Each channel's stages of the done and fail synchronizers and its fail result bits stay in the south strip beside their partition, because the partition's own clock-to-output arc of ``bist_fail`` and ``bist_done`` is about 520 ps at the slow corner and the crossing into ``tck`` is bounded by one core period, which a wire to the west column from the far partitions broke by up to 340 ps.
 Both levels are routed to GDS (runs 012 and 013).
 
 Power grid
@@ -1433,12 +1432,12 @@ Each partition's BIST engine runs two March C- sequencers at once, one for the t
 March C- takes 10 operations a word, one a cycle, so 2,560 cycles for the 256-word macros and 640 for the 64-word ones, 1.83 us at 1.4 GHz.
 Each wrapper's input register and capture register put a read's data three cycles after its request, and the engine compares in two further stages, so ``bist_done`` rises a few cycles after the last operation.
 Each partition's done bit and five fail bits reach ``BIST_STATUS`` in the TAP, which the interface document describes with the run sequence.
-The done bits pass a two-stage synchronizer into ``tck``, and the result register in ``mce_bist_controller`` takes each channel's fail bits once, at the edge that first sees its synchronized done high, and holds them until done falls.
+Every done and fail bit passes a two-stage synchronizer of its own into ``tck``, and the result register in ``mce_bist_controller`` takes a channel's bits only where two successive synchronized samples agree, so the mix that a ``tck`` edge can take as ``rst_n`` clears done and fail together never reaches ``BIST_STATUS``.
 
 Known risks
 -----------
 
-The requirements name five risks of this design, and the last row adds one found in the RTL.
+The requirements name five risks of this design.
 Each row gives what answers it and the run that shows it; the slacks are the worst path of each kind on the routed layouts.
 
 .. list-table::
@@ -1463,6 +1462,3 @@ Each row gives what answers it and the run that shows it; the slacks are the wor
    * - Shift at the fast corner stresses hold on the chains that placement reorders.
      - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and the top's chains +9.8 ps between registers. The top's chain heads miss by 4.3 ps from ``scan_in``, beside the link port misses of up to -65.8 ps in shift that ``signoff/pending`` lists. The shift simulation returns the pattern on all 216 chains exactly as the hand-off lists give them.
      - 024 (paths, shift simulation), 021 and 022 (sign-off)
-   * - ``rst_n`` reaches a partition's BIST engine within about two ``tck`` cycles after its done rose.
-     - Nothing yet. The reset clears the engine's done and fail bits together, but the result register takes the fail bits at the edge that first sees the synchronized done high, the third ``tck`` edge after the engine's done rose. A reset before that edge can leave ``BIST_STATUS`` showing done with fail bits that the reset has already cleared, until the synchronized done falls, so a failed run can read as passed.
-     - none, found by reasoning on the RTL

@@ -38,7 +38,9 @@ module mce_clock_reset #(
   input  logic                  bist_mode_tck,
   input  logic                  bist_start_tck,
   input  logic [CHANNELS-1:0]   channel_bist_done,
-  output logic [CHANNELS-1:0]   bist_done_tck
+  input  logic [5*CHANNELS-1:0] channel_bist_fail,
+  output logic [CHANNELS-1:0]   bist_done_tck,
+  output logic [5*CHANNELS-1:0] bist_fail_tck
 );
 
   // hclk and tck roots; the core root stands at the clk pin and reaches this unit as a leaf
@@ -219,13 +221,21 @@ module mce_clock_reset #(
   assign access_response_data = access_response_data_q;
   assign access_response_error = access_response_error_q;
 
-  // done leaves a register in each partition, and the fail bits are captured in tck once their done is seen
+  // bist results into tck, each bit through its own synchronizer
   mce_sync #(
     .WIDTH (CHANNELS)
   ) u_bist_done_sync (
     .clk      (tap_clock),
     .data_in  (channel_bist_done),
     .data_out (bist_done_tck)
+  );
+
+  mce_sync #(
+    .WIDTH (5 * CHANNELS)
+  ) u_bist_fail_sync (
+    .clk      (tap_clock),
+    .data_in  (channel_bist_fail),
+    .data_out (bist_fail_tck)
   );
 
 endmodule

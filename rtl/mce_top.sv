@@ -94,6 +94,7 @@ module mce_top (
   logic                  bist_mode_tck;
   logic                  bist_start_tck;
   logic [Channels-1:0]   bist_done_tck;
+  logic [5*Channels-1:0] bist_fail_tck;
 
   // partition side of the links
   logic [Channels-1:0]     channel_fab_req_valid;
@@ -205,7 +206,9 @@ module mce_top (
     .bist_mode_tck          (bist_mode_tck),
     .bist_start_tck         (bist_start_tck),
     .channel_bist_done      (bist_done),
-    .bist_done_tck          (bist_done_tck)
+    .channel_bist_fail      (bist_fail),
+    .bist_done_tck          (bist_done_tck),
+    .bist_fail_tck          (bist_fail_tck)
   );
 
   mce_ahb_regs #(
@@ -311,7 +314,7 @@ module mce_top (
     .bist_mode     (bist_mode_tck),
     .bist_start    (bist_start_tck),
     .bist_done_tck (bist_done_tck),
-    .bist_fail     (bist_fail),
+    .bist_fail_tck (bist_fail_tck),
     .bist_status   (bist_status)
   );
 

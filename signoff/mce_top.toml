@@ -130,13 +130,8 @@ reason = "BIST_CTRL mode and start, levels from the tap synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_channel*.bist_done"]
-reason = "done of each channel, a level synchronized into tck"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_channel*.bist_fail"]
-reason = "fail bits held on clk and final before done rises; tck takes them once, at the edge where the synchronized done rises two tck edges after the engine's, and holds them until it falls, so their clearing at rst_n while done still passes the synchronizer is not taken"
+from = ["u_channel*.bist_done", "u_channel*.bist_fail"]
+reason = "done and fail bits of each channel, every bit synchronized into tck on its own; rst_n clears them at one clk edge, so the result register takes a channel's bits only where two successive synchronized samples agree"
 
 [[crossing]]
 scheme = "static"
