@@ -67,14 +67,15 @@ $(TOP_DIR)/%: private GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0
 $(TOP_DIR)/%: private PLACE_ANCHORS_TCL = flow/mce_top_anchors.tcl
 $(TOP_DIR)/%: private NORTH_ANCHOR_CELLS = *u_idle_controller.channel*.north_* *u_idle_controller.channel*.u_north_gate*
 $(TOP_DIR)/%: private SOUTH_ANCHOR_CELLS = *u_idle_controller.channel*
-# The TAP and the BIST done register stay in the west column, so that the tck tree stays short; left
-# free, the placer spread the TAP along the south strip. Each channel's BIST fail register bits (five a
-# channel) and its stages of done's synchronizer stay in the south strip beside their partition, named
-# by the last index of their name and the bits a channel: the partition's own clock-to-output arc is
-# 519 ps at the slow corner, so from the west column the far partitions missed the crossing's 714 ps
-# bound by up to 340 ps.
-$(TOP_DIR)/%: private WEST_ANCHOR_CELLS = u_tap.* u_bist_controller.done_q*
-$(TOP_DIR)/%: private CHANNEL_BIT_ANCHOR_CELLS = u_bist_controller.fail_q*=5 u_clock_reset.u_bist_done_sync.stage*=1
+# The TAP and the BIST done registers stay in the west column, so that the tck tree stays short; left
+# free, the placer spread the TAP along the south strip. Each channel's stages of the done and fail
+# synchronizers and its fail registers (five bits a channel) stay in the south strip beside their
+# partition, named by the last index of their name and the bits a channel: the partition's own
+# clock-to-output arc is 519 ps at the slow corner, so from the west column the far partitions missed
+# the crossing's 714 ps bound by up to 340 ps.
+$(TOP_DIR)/%: private WEST_ANCHOR_CELLS = u_tap.* u_bist_controller.done_q* u_bist_controller.done_sample_q*
+$(TOP_DIR)/%: private CHANNEL_BIT_ANCHOR_CELLS = u_bist_controller.fail_q*=5 u_bist_controller.fail_sample_q*=5 \
+  u_clock_reset.u_bist_done_sync.stage*=1 u_clock_reset.u_bist_fail_sync.stage*=5
 $(TOP_DIR)/%: private STATION_ANCHOR_CELLS = *u_clock_reset.stage* *u_clock_reset.*_chain_q* *u_ahb_regs.station*
 $(TOP_DIR)/%: private PLACED_REPORT_TCL = flow/mce_top_strips.tcl
 $(TOP_DIR)/%: private PICTURE_HIDDEN_LAYERS = M8 M9 V7 V8
