@@ -7,7 +7,7 @@ CHECK_PYTHON ?= python3
 CHECK_TIMEOUT ?= 3600
 CHECK_THREADS ?= 3
 CHECK_RTL = $(sort $(wildcard rtl/*.sv))
-CHECK_ENV = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)'
+CHECK_ENV = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' BENCH_BUILD='$(BENCH_BUILD)'
 EXPECT_FAIL = scripts/expect_fail.sh
 MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 
@@ -26,16 +26,16 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
 
 .PHONY: risk-paths signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
   check-slice case-slice check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
-  case-scan-netlist case-scan-list case-bist case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending check-scan-flops case-scan-flops
+  case-scan-netlist case-scan-list case-bist check-bist-reset-edges case-bist-reset-edges case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending check-scan-flops case-scan-flops
 
 # the own checks on what sign-off judged, those that run before there is a layout, and each check on its
 # bad input, where a case passes only when its check fails
 FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
   check-flat-timing check-ir-drop check-idle-power
-RTL_CHECKS = check-reset-rtl check-bist-rtl check-slice check-coverage-top check-scan-flops
+RTL_CHECKS = check-reset-rtl check-bist-rtl check-bist-reset-edges check-slice check-coverage-top check-scan-flops
 CHECK_CASES = case-reset case-slice case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
   case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay case-pending \
-  case-scan-flops
+  case-scan-flops case-bist-reset-edges
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -194,6 +194,25 @@ check-bist-netlist: $(CHECK_CELLS)/four_state.f
 case-bist:
 	@$(EXPECT_FAIL) 'clean: fail bits 39ce739ce7' $(BIST_CHECK) --view rtl --design $(CHECK_RTL) \
 	  --models tb/models/asap7_cells.sv tests/cases/bist/fakeram_256x64.sv tb/models/fakeram7_64x256.sv --out $(CHECKS_DIR)/cases/bist
+
+# BIST_STATUS around rst_n at each offset from the end of a run, the sweep in parts side by side; the
+# case takes the result register, the crossing and the top from before the fail bits had synchronizers
+# of their own (e6a85c6)
+BIST_RESET_EDGES_PARTS ?= 4
+BIST_RESET_EDGES_JOBS ?= 4
+BIST_RESET_EDGES_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_bist_reset_edges.py --timeout $(CHECK_TIMEOUT) \
+  --testbench tb/mce_top_tb.sv --models tb/models/asap7_cells.sv $(MACRO_MODELS) \
+  --parts $(BIST_RESET_EDGES_PARTS) --jobs $(BIST_RESET_EDGES_JOBS)
+BIST_RESET_EDGES_CASE = tests/cases/bist_reset_edges
+BIST_RESET_EDGES_OLD = mce_bist_controller.sv mce_clock_reset.sv mce_top.sv
+
+check-bist-reset-edges:
+	@$(BIST_RESET_EDGES_CHECK) --design $(CHECK_RTL) --out $(CHECKS_DIR)/bist_reset_edges
+
+case-bist-reset-edges:
+	@$(EXPECT_FAIL) 'BIST_STATUS at offset -*[0-9]* captured at rising edge' $(BIST_RESET_EDGES_CHECK) \
+	  --design $(filter-out $(addprefix rtl/,$(BIST_RESET_EDGES_OLD)),$(CHECK_RTL)) $(addprefix $(BIST_RESET_EDGES_CASE)/,$(BIST_RESET_EDGES_OLD)) \
+	  --out $(CHECKS_DIR)/cases/bist_reset_edges
 
 # threshold mix
 check-slvt:

@@ -1150,6 +1150,35 @@ module mce_top_tb;
       fail($sformatf("BIST_STATUS fail bits %010x, expected %010x, %s", out[47:8], expected_fail, what));
   endtask
 
+  // BIST_CTRL to 01, then 11, and the first run through to its done bits
+  task automatic bist_first_run(bit [39:0] expected_fail);
+    bit [63:0] out;
+    tap_clock(0, 0, out[0]);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(2, 64'h1, out);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    hold_window = 1;
+    tap_dr(2, 64'h3, out);
+    tap_ir(IR_BIST_STATUS);
+    bist_status_done(expected_fail, "first run");
+  endtask
+
+  // BIST ends, and the channels take traffic again
+  task automatic bist_end_traffic();
+    bit [63:0] out;
+    tap_ir(IR_BIST_CTRL, 1);
+    @(negedge clk);
+    hold_window = 0;
+    tap_dr(2, 64'h0, out);
+    wait_core_ready();
+    for (int c = 0; c < CHANNELS; c += 3) begin
+      push_write(c, data_line(13'h1e6, 80 + c, c), CORNER_BASE + c);
+      push_read(c, data_line(13'h1e6, 80 + c, c));
+    end
+    drain(8'hff, 3000);
+  endtask
+
   // a run with a failing macro, then rst_n with BIST_CTRL kept at 11, so that the engines run again
   // as their reset ends. Each run takes one capture of BIST_STATUS, the next tck edge after rst_n in
   // the first, the second in the next, until one shows every done bit fallen; no capture may show a
@@ -1164,16 +1193,7 @@ module mce_top_tb;
     if (expected_fail == 0)
       fail("the run needs +mem_fault");
     phase = 0.5 + 0.1 * real'(rnd() % 190);
-
-    tap_clock(0, 0, out[0]);
-    tap_ir(IR_BIST_CTRL);
-    tap_dr(2, 64'h1, out);
-    repeat (20) @(posedge clk);
-    @(negedge clk);
-    hold_window = 1;
-    tap_dr(2, 64'h3, out);
-    tap_ir(IR_BIST_STATUS);
-    bist_status_done(expected_fail, "first run");
+    bist_first_run(expected_fail);
 
     mark($sformatf("rst_n %0.1f ns after a rising edge of tck", phase));
     fallen = 0;
@@ -1203,18 +1223,139 @@ module mce_top_tb;
     end
     if (!fallen)
       fail("BIST_STATUS never showed the done bits fallen after rst_n");
+    bist_end_traffic();
+  endtask
 
-    // BIST ends, and the channels take traffic again
-    tap_ir(IR_BIST_CTRL, 1);
-    @(negedge clk);
-    hold_window = 0;
-    tap_dr(2, 64'h0, out);
-    wait_core_ready();
-    for (int c = 0; c < CHANNELS; c += 3) begin
-      push_write(c, data_line(13'h1e6, 80 + c, c), CORNER_BASE + c);
-      push_read(c, data_line(13'h1e6, 80 + c, c));
+  // The bench cannot see an engine's done, so the sweep is placed by the documented run. rst_n takes the
+  // same pipeline to an engine as it falls and as it rises, and a run lasts MARCH_CYCLES and a few cycles
+  // of start and compare pipeline, so rst_n falling MARCH_CYCLES + offset cycles after its release reaches
+  // the engine offset cycles after its done rises, less those few. The offsets run from 8 cycles before
+  // the done, taking that pipeline as none, to 8 cycles past the third tck edge after it, taking it as 24.
+  localparam int MARCH_CYCLES = 2560;
+  localparam int SWEEP_BEFORE = 8;
+  localparam int SWEEP_PIPELINE = 24;
+  localparam int SWEEP_AFTER = 8;
+  // tck starts this long after each release, once the last trial's scan has ended
+  localparam real SWEEP_TCK_LEAD_NS = 1500.0;
+  // rst_n reaches every partition before the second tck edge after it falls, and a done bit shows no
+  // later than the fourth edge after that, so a capture at the sixth edge finds it fallen
+  localparam int SETTLE_EDGES = 6;
+  localparam int CAPTURE_EDGE_LIMIT = 12;
+
+  // rst_n at each offset from the end of a run, with BIST_CTRL kept at 11 so that each release starts
+  // the next run, and one capture of BIST_STATUS a trial at each tck edge after rst_n falls until the
+  // done bits have fallen. tck keeps one phase to the release in every trial, +tck_phase_ns later than
+  // the default. A part takes every parts-th offset.
+  task automatic test_bist_reset_edges();
+    bit [39:0] expected_fail;
+    bit [63:0] out;
+    int part;
+    int parts;
+    int first_offset;
+    int last_offset;
+    int trials;
+    int wrong;
+    string wrong_list;
+    int unsigned released;
+    realtime released_at;
+    real tck_lead;
+
+    expected_fail = memory_fault();
+    if (expected_fail == 0)
+      fail("the run needs +mem_fault");
+    if (!$value$plusargs("tck_phase_ns=%f", tck_lead))
+      tck_lead = 0.0;
+    tck_lead += SWEEP_TCK_LEAD_NS;
+    if (!$value$plusargs("part=%d", part))
+      part = 1;
+    if (!$value$plusargs("parts=%d", parts))
+      parts = 1;
+    if (!$value$plusargs("first_offset=%d", first_offset))
+      first_offset = -SWEEP_BEFORE;
+    if (!$value$plusargs("last_offset=%d", last_offset))
+      last_offset = SWEEP_PIPELINE + int'($ceil(3.0 * TCK_NS / period_ns)) + SWEEP_AFTER;
+    if (parts < 1 || part < 1 || part > parts) begin
+      fail($sformatf("+part=%0d +parts=%0d names no part", part, parts));
+      return;
     end
-    drain(8'hff, 3000);
+    mark($sformatf("part %0d of %0d, offsets %0d to %0d, tck from %0.3f ns after each release", part, parts,
+                   first_offset, last_offset, tck_lead));
+    bist_first_run(expected_fail);
+
+    // this reset starts the first trial's run
+    @(negedge clk);
+    rst_n = 0;
+    repeat (RST_CYCLES) @(negedge clk);
+    rst_n = 1;
+    released = cycle;
+    released_at = $realtime;
+
+    trials = 0;
+    wrong = 0;
+    wrong_list = "";
+    for (int offset = first_offset + part - 1; offset <= last_offset; offset += parts) begin
+      int first_edge;
+      bit seen;
+      bit fallen;
+
+      // the first rising edge of tck after rst_n falls; tck rises half a period after it starts and every
+      // period after that
+      first_edge = int'($floor((real'(MARCH_CYCLES + offset) * period_ns - tck_lead - TCK_NS / 2.0) / TCK_NS)) + 1;
+      seen = 0;
+      fallen = 0;
+      for (int capture_edge = 1; capture_edge <= CAPTURE_EDGE_LIMIT && !fallen; capture_edge++) begin
+        int unsigned next_released;
+        realtime next_released_at;
+        realtime tck_wait;
+        bit wrong_bits;
+
+        tck_wait = released_at + tck_lead - $realtime;
+        if (tck_wait < 0.0) begin
+          fail($sformatf("offset %0d: the last scan ended %0.1f ns after tck was to start", offset, -tck_wait));
+          tck_wait = 0.0;
+        end
+        fork
+          begin
+            while (cycle - released < MARCH_CYCLES + offset)
+              @(negedge clk);
+            rst_n = 0;
+            repeat (RST_CYCLES) @(negedge clk);
+            rst_n = 1;
+            next_released = cycle;
+            next_released_at = $realtime;
+          end
+          // the scan captures at its third rising edge
+          begin
+            #(tck_wait);
+            repeat (first_edge + capture_edge - 3) tap_clock(0, 0, out[0]);
+            tap_dr(48, 0, out);
+          end
+        join
+        released = next_released;
+        released_at = next_released_at;
+        trials++;
+
+        wrong_bits = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          if (out[c] ? out[8 + 5 * c +: 5] != expected_fail[5 * c +: 5] : out[8 + 5 * c +: 5] != 0)
+            wrong_bits = 1;
+        if (wrong_bits) begin
+          fail($sformatf("BIST_STATUS at offset %0d captured at rising edge %0d of tck after rst_n: done %02x, fail bits %010x, expected %010x while done",
+                         offset, capture_edge, out[7:0], out[47:8], expected_fail));
+          wrong++;
+          wrong_list = $sformatf("%s %0d/%0d", wrong_list, offset, capture_edge);
+        end
+        if (out[7:0] != 0)
+          seen = 1;
+        else if (seen || capture_edge >= SETTLE_EDGES)
+          fallen = 1;
+      end
+      if (!fallen)
+        fail($sformatf("BIST_STATUS at offset %0d still shows done bits at rising edge %0d of tck after rst_n", offset, CAPTURE_EDGE_LIMIT));
+    end
+    $display("bist_reset_edges: part %0d of %0d, %0d trials, %0d wrong captures%s", part, parts, trials, wrong,
+             wrong == 0 ? "" : {" at offset/edge", wrong_list});
+    bist_end_traffic();
   endtask
 
   // idle gating: requests arriving as a root gate closes, and a flush to a gated channel
@@ -1689,6 +1830,7 @@ module mce_top_tb;
       "tap": test_tap();
       "bist": test_bist();
       "bist_reset": test_bist_reset();
+      "bist_reset_edges": test_bist_reset_edges();
       "idle": test_idle();
       "registers": test_registers();
       "scan": test_scan();
