@@ -1295,12 +1295,14 @@ module mce_top_tb;
     wrong_list = "";
     for (int offset = first_offset + part - 1; offset <= last_offset; offset += parts) begin
       int first_edge;
+      int shown;
       bit seen;
       bit fallen;
 
       // the first rising edge of tck after rst_n falls; tck rises half a period after it starts and every
       // period after that
       first_edge = int'($floor((real'(MARCH_CYCLES + offset) * period_ns - tck_lead - TCK_NS / 2.0) / TCK_NS)) + 1;
+      shown = 0;
       seen = 0;
       fallen = 0;
       for (int capture_edge = 1; capture_edge <= CAPTURE_EDGE_LIMIT && !fallen; capture_edge++) begin
@@ -1345,10 +1347,13 @@ module mce_top_tb;
           wrong++;
           wrong_list = $sformatf("%s %0d/%0d", wrong_list, offset, capture_edge);
         end
-        if (out[7:0] != 0)
+        if (out[7:0] != 0) begin
           seen = 1;
-        else if (seen || capture_edge >= SETTLE_EDGES)
+          shown++;
+        end else if (seen || capture_edge >= SETTLE_EDGES) begin
           fallen = 1;
+          mark($sformatf("offset %0d: done bits in %0d of %0d captures", offset, shown, capture_edge));
+        end
       end
       if (!fallen)
         fail($sformatf("BIST_STATUS at offset %0d still shows done bits at rising edge %0d of tck after rst_n", offset, CAPTURE_EDGE_LIMIT));
