@@ -196,23 +196,26 @@ case-bist:
 	  --models tb/models/asap7_cells.sv tests/cases/bist/fakeram_256x64.sv tb/models/fakeram7_64x256.sv --out $(CHECKS_DIR)/cases/bist
 
 # BIST_STATUS around rst_n at each offset from the end of a run, the sweep in parts side by side; the
-# case takes the result register, the crossing and the top from before the fail bits had synchronizers
-# of their own (e6a85c6)
+# case patches copies of the result register, the crossing unit and the top back to before the fail
+# bits had synchronizers of their own (e6a85c6)
 BIST_RESET_EDGES_PARTS ?= 4
 BIST_RESET_EDGES_JOBS ?= 4
 BIST_RESET_EDGES_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_bist_reset_edges.py --timeout $(CHECK_TIMEOUT) \
   --testbench tb/mce_top_tb.sv --models tb/models/asap7_cells.sv $(MACRO_MODELS) \
   --parts $(BIST_RESET_EDGES_PARTS) --jobs $(BIST_RESET_EDGES_JOBS)
-BIST_RESET_EDGES_CASE = tests/cases/bist_reset_edges
 BIST_RESET_EDGES_OLD = mce_bist_controller.sv mce_clock_reset.sv mce_top.sv
+BIST_RESET_EDGES_CASE = $(CHECKS_DIR)/cases/bist_reset_edges
 
 check-bist-reset-edges:
 	@$(BIST_RESET_EDGES_CHECK) --design $(CHECK_RTL) --out $(CHECKS_DIR)/bist_reset_edges
 
 case-bist-reset-edges:
+	@rm -rf $(BIST_RESET_EDGES_CASE)/rtl && mkdir -p $(BIST_RESET_EDGES_CASE)/rtl
+	@cp $(addprefix rtl/,$(BIST_RESET_EDGES_OLD)) $(BIST_RESET_EDGES_CASE)/rtl/
+	@patch -s -p1 -d $(BIST_RESET_EDGES_CASE) < tests/cases/bist_reset_edges/before_mend.patch
 	@$(EXPECT_FAIL) 'BIST_STATUS at offset -*[0-9]* captured at rising edge' $(BIST_RESET_EDGES_CHECK) \
-	  --design $(filter-out $(addprefix rtl/,$(BIST_RESET_EDGES_OLD)),$(CHECK_RTL)) $(addprefix $(BIST_RESET_EDGES_CASE)/,$(BIST_RESET_EDGES_OLD)) \
-	  --out $(CHECKS_DIR)/cases/bist_reset_edges
+	  --design $(filter-out $(addprefix rtl/,$(BIST_RESET_EDGES_OLD)),$(CHECK_RTL)) $(addprefix $(BIST_RESET_EDGES_CASE)/rtl/,$(BIST_RESET_EDGES_OLD)) \
+	  --out $(BIST_RESET_EDGES_CASE)/run
 
 # threshold mix
 check-slvt:
