@@ -81,7 +81,7 @@ Plan review
    * - D13
      - The slices alone hold about 13,500 flops, so 18 chains of 800 leave no margin.
      - serious
-     - The top had 24 chains, set from the 15,981 flops of the first synthesis (about 670 a chain), and now has 26 for the 19,798 flops of the synthesis with the bare slice variants (761 or 762 a chain). Each partition has 24 chains for its 16,792 flops.
+     - The top had 24 chains, set from the 15,981 flops of the first synthesis (about 670 a chain), and now has 26 for the 19,926 flops of its current synthesis (765 or 766 a chain, run 031). Each partition has 24 chains for its 16,792 flops.
      - the project's chain check on the stitched netlists
    * - D14
      - An 81 x 230 um partition is exactly 56% at synthesis, and taps, hold buffers and scan push it to 58 to 64%.

@@ -291,7 +291,7 @@ Every chain ends in a lockup latch, and one stands wherever a chain passes betwe
 ``build/handoff/LEVEL/scan_chains.txt`` lists each chain's cells in shift order with each cell's clock, active edge, polarity and nearest clock gate, the top's through its partitions, and ``make check-scan`` flushes a pattern through every chain of the routed netlists and expects each chain to return it exactly as its list gives.
 
 The table gives the chains of run 020's layout, whose top had 24 chains of its own (192 to 215).
-The top now has 26 for the 19,798 flops of its synthesis with the bare slice variants, which gives 761 or 762 flops a chain and 772 or 773 on chain 192 with the TAP's 11 (its ``tdo`` flop on the falling edge of ``tck`` first, then ten rising-edge flops), so a full load will take about 772 ``test_clk`` cycles (7.7 us) once the layout is rebuilt.
+The top now has 26 for its 19,926 flops, stitched as 765 or 766 a chain and 777 on chain 192 with the TAP's 11 (its ``tdo`` flop on the falling edge of ``tck`` first, then ten rising-edge flops) in run 031, so a full load takes 777 ``test_clk`` cycles (7.8 us).
 
 .. list-table:: Chains of run 020's layout, from the hand-off lists (run 024)
    :header-rows: 1

@@ -1413,17 +1413,15 @@ A chain may hold at most 800 flops, and the chains of one level may differ by at
      - 717 or 718
      - 24, one at each chain end, since every flop is on ``clk``
    * - top
-     - 19,798
+     - 19,926
      - 26, ``scan_in[217:192]``
-     - 761 or 762, and the TAP's 11 ahead of them on chain 192
+     - 765 or 766, and the TAP's 11 ahead of them on chain 192
      - 26 at the chain ends, one after the TAP's flops, and one at each change between ``clk``, ``hclk`` and ``tck``
 
-The partition's lengths are those of its stitched chains in run 005.
-The top's flops are those of its synthesis with both bare slice variants, and its lengths are that count shared over 26 chains, since no layout has stitched them yet.
-The last stitched top, that of run 016, had 16,102 flops in 24 chains of 670 or 671, and its count matched its synthesis exactly.
+The partition's lengths are those of its stitched chains in run 005, and the top's those of run 031.
 Chains of 718 flops leave room for 11% more flops before one reaches 800.
-The longest top chain (773 flops with the TAP's) leaves room for 3.5% more, and it is within 1.6% of the shortest.
-With 25 chains, chain 192 would hold 802 or 803 flops with the TAP's.
+The longest top chain (777 flops with the TAP's) leaves room for 2.9% more, and it is within 1.6% of the shortest.
+With 25 chains, chain 192 would hold 807 or 808 flops with the TAP's.
 
 BIST
 ~~~~

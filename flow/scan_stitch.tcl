@@ -138,10 +138,40 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
 }
 set ports [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ports]] { lindex $entry 2 }]
 
+# A synchronizer's first stage may feed nothing but its second stage, and a lockup latch's input
+# is a load in every mode, so a first stage that would stand before one trades places with the
+# nearest flop ahead of it in its domain's run. The project's synchronizers name it stage[0].
+proc first_stage {inst} {
+  regexp {_sync\.stage\[0\]} [string map {\\ {}} [$inst getName]]
+}
+
+proc keep_first_stages_off_lockups {members domain_of} {
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index]
+    set domain [dict get $domain_of $inst]
+    if {![first_stage $inst]} continue
+    if {$index < $last && [dict get $domain_of [lindex $members [expr {$index + 1}]]] eq $domain} continue
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [dict get $domain_of [lindex $members $other]] eq $domain && [first_stage [lindex $members $other]]} {
+      incr other -1
+    }
+    if {$other < 0 || [dict get $domain_of [lindex $members $other]] ne $domain} {
+      error "scan: no flop of its domain to take the place of [$inst getName] ahead of a lockup latch"
+    }
+    set swap [lindex $members $other]
+    set members [lreplace $members $other $other $inst]
+    set members [lreplace $members $index $index $swap]
+    puts "scan: [$inst getName] moved off the lockup latch behind it"
+  }
+  return $members
+}
+
 set crossings 0
 set chain_list {}
 foreach chain $ports position [lsort -integer [lmap chain $ports { expr {$chain - $first_chain} }]] {
   set members [lrange $ordered [expr {$position * $count / $chains}] [expr {($position + 1) * $count / $chains - 1}]]
+  set members [keep_first_stages_off_lockups $members $domain_of]
 
   # a segment that the design already drives into the chain output goes first
   set output [port_bterm $block "$::env(SCAN_OUT_PORT)\[$chain\]"]
