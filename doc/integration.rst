@@ -333,8 +333,9 @@ Every gate stays open while its channel is in reset or BIST, and ``scan_en`` ope
 Open items
 ----------
 
-``signoff/pending`` lists every miss of the last sign-off runs.
-The link ports pass sign-off's setup and hold in func, capture and bist at every corner on the layout of run 026d, and the partition has no open item of its own.
+``signoff/pending`` lists every miss of the last runs with its figure.
+Sign-off's whole run of the top on run 031's layout leaves none of its own, and the partition has no open item.
+The rows that remain are the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -342,18 +343,12 @@ The link ports pass sign-off's setup and hold in func, capture and bist at every
    * - item
      - figure
      - cause
-   * - sign-off slack of the top, shift
-     - hold -135.9 ps (slow), -87.2 ps (fast) on up to 48 ends (run 026d)
-     - the partitions' ``bist_fail`` outputs into the BIST controller's fail registers; the tck root's tree, which reaches those registers beside every partition, came out of routing far later than the tree stage's estimate, and in shift it meets the core tree on one clock
-   * - sign-off slack of the top, capture
-     - output hold -3.5 ps at the fast corner on 5 ends (run 026d)
-     - AHB-Lite read data on ``test_clk``, whose budget counts from the mean arrival of the hclk and tck roots' registers, which the late tck tree moves
-   * - electrical, top
-     - ``haddr[8]`` has no input buffer (run 026d)
-     - the post-route repair removed it
-   * - flat timing of the top with its partition
-     - not run on run 026d's layout
-     - on run 020's layout it failed only at the top's own port ends
+   * - the flow's routed setup of the top, slow corner, in the functional, capture and BIST modes
+     - -0.7 ps on ``pc_req_data[512]`` (run 031)
+     - the flow's extraction, on an output whose budget counts from the clock's mean arrival; sign-off's extraction of the same layout meets setup by 33.2 ps at the least
+   * - flat timing of the top with its eight partitions
+     - hold -7.1 ps at the fast corner in capture on ``hrdata[1]`` (run 031); across the partition boundary setup +39.8 ps and hold +26.0 ps at the least
+     - the output's budget counts from the ``test_clk`` register nearest the mean arrival, which the flat session finds among other registers than sign-off's block timing does
 
 An integrator who times the block from its views will see the same misses.
 The block is released only on a layout that passes sign-off.

@@ -1458,5 +1458,5 @@ Each row gives what answers it and the run that shows it; the slacks are the wor
      - At the slow corner the offset into ``u_decoder.s1_offset_q`` keeps +55.3 ps, the decoder's carried value ``carry_exponent_q`` +36.4 ps and the encoder's ``last_exponent`` +378.8 ps. The partition's sign-off passes every mode.
      - 024 (paths), 021 (sign-off)
    * - Shift at the fast corner stresses hold on the chains that placement reorders.
-     - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and the top's chains +9.8 ps between registers. The top's chain heads miss by 4.3 ps from ``scan_in``, beside the link port misses of up to -65.8 ps in shift that ``signoff/pending`` lists. The shift simulation returns the pattern on all 216 chains exactly as the hand-off lists give them.
-     - 024 (paths, shift simulation), 021 and 022 (sign-off)
+     - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and sign-off's shift mode keeps +19.1 ps of hold on the top, its partitions timed by their views. The shift simulation returns the pattern on all 218 chains of the routed netlists exactly as the hand-off lists give them.
+     - 024 (partition paths), 031 (top sign-off, shift simulation)

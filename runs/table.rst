@@ -495,6 +495,32 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      - 24.2%
      - about 25 min for the second repair round (4 threads)
+   * - 031a
+     - mce_top
+     - 59,422, 19,926
+     - 976.21 x 332.64
+     - BIST fail bits synchronized; GDS; sign-off probe of slack and electrical, whole run stopped at crossings
+     - +15.1 (sign-off, SS); -2.3 (routed)
+     - 0 (sign-off)
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0
+     -
+     -
+     - about 45 min from synthesis (8 threads)
+   * - 031
+     - mce_top
+     - 59,422, 19,926
+     - 976.21 x 332.64
+     - run 031a restitched with no synchronizer first stage ahead of a lockup latch; GDS; sign-off's whole run
+     - +33.2 (sign-off, SS); -0.7 (routed)
+     - 0 (sign-off)
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 24.1%
+     - 31 min from scan stitching (8 threads)
 
 Paths for the RTL
 -----------------
