@@ -6,10 +6,11 @@ import concurrent.futures
 import os
 import re
 import shlex
-import signal
-import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from logged_run import run_logged  # noqa: E402
 
 NAME = "bist_reset_edges"
 SUMMARY = re.compile(r"^bist_reset_edges: part \d+ of \d+, (\d+) trials, (\d+) wrong captures(?: at offset/edge (.*))?$", re.M)
@@ -18,26 +19,6 @@ SUMMARY = re.compile(r"^bist_reset_edges: part \d+ of \d+, (\d+) trials, (\d+) w
 def fail(text):
     print(f"FAIL {NAME}: {text}")
     sys.exit(1)
-
-
-def run_logged(command, log, timeout):
-    # a session of its own, so that a time-out also ends whatever the command started
-    start = time.time()
-    with open(log, "w") as handle:
-        handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
-        handle.flush()
-        try:
-            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
-        except OSError as error:
-            handle.write(f"{error}\n")
-            return -1, time.time() - start
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            return None, time.time() - start
-    return status, time.time() - start
 
 
 def judge(status, log, timeout):

@@ -11,10 +11,11 @@ import os
 import re
 import shlex
 import shutil
-import signal
-import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from logged_run import run_logged  # noqa: E402
 
 NAME = "coverage_top"
 
@@ -85,27 +86,6 @@ def included_files(paths, search):
                 fail(f"{path} includes {name}, found in none of {', '.join([os.path.dirname(path)] + search)}")
             pending.append(os.path.abspath(hits[0]))
     return found
-
-
-def run_logged(command, log, timeout, cwd):
-    # a session of its own, so that a time-out also ends the compilers and processes that it started
-    start = time.time()
-    with open(log, "w") as handle:
-        handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
-        handle.flush()
-        try:
-            process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
-                                       start_new_session=True)
-        except OSError as error:
-            handle.write(f"{error}\n")
-            return -1, time.time() - start
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            return None, time.time() - start
-    return status, time.time() - start
 
 
 def build(arguments, root, design, counted_files, sources, bench_files):
