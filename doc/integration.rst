@@ -217,13 +217,13 @@ The outline holds 20 columns and 7 rows of them, 70 bumps of each rail, and each
      - 739 mA
      - sign-off's power check at the typical corner on the workload run's activity: 59.2 mW a partition (run 021, of which 32.0 mW in its five memories) and 43.7 mW in the top's own cells (run 022)
    * - workload, standard cells only
-     - 256.2 mW
-     - 366 mA
-     - ``make check-idle-power``, typical corner, extracted parasitics, on run 020's netlists
+     - 266.9 mW
+     - 381 mA
+     - ``make check-idle-power``, typical corner, sign-off's extraction, on run 031's netlists
    * - idle with ``clk`` running and gating enabled, standard cells only
-     - 16.9 mW
+     - 16.5 mW
      - 24 mA
-     - the same run; 6.6% of the workload's standard-cell power, against a limit of 15%
+     - the same run; 6.2% of the workload's standard-cell power, against a limit of 15%
 
 The idle figure leaves out the memories, whose Liberty gives no figure for a macro that is not accessed beyond its leakage.
 No peak or transient current has been computed.

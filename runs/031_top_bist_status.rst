@@ -109,3 +109,14 @@ routing and 21 in the two repair rounds.
 The flow's own routed setup misses by 0.7 ps at an output port whose budget counts from the clock's
 mean arrival, where sign-off's extraction meets it; ``signoff/pending`` lists it with a bound of
 -5.0 ps for the functional, capture and BIST modes.
+
+The project's own checks on run 031's routed netlists pass: four-state reset of both levels, the
+shift simulation of all 218 chains (lengths 717 to 777), the netlist BIST run with a forced fault,
+the SLVT share (24.1%), the floorplan and scan rules, and the clock-pin slew (197.6 ps at the worst,
+``clock_trunk_north/A``).
+Idle standard-cell power is 16.5 mW against 266.9 mW at the workload, 6.2% (typical corner, sign-off's
+extraction).
+Flat timing of the top with its eight partitions on sign-off's extraction passes across the partition
+boundary (setup +39.8 ps, hold +26.0 ps at the least) and misses hold by 7.1 ps at the AHB-Lite output
+``hrdata[1]`` in capture at the fast corner, where the flat session counts the budget from
+``u_bist_controller.fail_q[34]``.
