@@ -8,8 +8,8 @@ The AHB-Lite, TAP, test and reset pins, ``hclk``, ``tck`` and ``test_clk`` stand
 Signals use M1 to M7, and M8 and M9 carry power only.
 The ports, registers and reset behaviour are specified in the interface document, and the floorplan, power grid, clock tree and test structures in the specification.
 
-The block is not signed off: the top's link port paths miss setup and hold, as the last section lists.
-The partition is signed off (run 021).
+The block is not signed off, as the last section and the README say.
+The partition is signed off (run 027).
 
 Hand-off views
 --------------
@@ -121,7 +121,7 @@ The figures below are those of run 020's layout, as run 024 read them, and chang
      - 519.0 (504.7 to 540.3)
 
 The earliest ``clk`` registers of the top are the root gates' enable registers, which are clocked from the partition pins' own leaves.
-Sign-off extracts its own parasitics, and on the same layout its session read a mean ``clk`` arrival of 685.6 ps at the slow corner and 478.8 ps at the fast one (run 022).
+Sign-off extracts its own parasitics; on run 031's layout its session reads a mean ``clk`` arrival of 476.8 ps at the slow corner and 335.7 ps at the fast one.
 
 Port budgets
 ------------
@@ -160,7 +160,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 
      - none
      - held by case analysis in every timed mode; changed only with every clock stopped
 
-Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 34.1 ps at the slow corner (run 022).
+Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 14.3 ps at the slow corner and 21.1 ps at the fast one (run 031).
 Inside the block a partition's ports have 200 ps in and out, from the partition's own mean arrival.
 The constraints take ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` as tied low in the functional and BIST modes, so a chip that leaves them open is not covered by the block's timing.
 
@@ -334,7 +334,7 @@ Open items
 ----------
 
 ``signoff/pending`` lists every miss of the last runs with its figure.
-Sign-off's whole run of the top on run 031's layout leaves none of its own, and the partition has no open item.
+Sign-off's whole run of the top on run 031's layout fails only its levels check, because the partition's GDS had been merged again after the partition's own run, as the README says, and the partition has no open item.
 The rows that remain are the project's own checks.
 
 .. list-table::
