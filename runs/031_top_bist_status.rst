@@ -120,3 +120,29 @@ Flat timing of the top with its eight partitions on sign-off's extraction passes
 boundary (setup +39.8 ps, hold +26.0 ps at the least) and misses hold by 7.1 ps at the AHB-Lite output
 ``hrdata[1]`` in capture at the fast corner, where the flat session counts the budget from
 ``u_bist_controller.fail_q[34]``.
+
+Sign-off
+--------
+
+Sign-off's first whole run of run 031 (started at commit 0e8c425) passed 28 checks and failed levels:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mce_channel: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's GDS had been merged again from its unchanged layout when the top's flow started, and the
+merge writes the time of writing into the file's library and structure records.
+With those time stamps set back to 23:05:07 on 2026-12-26 the file has the sha256 that the partition's
+whole run 027 recorded, so that file was put back, and the second whole run (started at commit b70d496,
+``-j 10``) ends:
+
+::
+
+    PASS  slack        78 of 78 items passed, 613 s
+    PASS  clocks       35 of 35 items passed, 5255 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS mce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 88 minutes. The merge still writes the time, so a GDS merged again needs a new run at its own
+level before the top's levels check passes.

@@ -29,7 +29,7 @@ mce_top,exceptions,30
 mce_top,hold_slack_ns,0.004116
 mce_top,max_delays_ns,0.714
 mce_top,period_ns,0.714
-mce_top,power_mw,53.365
+mce_top,power_mw,526.797
 mce_top,setup_slack_ns,0.033216
 mce_top,synth_cells,59414
 mce_top,timed_endpoints,168336

@@ -512,7 +512,7 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      - mce_top
      - 59,422, 19,926
      - 976.21 x 332.64
-     - run 031a restitched with no synchronizer first stage ahead of a lockup latch; GDS; sign-off's whole run
+     - run 031a restitched with no synchronizer first stage ahead of a lockup latch; GDS; sign-off's whole run, SIGNOFF PASS
      - +33.2 (sign-off, SS); -0.7 (routed)
      - 0 (sign-off)
      - +4.1 (FF, sign-off)
