@@ -238,9 +238,9 @@ if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
 # In capture the AHB-Lite and TAP registers run on test_clk, whose mean lies between the hclk tree at the
 # AHB-Lite port and the tck tree in the west column, about 100 ps apart at the fast corner, so the register
 # nearest it can stand in either; read data missed output hold at that corner by up to 3.6 ps (run 028).
-# Those outputs get delay cells in capture, where their setup has a quarter of the 10 ns period. With
-# both corners loaded the budgets count from a register of the tck tree, 75 ps later than sign-off's
-# reference in run 028, so no margin is added.
+# Those outputs get delay cells in capture, where their setup has a quarter of the 10 ns period. The
+# flat timing of the top with its partitions took its reference 11.6 ps later than this session, and read
+# hrdata[1] 15.8 ps worse (run 031), so the repair keeps a margin.
 unset_case_analysis [get_ports {test_mode scan_en test_clk}]
 unset_case_analysis [get_ports {scan_in[*]}]
 read_sdc $::env(CAPTURE_SDC_FILE)
@@ -249,7 +249,7 @@ report_eco capture_before
 set delayed 0
 for {set round 1} {$round <= $::env(ECO_OUTPUT_HOLD_CELLS)} {incr round} {
   set short {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -to $test_clock_outputs -slack_max 0 \
+  foreach path [find_timing_paths -path_delay min -scenes fast -to $test_clock_outputs -slack_max $::env(ECO_OUTPUT_HOLD_MARGIN) \
     -group_path_count 1000 -endpoint_path_count 1] {
     lappend short [get_full_name [get_property $path endpoint]]
   }
