@@ -9,10 +9,12 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
+  `include "tb/models/mem_fault.svh"
+
   // a write returns the old word on rd_out
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] | stuck_mask;
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
