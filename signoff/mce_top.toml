@@ -53,6 +53,7 @@ output_ns = [0.0, 0.285]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
