@@ -83,6 +83,7 @@
       "+test=tap",
       "+test=bist +mem_fault=u_channel1.u_write_staging +mem_fault_bit=37",
       "+test=bist_reset +mem_fault=u_read_staging +mem_fault_bit=200 +limit=45000",
+      "+test=bist_faults +mem_fault=u_meta_way0,u_meta_way1,u_tag,u_write_staging,u_read_staging +mem_fault_bit=63 +limit=30000",
       "+test=idle",
       "+test=registers",
       "+test=scan"

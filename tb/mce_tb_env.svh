@@ -14,6 +14,7 @@
   int errors = 0;
   int checked_reads = 0;
   int unchecked_reads = 0;
+  bit reads_expected = 1;
   int image_checks = 0;
   bit [63:0] rng_state = 64'h9e3779b97f4a7c15;
   string test_name = "";
@@ -768,10 +769,10 @@
 
   task automatic finish_bench();
     $display("reads checked %0d, unchecked %0d, stored images checked %0d", checked_reads, unchecked_reads, image_checks);
-    if (errors == 0 && checked_reads > 0)
+    if (errors == 0 && (checked_reads > 0 || !reads_expected))
       $display("BENCH PASS");
     else begin
-      if (checked_reads == 0)
+      if (checked_reads == 0 && reads_expected)
         $display("ERROR no read was checked");
       $display("BENCH FAIL test %s seed %0d: %0d errors", test_name, seed, errors);
     end

@@ -986,29 +986,53 @@ module mce_top_tb;
     return -1;
   endfunction
 
-  // fail bits of the macro that +mem_fault names (u_channel<c>.u_write_staging or u_read_staging),
-  // whose memory model then returns a read data bit stuck at 1; a scope without a channel names that
-  // macro in every channel
-  function automatic bit [39:0] memory_fault();
-    string scope;
+  // fail bits of the macros that +mem_fault names, whose memory models then return read data bit
+  // +mem_fault_bit stuck at 1; u_channel<c>.NAME names one channel's macro, and NAME alone that macro
+  // in every channel
+  localparam string MACRO_NAMES [5] = '{"u_meta_way0", "u_meta_way1", "u_tag", "u_write_staging", "u_read_staging"};
+  localparam int MACRO_WIDTHS [5] = '{64, 64, 64, 256, 256};
+
+  function automatic bit [39:0] macro_fault(string scope, int fault_bit);
     int at;
     int channel;
     int macro;
     bit every;
     bit [39:0] bits;
     bits = '0;
-    if (!$value$plusargs("mem_fault=%s", scope))
-      return bits;
     at = find(scope, "u_channel");
     every = at < 0;
     channel = every ? 0 : at + 9 < scope.len() ? int'(scope[at + 9]) - int'("0") : -1;
-    macro = find(scope, "u_write_staging") >= 0 ? 3 : find(scope, "u_read_staging") >= 0 ? 4 : -1;
+    macro = -1;
+    foreach (MACRO_NAMES[m])
+      if (find(scope, MACRO_NAMES[m]) >= 0)
+        macro = m;
     if (channel < 0 || channel >= CHANNELS || macro < 0)
-      fail($sformatf("+mem_fault=%s names no staging macro", scope));
+      fail($sformatf("+mem_fault names no macro in %s", scope));
+    else if (fault_bit < 0 || fault_bit >= MACRO_WIDTHS[macro])
+      fail($sformatf("+mem_fault_bit=%0d is outside the %0d-bit words of %s", fault_bit, MACRO_WIDTHS[macro], scope));
     else
       for (int c = 0; c < CHANNELS; c++)
         if (every || c == channel)
           bits[5 * c + macro] = 1'b1;
+    return bits;
+  endfunction
+
+  function automatic bit [39:0] memory_fault();
+    string scopes;
+    int fault_bit;
+    int start;
+    bit [39:0] bits;
+    bits = '0;
+    if (!$value$plusargs("mem_fault=%s", scopes))
+      return bits;
+    if (!$value$plusargs("mem_fault_bit=%d", fault_bit))
+      fault_bit = 0;
+    start = 0;
+    for (int i = 0; i <= scopes.len(); i++)
+      if (i == scopes.len() || scopes[i] == ",") begin
+        bits |= macro_fault(scopes.substr(start, i - 1), fault_bit);
+        start = i + 1;
+      end
     return bits;
   endfunction
 
@@ -1164,19 +1188,35 @@ module mce_top_tb;
     bist_status_done(expected_fail, "first run");
   endtask
 
-  // BIST ends, and the channels take traffic again
-  task automatic bist_end_traffic();
+  // BIST ends, and the channels leave reset
+  task automatic bist_end();
     bit [63:0] out;
     tap_ir(IR_BIST_CTRL, 1);
     @(negedge clk);
     hold_window = 0;
     tap_dr(2, 64'h0, out);
     wait_core_ready();
+  endtask
+
+  task automatic bist_end_traffic();
+    bist_end();
     for (int c = 0; c < CHANNELS; c += 3) begin
       push_write(c, data_line(13'h1e6, 80 + c, c), CORNER_BASE + c);
       push_read(c, data_line(13'h1e6, 80 + c, c));
     end
     drain(8'hff, 3000);
+  endtask
+
+  // one BIST run with every macro that +mem_fault names failing; no traffic follows, since a faulted
+  // staging macro corrupts every line that passes through it
+  task automatic test_bist_faults();
+    bit [39:0] expected_fail;
+    expected_fail = memory_fault();
+    if (expected_fail == 0)
+      fail("the run needs +mem_fault");
+    reads_expected = 0;
+    bist_first_run(expected_fail);
+    bist_end();
   endtask
 
   // a run with a failing macro, then rst_n with BIST_CTRL kept at 11, so that the engines run again
@@ -1834,6 +1874,7 @@ module mce_top_tb;
       "flush_reset": test_flush_reset();
       "tap": test_tap();
       "bist": test_bist();
+      "bist_faults": test_bist_faults();
       "bist_reset": test_bist_reset();
       "bist_reset_edges": test_bist_reset_edges();
       "idle": test_idle();
