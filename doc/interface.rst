@@ -10,7 +10,7 @@ Link protocol
 -------------
 
 Every link uses valid and ready, and a beat moves in a cycle in which both are high.
-A source holds valid and its payload until the beat moves.
+A source raises valid without waiting for ready, and holds valid and its payload until the beat moves.
 
 Fabric requests
 ~~~~~~~~~~~~~~~

@@ -679,6 +679,53 @@ module mce_top_tb;
     end
   endtask
 
+  // valid under a held ready
+  task automatic expect_held_valid(bit [7:0] channels, bit response, int limit);
+    bit [7:0] raised;
+    bit [7:0] valid;
+    string name;
+
+    name = response ? "fab_rsp_valid" : "pc_req_valid";
+    raised = '0;
+    for (int waited = 0; waited < limit; waited++) begin
+      @(posedge clk);
+      valid = response ? fab_rsp_valid : pc_req_valid;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c]) begin
+          if (raised[c] && !valid[c])
+            fail($sformatf("channel %0d drops %s with its ready low", c, name));
+          raised[c] |= valid[c];
+        end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c] && !raised[c])
+        fail($sformatf("channel %0d shows no %s within %0d cycles with its ready low", c, name, limit));
+  endtask
+
+  // reads sent with pc_req_ready and fab_rsp_ready held low, whose command and then response must still
+  // be offered, because each top slice takes beats while its output waits
+  task automatic offered_while_held(bit [7:0] channels);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        backpressure(c, 0);
+        pc_req_ready_pct[c] = 0;
+        rsp_ready_hold[c] = 1;
+        push_read(c, data_line(13'h1c0, 60 + c, 1));
+      end
+    repeat (2) @(posedge clk);
+    expect_held_valid(channels, 0, 40);
+
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        pc_req_ready_pct[c] = 100;
+    expect_held_valid(channels, 1, CONTROLLER_LATENCY + 60);
+
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        rsp_ready_hold[c] = 0;
+    drain(channels, 3000);
+  endtask
+
   // random traffic with backpressure on every link; channels 6 and 7 raw. The channels take it
   // a pair at a time, because the simulator is several times slower for each channel while all
   // eight are clocked; the workload run keeps every channel busy at once.
@@ -706,6 +753,8 @@ module mce_top_tb;
     mark("write then read at every write queue entry");
     for (int first = 0; first < CHANNELS / 2; first++)
       write_then_read(8'(8'h11 << first));
+    mark("commands and responses offered with ready low");
+    offered_while_held(8'hff);
     mark("flush");
     flush_channels(8'h25);
     check_region_codes(0);
