@@ -8,7 +8,7 @@ The AHB-Lite, TAP, test and reset pins, ``hclk``, ``tck`` and ``test_clk`` stand
 Signals use M1 to M7, and M8 and M9 carry power only.
 The ports, registers and reset behaviour are specified in the interface document, and the floorplan, power grid, clock tree and test structures in the specification.
 
-Both levels pass sign-off, the top on run 031 and the partition on run 027; the block is not signed off as a whole while the project's flat timing check misses, as the last section says.
+Both levels pass sign-off, the top on run 032 and the partition on run 027, and the flat timing of the top with its partitions passes (run 032).
 
 Hand-off views
 --------------
@@ -120,7 +120,7 @@ The figures below are those of run 020's layout, as run 024 read them, and chang
      - 519.0 (504.7 to 540.3)
 
 The earliest ``clk`` registers of the top are the root gates' enable registers, which are clocked from the partition pins' own leaves.
-Sign-off extracts its own parasitics; on run 031's layout its session reads a mean ``clk`` arrival of 476.8 ps at the slow corner and 335.7 ps at the fast one.
+Sign-off extracts its own parasitics; on run 032's layout its session reads a mean ``clk`` arrival of 476.6 ps at the slow corner and 335.6 ps at the fast one.
 
 Port budgets
 ------------
@@ -159,7 +159,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 
      - none
      - held by case analysis in every timed mode; changed only with every clock stopped
 
-Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 14.3 ps at the slow corner and 21.1 ps at the fast one (run 031).
+Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 15.1 ps at the slow corner and 20.6 ps at the fast one (run 032).
 Inside the block a partition's ports have 200 ps in and out, from the partition's own mean arrival.
 The constraints take ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` as tied low in the functional and BIST modes, so a chip that leaves them open is not covered by the block's timing.
 
@@ -218,7 +218,7 @@ The outline holds 20 columns and 7 rows of them, 70 bumps of each rail, and each
    * - workload, standard cells only
      - 266.9 mW
      - 381 mA
-     - ``make check-idle-power``, typical corner, sign-off's extraction, on run 031's netlists
+     - ``make check-idle-power``, typical corner, sign-off's extraction, on run 032's netlists
    * - idle with ``clk`` running and gating enabled, standard cells only
      - 16.5 mW
      - 24 mA
@@ -333,8 +333,8 @@ Open items
 ----------
 
 ``signoff/pending`` lists every miss of the last runs with its figure.
-Sign-off's whole run of the top on run 031's layout ends SIGNOFF PASS, and the partition has no open item.
-The rows that remain are the project's own checks.
+Sign-off's whole run of the top on run 032's layout ends SIGNOFF PASS, and the partition has no open item.
+The row that remains is the flow's own reading.
 
 .. list-table::
    :header-rows: 1
@@ -343,11 +343,8 @@ The rows that remain are the project's own checks.
      - figure
      - cause
    * - the flow's routed setup of the top, slow corner, in the functional, capture and BIST modes
-     - -0.7 ps on ``pc_req_data[512]`` (run 031)
-     - the flow's extraction, on an output whose budget counts from the clock's mean arrival; sign-off's extraction of the same layout meets setup by 33.2 ps at the least
-   * - flat timing of the top with its eight partitions
-     - hold -7.1 ps at the fast corner in capture on ``hrdata[1]`` (run 031); across the partition boundary setup +39.8 ps and hold +26.0 ps at the least
-     - the output's budget counts from the ``test_clk`` register nearest the mean arrival, which the flat session finds among other registers than sign-off's block timing does
+     - -16.9 ps on ``pc_req_data[512]`` (run 032)
+     - the output's budget counts from the register nearest the clock's mean arrival, which the flow's session finds 428.8 ps after the ``clk`` pin among other registers than sign-off's session does; sign-off's reading of the same layout meets setup by 30.5 ps at the least
 
-An integrator who times the block from its views will see the same misses.
+An integrator whose timing takes the reference register as the flow's session does reads the same figure.
 The block is released only on a layout that passes sign-off.

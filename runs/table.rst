@@ -521,6 +521,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      - 24.1%
      - 31 min from scan stitching (8 threads)
+   * - 032
+     - mce_top
+     - 59,422, 19,926
+     - 976.21 x 332.64
+     - run 031's detailed route; both repair rounds again with 25 ps of hold margin at the outputs on ``test_clk``; GDS; sign-off's whole run, SIGNOFF PASS
+     - +30.5 (sign-off, SS); -16.9 (routed)
+     - 0 (sign-off)
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 24.1%
+     - 25 min for the two repair rounds (4 threads)
 
 Paths for the RTL
 -----------------
