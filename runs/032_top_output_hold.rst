@@ -107,8 +107,9 @@ simulation or coverage:
 
 The slice's stop term in ``link[5].u_fab_rsp_slice`` no longer survives.
 In an earlier draw on the same RTL, mutant 22 was a stuck fail bit in the result register's comparison
-(``bist_fail_tck[1]`` stuck at 0), which no run caught until ``bist_faults``; in this run's draw it is the
-comparison's result inverted, which ``bist_faults`` catches too.
+(``bist_fail_tck[1]`` stuck at 0), which no run caught until ``bist_faults``; in the whole run's draw it is
+the comparison's result inverted, which the ``bist`` run catches, and in the ``--only`` run at b3feedb a
+constant in the fail bits' synchronizer, also caught.
 The memory models' fault injection moved into a shared include, so the 64x256 model differs from the
 copy that the partition's whole run 027 judged; the partition's bench passes with it (lock, design
 and bench checks, ``--only``).
