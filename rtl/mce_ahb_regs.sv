@@ -89,6 +89,8 @@ module mce_ahb_regs #(
   // left over from an access cut by that reset has fallen before the new request looks for one
   assign settled = settle_q[2];
 
+  // the access words keep their value through hresetn, because clk can take them after the reset has
+  // cleared the request, and the next access loads them only once the reset has ended
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= Idle;
@@ -96,9 +98,6 @@ module mce_ahb_regs #(
       hresp_q <= 1'b0;
       hrdata_q <= 32'd0;
       access_request_q <= 1'b0;
-      access_address_q <= 10'd0;
-      access_write_q <= 1'b0;
-      access_data_q <= 32'd0;
       settle_q <= 3'd0;
     end else begin
       settle_q <= {settle_q[1:0], 1'b1};
