@@ -268,7 +268,7 @@ Each of the three resets clears one domain, and any of them may be asserted alon
      - The reset passes a two-stage synchronizer and a register pipeline that follows the register bus, so a partition's ``rst_n`` follows the port by 5 to 12 ``clk`` edges (channel 0 first, then 2, 4, 6, 7, 5, 3 and channel 1 last). The AHB-Lite side must see the core in reset, which takes about 2 ``hclk`` through its synchronizer, so that an access in flight ends with ERROR. 64 ``clk`` and 4 ``hclk`` cover both with margin.
    * - ``hresetn``
      - 2 ``hclk`` cycles
-     - The AHB-Lite side resets on one ``hclk`` edge, and the register bus in ``clk`` must also see the reset through its synchronizer so that it takes no command from a cut access.
+     - The AHB-Lite side resets on one ``hclk`` edge, and the register bus in ``clk`` must also see the reset through its synchronizer so that it acknowledges no access that the reset cut.
    * - ``trst_n``
      - 1 ns, with ``tck`` running or stopped
      - The TAP state, IR, ``BIST_CTRL`` and ``tdo`` flops are reset asynchronously, and 1 ns covers their minimum reset pulse width in the kit's Liberty (under 0.33 ns at the slow corner).
@@ -654,7 +654,7 @@ Channels are independent, and requests of different channels never meet.
    * - a write of ``META_BASE[c]`` while compression of channel ``c`` is enabled
      - ERROR, and the base is unchanged.
    * - a register write cut by ``hresetn`` while its handshake is in flight
-     - The outcome is open, and the write may or may not take effect. Software must read the register back.
+     - The outcome is open, and the write may or may not take effect, as written. No other register changes. Software must read the register back.
    * - an AHB-Lite access while the core is in reset
      - ERROR, and nothing changes.
    * - an AHB-Lite access and a TAP access at once

@@ -781,6 +781,8 @@ The kit's scan flops have no asynchronous reset, so registers use synchronous re
 The minimum length of each reset, and what the ports do after it ends, are given in the interface document's Resets section.
 The synchronized core reset reaches each partition through a register pipeline and is the partition's synchronous ``rst_n``.
 The AHB-Lite registers take ``hresetn`` directly, because AHB-Lite releases it on an ``hclk`` edge, and its synchronized copy serves the crossings alone.
+``hresetn`` clears the access request to ``clk`` but not the access's address, direction and data, because ``clk`` takes them at its third edge after the request rose, which can come after the reset.
+They hold until the next access loads them, so a write cut by the reset lands as written or not at all.
 The TAP state, the IR, ``BIST_CTRL`` and the ``tdo`` register use the kit's asynchronous set and reset flop (``DFFASRHQNx1``), reset by ``trst_n`` and kept on a scan chain by a multiplexer ahead of D.
 In the scan modes ``test_mode`` holds ``trst_n`` inactive.
 

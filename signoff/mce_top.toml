@@ -111,7 +111,7 @@ reason = "access request, held on hclk until acknowledged"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.access_address_q", "u_ahb_regs.access_write_q", "u_ahb_regs.access_data_q"]
-reason = "access words held on hclk while the request is up, taken on clk once the synchronized request is seen"
+reason = "access words loaded on hclk no later than the edge that raises the request and held, through hresetn as well, until the next access; taken on clk at the first edge that sees the synchronized request, two or more clk edges after it rose"
 
 [[crossing]]
 scheme = "synchroniser"
