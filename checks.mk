@@ -26,16 +26,16 @@ CHANNEL_COPIES = u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channe
 
 .PHONY: risk-paths signoff signoff-runs checks checks-rtl checks-cases check-reset-rtl check-reset-netlist check-scan check-bist-rtl \
   check-slice case-slice check-bist-netlist check-slvt check-floorplan-final check-clock-slew check-flat-timing check-ir-drop case-reset case-scan \
-  case-scan-netlist case-scan-list case-bist check-bist-reset-edges case-bist-reset-edges case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending check-scan-flops case-scan-flops
+  case-scan-netlist case-scan-list case-bist check-bist-reset-edges case-bist-reset-edges check-cut-write case-cut-write case-slvt case-flat-timing case-flat-timing-missing case-ir-drop case-clock-slew case-floorplan-scan case-pending check-scan-flops case-scan-flops
 
 # the own checks on what sign-off judged, those that run before there is a layout, and each check on its
 # bad input, where a case passes only when its check fails
 FINAL_CHECKS = check-reset-netlist check-scan check-bist-netlist check-slvt check-floorplan-final check-clock-slew \
   check-flat-timing check-ir-drop check-idle-power
-RTL_CHECKS = check-reset-rtl check-bist-rtl check-bist-reset-edges check-slice check-coverage-top check-scan-flops
+RTL_CHECKS = check-reset-rtl check-bist-rtl check-bist-reset-edges check-cut-write check-slice check-coverage-top check-scan-flops
 CHECK_CASES = case-reset case-slice case-scan case-scan-netlist case-scan-list case-chain-list case-bist case-slvt case-flat-timing case-flat-timing-missing \
   case-ir-drop case-clock-slew case-floorplan-scan check-floorplan-case case-idle-power case-coverage-top case-hold-delay case-pending \
-  case-scan-flops case-bist-reset-edges
+  case-scan-flops case-bist-reset-edges case-cut-write
 
 # every target of a list runs with its own log, whatever the others gave, and the list fails if one failed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -216,6 +216,22 @@ case-bist-reset-edges:
 	@$(EXPECT_FAIL) 'BIST_STATUS at offset -*[0-9]* captured at rising edge' $(BIST_RESET_EDGES_CHECK) \
 	  --design $(filter-out $(addprefix rtl/,$(BIST_RESET_EDGES_OLD)),$(CHECK_RTL)) $(addprefix $(BIST_RESET_EDGES_CASE)/rtl/,$(BIST_RESET_EDGES_OLD)) \
 	  --out $(BIST_RESET_EDGES_CASE)/run
+
+# register writes cut by hresetn at every clk phase, each bit of the crossing late by its own delay; the
+# case patches a copy of the register unit back to clearing the access words with hresetn (f73826d)
+CUT_WRITE_CHECK = $(CHECK_ENV) $(CHECK_PYTHON) scripts/check_cut_write.py --timeout $(CHECK_TIMEOUT) \
+  --testbench tb/mce_cut_write_tb.sv --models tb/models/asap7_cells.sv $(MACRO_MODELS)
+CUT_WRITE_CASE = $(CHECKS_DIR)/cases/cut_write
+
+check-cut-write:
+	@$(CUT_WRITE_CHECK) --design $(CHECK_RTL) --out $(CHECKS_DIR)/cut_write
+
+case-cut-write:
+	@rm -rf $(CUT_WRITE_CASE)/rtl && mkdir -p $(CUT_WRITE_CASE)/rtl
+	@cp rtl/mce_ahb_regs.sv $(CUT_WRITE_CASE)/rtl/
+	@patch -s -p1 -d $(CUT_WRITE_CASE) < tests/cases/cut_write/before_mend.patch
+	@$(EXPECT_FAIL) 'FAIL cut_write: 3432 trials, [1-9][0-9]* wrong registers' $(CUT_WRITE_CHECK) \
+	  --design $(filter-out rtl/mce_ahb_regs.sv,$(CHECK_RTL)) $(CUT_WRITE_CASE)/rtl/mce_ahb_regs.sv --out $(CUT_WRITE_CASE)/run
 
 # threshold mix
 check-slvt:
