@@ -31,16 +31,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
-    for path in arguments.models + arguments.design + [arguments.testbench]:
-        if not os.path.isfile(path):
-            fail(f"missing file {path}")
+    sources = arguments.models + arguments.design + [arguments.testbench]
+    missing = [path for path in sources if not os.path.isfile(path)]
+    if missing:
+        fail(f"missing file {missing[0]}")
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
 
     file_list = os.path.join(out, "files.f")
     with open(file_list, "w") as handle:
-        for path in arguments.models + arguments.design + [arguments.testbench]:
-            handle.write(f"{os.path.abspath(path)}\n")
+        handle.writelines(f"{os.path.abspath(path)}\n" for path in sources)
     top = os.path.splitext(os.path.basename(arguments.testbench))[0]
     simulator = shlex.split(os.environ.get("FOUR_STATE_SIM", "tools/four_state_sim.sh"))
     log = os.path.join(out, "sim.log")

@@ -45,15 +45,8 @@ module mce_cut_write_tb;
 
   // design
   logic                     ahb_clock;
-  logic                     tap_clock;
   logic                     core_reset_n;
   logic [CHANNELS-1:0]      station_reset_n;
-  logic [CHANNELS-1:0]      channel_reset_n;
-  logic [CHANNELS-1:0]      channel_hold;
-  logic [CHANNELS-1:0]      channel_bist_mode;
-  logic [CHANNELS-1:0]      channel_bist_start;
-  logic [CHANNELS-1:0]      bist_done_tck;
-  logic [5*CHANNELS-1:0]    bist_fail_tck;
   logic                     core_in_reset_ahb;
   logic                     access_request;
   logic [9:0]               access_address;
@@ -69,12 +62,6 @@ module mce_cut_write_tb;
   logic                     command_acknowledge;
   logic [31:0]              command_response_data;
   logic                     command_response_error;
-  logic [CHANNELS-1:0]      cfg_compress;
-  logic [9*CHANNELS-1:0]    cfg_meta_base;
-  logic [CHANNELS-1:0]      cfg_flush;
-  logic [CHANNELS-1:0]      flush_pending;
-  logic [CHANNELS-1:0]      idle_enable;
-  logic [8*CHANNELS-1:0]    idle_cycles;
 
   // the crossing, each bit late by its own delay
   logic [BITS-1:0] access_word;
@@ -96,15 +83,15 @@ module mce_cut_write_tb;
     .test_clk               (1'b0),
     .test_mode              (1'b0),
     .ahb_clock              (ahb_clock),
-    .tap_clock              (tap_clock),
+    .tap_clock              (),
     .rst_n                  (rst_n),
     .hresetn                (hresetn),
     .core_reset_n           (core_reset_n),
     .station_reset_n        (station_reset_n),
-    .channel_reset_n        (channel_reset_n),
-    .channel_hold           (channel_hold),
-    .channel_bist_mode      (channel_bist_mode),
-    .channel_bist_start     (channel_bist_start),
+    .channel_reset_n        (),
+    .channel_hold           (),
+    .channel_bist_mode      (),
+    .channel_bist_start     (),
     .core_in_reset_ahb      (core_in_reset_ahb),
     .access_request         (access_late[43]),
     .access_address         (access_late[42:33]),
@@ -124,8 +111,8 @@ module mce_cut_write_tb;
     .bist_start_tck         (1'b0),
     .channel_bist_done      ('0),
     .channel_bist_fail      ('0),
-    .bist_done_tck          (bist_done_tck),
-    .bist_fail_tck          (bist_fail_tck)
+    .bist_done_tck          (),
+    .bist_fail_tck          ()
   );
 
   // status inputs held still, so the counters and flush handshake keep their state
@@ -162,9 +149,9 @@ module mce_cut_write_tb;
     .command_response_data  (command_response_data),
     .command_response_error (command_response_error),
     .station_reset_n        (station_reset_n),
-    .cfg_compress           (cfg_compress),
-    .cfg_meta_base          (cfg_meta_base),
-    .cfg_flush              (cfg_flush),
+    .cfg_compress           (),
+    .cfg_meta_base          (),
+    .cfg_flush              (),
     .sts_flush_done         ('0),
     .sts_read_line          ('0),
     .sts_write_line         ('0),
@@ -173,9 +160,9 @@ module mce_cut_write_tb;
     .busy                   ('0),
     .clock_running          ('1),
     .clock_ran              ('1),
-    .flush_pending          (flush_pending),
-    .idle_enable            (idle_enable),
-    .idle_cycles            (idle_cycles)
+    .flush_pending          (),
+    .idle_enable            (),
+    .idle_cycles            ()
   );
 
   // station state by channel
@@ -279,8 +266,9 @@ module mce_cut_write_tb;
     return count > 0 ? count : 1;
   endfunction
 
-  // the writes that are cut, each preceded by a write of a value that is no bit-subset of the cut one
-  // where the register is wide enough (META_BASE is 9 bits, so every old value is a subset of 0x1ff)
+  // writes that are cut, and the old value written before each
+  // The old value is no bit-subset of the cut write's data, so that a mix of zeros and data bits shows.
+  // META_BASE has only 9 bits, so there every old value is a subset of 0x1ff and only 0x0a5 itself hides.
   function automatic void target(int index, output string name, output logic [9:0] word, output logic [31:0] data,
                                  output logic [31:0] old);
     case (index)
