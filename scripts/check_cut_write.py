@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from logged_run import run_logged  # noqa: E402
 
 NAME = "cut_write"
-SUMMARY = re.compile(r"^cut_write: (\d+) trials of (\d+), (\d+) wrong registers in (\d+) trials, (\d+) took effect, "
+SUMMARY = re.compile(r"^cut_write: (\d+) trials of (\d+), (\d+) wrong registers in (\d+) trials, (\d+) of them elsewhere, "
+                     r"(\d+) took effect, "
                      r"(\d+) uncut writes landed, (\d+) bench errors$", re.M)
-TARGET = re.compile(r"^cut_write (\S+ = \S+) over \S+: \d+ trials, (\d+) wrong registers in (\d+) trials", re.M)
+TARGET = re.compile(r"^cut_write (\S+ = \S+) over \S+: \d+ trials, (\d+) wrong registers in (\d+) trials, (\d+) of them", re.M)
 
 
 def fail(text):
@@ -55,13 +56,14 @@ def main():
         for line in text.splitlines()[-10:]:
             print(f"  {line}")
         fail(f"no sweep summary, simulator exited {status}, log {log}")
-    trials, sweep, wrong, wrong_trials, took_effect, landed, errors = (int(value) for value in summary.groups())
-    for name, target_wrong, target_trials in TARGET.findall(text):
-        print(f"  {name}: {target_wrong} wrong registers in {target_trials} trials")
+    trials, sweep, wrong, wrong_trials, elsewhere, took_effect, landed, errors = (int(value) for value in summary.groups())
+    for name, target_wrong, target_trials, target_elsewhere in TARGET.findall(text):
+        print(f"  {name}: {target_wrong} wrong registers in {target_trials} trials, {target_elsewhere} of them elsewhere")
     for line in [line for line in text.splitlines() if line.startswith(("WRONG", "ERROR"))][:6]:
         print(f"  {line}")
 
-    figure = (f"{trials} trials, {wrong} wrong registers in {wrong_trials} trials, {took_effect} took effect, "
+    figure = (f"{trials} trials, {wrong} wrong registers in {wrong_trials} trials, {elsewhere} of them elsewhere, "
+              f"{took_effect} took effect, "
               f"{landed} uncut writes landed, {errors} bench errors, {seconds:.1f} s; log {log}")
     if wrong or errors:
         fail(figure)

@@ -251,19 +251,48 @@ module mce_cut_write_tb;
     return text;
   endfunction
 
-  // registers that differ from both the old state and the written one
-  function automatic int wrong_registers(bank_t previous, bank_t after, bank_t expected);
-    int count = 0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      count += (after[c].compress !== previous[c].compress && after[c].compress !== expected[c].compress);
-      count += (after[c].meta_base !== previous[c].meta_base && after[c].meta_base !== expected[c].meta_base);
-      count += ({after[c].idle_enable, after[c].idle_cycles} !== {previous[c].idle_enable, previous[c].idle_cycles}
-                && {after[c].idle_enable, after[c].idle_cycles} !== {expected[c].idle_enable, expected[c].idle_cycles});
-      count += ({after[c].flush_requested, after[c].flush_raised} !== {previous[c].flush_requested, previous[c].flush_raised});
-      count += ({after[c].reads, after[c].writes, after[c].raw, after[c].misses}
-                !== {previous[c].reads, previous[c].writes, previous[c].raw, previous[c].misses});
+  // a register of one station, by number
+  localparam int FIELDS = 5;
+
+  function automatic logic [127:0] field(station_t state, int number);
+    case (number)
+      0: return 128'(state.compress);
+      1: return 128'(state.meta_base);
+      2: return 128'({state.idle_enable, state.idle_cycles});
+      3: return 128'({state.flush_requested, state.flush_raised});
+      default: return {state.reads, state.writes, state.raw, state.misses};
+    endcase
+  endfunction
+
+  // CTRL and IDLE are one register each across the stations
+  function automatic bit shared(int number);
+    return number == 0 || number == 2;
+  endfunction
+
+  function automatic logic [1023:0] register(bank_t bank, int number, int channel);
+    logic [1023:0] value;
+    if (!shared(number))
+      return 1024'(field(bank[channel], number));
+    value = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      value[128*c +: 128] = field(bank[c], number);
+    return value;
+  endfunction
+
+  // registers that differ from both the old state and the written one, and whether a register that the
+  // write does not address changed
+  function automatic void judge(bank_t previous, bank_t after, bank_t expected, output int wrong_count,
+                                output bit other);
+    wrong_count = 0;
+    other = 0;
+    for (int number = 0; number < FIELDS; number++) begin
+      for (int c = 0; c < (shared(number) ? 1 : CHANNELS); c++) begin
+        if (register(after, number, c) !== register(previous, number, c)) begin
+          wrong_count += register(after, number, c) !== register(expected, number, c);
+          other |= register(expected, number, c) === register(previous, number, c);
+        end
+      end
     end
-    return count > 0 ? count : 1;
   endfunction
 
   // writes that are cut, and the old value written before each
@@ -360,6 +389,7 @@ module mce_cut_write_tb;
   int wrong [TARGETS];
   int wrong_trials [TARGETS];
   int took_effect [TARGETS];
+  int elsewhere [TARGETS];
   int shown [TARGETS];
   int landed;
   int bench_errors;
@@ -398,6 +428,8 @@ module mce_cut_write_tb;
     bank_t expected;
     string context_text;
     real lead;
+    int wrong_count;
+    bit other;
 
     // the request rises at the fourth hclk edge after the one that clk starts from
     lead = phase;
@@ -431,8 +463,10 @@ module mce_cut_write_tb;
     if (same(after, expected)) begin
       took_effect[index]++;
     end else if (!same(after, previous)) begin
-      wrong[index] += wrong_registers(previous, after, expected);
+      judge(previous, after, expected, wrong_count, other);
+      wrong[index] += wrong_count;
       wrong_trials[index]++;
+      elsewhere[index] += other;
       if (shown[index] < SHOWN) begin
         shown[index]++;
         $display("WRONG %s (word %03x):%s", context_text, word, differences(previous, after));
@@ -445,8 +479,10 @@ module mce_cut_write_tb;
     int total_wrong;
     int total_wrong_trials;
     int total_took_effect;
+    int total_elsewhere;
 
     total_trials = 0;
+    total_elsewhere = 0;
     total_wrong = 0;
     total_wrong_trials = 0;
     total_took_effect = 0;
@@ -468,16 +504,18 @@ module mce_cut_write_tb;
       end
 
       target(index, name, word, data, old);
-      $display("cut_write %s = %03x over %03x: %0d trials, %0d wrong registers in %0d trials, %0d took effect",
-               name, data, old, trials[index], wrong[index], wrong_trials[index], took_effect[index]);
+      $display("cut_write %s = %03x over %03x: %0d trials, %0d wrong registers in %0d trials, %0d of them elsewhere, %0d took effect",
+               name, data, old, trials[index], wrong[index], wrong_trials[index], elsewhere[index], took_effect[index]);
       total_trials += trials[index];
       total_wrong += wrong[index];
       total_wrong_trials += wrong_trials[index];
       total_took_effect += took_effect[index];
+      total_elsewhere += elsewhere[index];
     end
 
-    $display("cut_write: %0d trials of %0d, %0d wrong registers in %0d trials, %0d took effect, %0d uncut writes landed, %0d bench errors",
-             total_trials, PHASES * DRAWS * TARGETS, total_wrong, total_wrong_trials, total_took_effect, landed, bench_errors);
+    $display("cut_write: %0d trials of %0d, %0d wrong registers in %0d trials, %0d of them elsewhere, %0d took effect, %0d uncut writes landed, %0d bench errors",
+             total_trials, PHASES * DRAWS * TARGETS, total_wrong, total_wrong_trials, total_elsewhere, total_took_effect,
+             landed, bench_errors);
     if (total_trials != PHASES * DRAWS * TARGETS)
       $error("cut_write: %0d trials run where the sweep has %0d", total_trials, PHASES * DRAWS * TARGETS);
     if (total_wrong > 0)
