@@ -150,11 +150,11 @@ proc delay_before {name} {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] clock_delay_$delay_count]
   $cell setLocation [expr {$x - round(0.5 * $dbu)}] $y
   $cell setPlacementStatus PLACED
-  $cell setDoNotTouch 1
   set late [odb::dbNet_create $block clknet_delay_$delay_count]
   $late setSigType CLOCK
   $input disconnect
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $late
   $input connect $late
+  $cell setDoNotTouch 1
 }
