@@ -54,11 +54,14 @@ $(CI_LOGS)/%.status:
 $(CI_LOGS)/ci-mutants.status: $(CI_LOGS)/ci-design.status
 $(foreach step,ci-slack ci-early ci-layout ci-floorplan ci-equivalence,$(CI_LOGS)/$(step).status): $(CI_LOGS)/ci-flow.status
 
-# design and bench of each level, away from the whole runs in build/signoff
+# design and bench of each level, away from the whole runs in build/signoff, and the sweep of register
+# writes cut by hresetn with its case
 ci-design:
 	@status=0; for level in $(CI_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_WORK)/ci/$$level || status=1; \
-	done; exit $$status
+	done; \
+	$(CI_MAKE) check-cut-write case-cut-write || status=1; \
+	exit $$status
 
 # coverage, from the RTL freeze on: sign-off's check on the partition, and the project's own check of the
 # top's own modules, since sign-off's coverage of the whole top takes over three hours
