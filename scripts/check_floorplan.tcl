@@ -158,8 +158,9 @@ proc load_libraries {} {
   set libraries_loaded 1
 }
 
-# the nets on which a net depends with scan enable high: its cone of logic, up to eight cells deep,
-# evaluated with each leaf flipped under random values of the others; none where scan enable is not in it
+# the nets on which a net depends with scan enable high: its cone of logic, up to eight logic cells deep
+# with buffers and inverters not counted (hold repair strings delay cells ahead of D), evaluated with each
+# leaf flipped under random values of the others; none where scan enable is not in it
 proc scan_leg {net enable_nets} {
   set drivers {}
   set leaves {}
@@ -188,7 +189,7 @@ proc scan_leg {net enable_nets} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-        lappend waiting [$iterm getNet] [expr {$depth + 1}]
+        lappend waiting [$iterm getNet] [expr {$depth + ![is_pass_cell [$inst getMaster]]}]
       }
     }
     dict set drivers $current [list [[$inst getMaster] getName] [[$driver getMTerm] getName] $inputs]

@@ -64,7 +64,8 @@ class Functions:
 def scan_legs(tracer, module, functions):
     """For each flop without a scan input: the nets that reach its D input with scan_en high, each with whether
     it arrives inverted. The mux may be merged with the functional logic, so each leaf of the cone of D, up to
-    eight cells deep, is flipped under random values of the others."""
+    eight logic cells deep, is flipped under random values of the others. Buffers and inverters add no depth,
+    because hold repair can put a string of delay cells ahead of D."""
     drivers = {}
     for master, name, pins in module.instances:
         for pin, bits in pins.items():
@@ -105,7 +106,8 @@ def scan_legs(tracer, module, functions):
                 leaves.add(bit)
                 continue
             cone[bit] = driver
-            queue += [(tracer.aliases.find(input_bit), depth + 1) for input_bit in driver[2].values()]
+            step = role(driver[0]) not in ("buffer", "inverter")
+            queue += [(tracer.aliases.find(input_bit), depth + step) for input_bit in driver[2].values()]
         if not muxed:
             continue
 
