@@ -21,16 +21,16 @@ mce_top,bench_decode_latency_cycles,11
 mce_top,bench_read_line_cycles,4
 mce_top,bench_sustained_end_ns,1377.7
 mce_top,bench_sustained_start_ns,958.5
-mce_top,cell_area_um2,14574.7
+mce_top,cell_area_um2,14637.2
 mce_top,core_area_um2,319092
 mce_top,die_area_um2,324727
 mce_top,excepted_endpoints,18025
 mce_top,exceptions,30
-mce_top,hold_slack_ns,0.003456
+mce_top,hold_slack_ns,0.001888
 mce_top,max_delays_ns,0.714
 mce_top,period_ns,0.714
-mce_top,power_mw,526.797
-mce_top,setup_slack_ns,0.030517
-mce_top,synth_cells,59414
+mce_top,power_mw,527.175
+mce_top,setup_slack_ns,0.02737
+mce_top,synth_cells,59261
 mce_top,timed_endpoints,168336
-mce_top,wire_length_um,975495
+mce_top,wire_length_um,981952
