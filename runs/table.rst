@@ -534,6 +534,19 @@ Run 014 (flat timing of the top of run 013 with its partition) and run 024 (the 
      -
      - 24.1%
      - 25 min for the two repair rounds (4 threads)
+   * - 033
+     - mce_top
+     - 59,269, 19,926
+     - 976.21 x 332.64
+     - access words kept through ``hresetn``; from synthesis; GDS; sign-off's whole run, SIGNOFF PASS; flat timing misses at the top's port ends
+     - +27.4 (sign-off, SS); +8.9 (routed)
+     - 0 (sign-off)
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 21.2%
+     - about 65 min from synthesis (8 threads, repair rounds on 4, beside other runs)
 
 Paths for the RTL
 -----------------
