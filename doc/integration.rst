@@ -8,7 +8,7 @@ The AHB-Lite, TAP, test and reset pins, ``hclk``, ``tck`` and ``test_clk`` stand
 Signals use M1 to M7, and M8 and M9 carry power only.
 The ports, registers and reset behaviour are specified in the interface document, and the floorplan, power grid, clock tree and test structures in the specification.
 
-Both levels pass sign-off, the top on run 032 and the partition on run 027, and the flat timing of the top with its partitions passes (run 032).
+Both levels pass sign-off, the top on run 033 and the partition on run 027. The flat timing of the top with its partitions passes across the partition boundary and misses at the top's own outputs (run 033), where it counts the budgets from a partition register and not from the top's registers as sign-off does.
 
 Hand-off views
 --------------
@@ -120,7 +120,7 @@ The figures below are those of run 020's layout, as run 024 read them, and chang
      - 519.0 (504.7 to 540.3)
 
 The earliest ``clk`` registers of the top are the root gates' enable registers, which are clocked from the partition pins' own leaves.
-Sign-off extracts its own parasitics; on run 032's layout its session reads a mean ``clk`` arrival of 476.6 ps at the slow corner and 335.6 ps at the fast one.
+Sign-off extracts its own parasitics; on run 033's layout its session reads a mean ``clk`` arrival of 501.6 ps at the slow corner and 353.6 ps at the fast one.
 
 Port budgets
 ------------
@@ -159,7 +159,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 
      - none
      - held by case analysis in every timed mode; changed only with every clock stopped
 
-Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 15.1 ps at the slow corner and 20.6 ps at the fast one (run 032).
+Sign-off holds the port registers of both levels within 35.7 ps (5% of the period) of the mean arrival, and the top's lie within 16.7 ps at the slow corner and 29.2 ps at the fast one (run 033).
 Inside the block a partition's ports have 200 ps in and out, from the partition's own mean arrival.
 The constraints take ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` as tied low in the functional and BIST modes, so a chip that leaves them open is not covered by the block's timing.
 
@@ -216,13 +216,13 @@ The outline holds 20 columns and 7 rows of them, 70 bumps of each rail, and each
      - 739 mA
      - sign-off's power check at the typical corner on the workload run's activity: 59.2 mW a partition (run 021, of which 32.0 mW in its five memories) and 43.7 mW in the top's own cells (run 022)
    * - workload, standard cells only
-     - 266.9 mW
-     - 381 mA
-     - ``make check-idle-power``, typical corner, sign-off's extraction, on run 032's netlists
+     - 267.2 mW
+     - 382 mA
+     - ``make check-idle-power``, typical corner, sign-off's extraction, on run 033's netlists
    * - idle with ``clk`` running and gating enabled, standard cells only
-     - 16.5 mW
+     - 16.8 mW
      - 24 mA
-     - the same run; 6.2% of the workload's standard-cell power, against a limit of 15%
+     - the same run; 6.3% of the workload's standard-cell power, against a limit of 15%
 
 The idle figure leaves out the memories, whose Liberty gives no figure for a macro that is not accessed beyond its leakage.
 No peak or transient current has been computed.
@@ -333,8 +333,8 @@ Open items
 ----------
 
 ``signoff/pending`` lists every miss of the last runs with its figure.
-Sign-off's whole run of the top on run 032's layout ends SIGNOFF PASS, and the partition has no open item.
-The row that remains is the flow's own reading.
+Sign-off's whole run of the top on run 033's layout ends SIGNOFF PASS, and the partition has no open item.
+The row that remains is the project's flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +342,9 @@ The row that remains is the flow's own reading.
    * - item
      - figure
      - cause
-   * - the flow's routed setup of the top, slow corner, in the functional, capture and BIST modes
-     - -16.9 ps on ``pc_req_data[512]`` (run 032)
-     - the output's budget counts from the register nearest the clock's mean arrival, which the flow's session finds 428.8 ps after the ``clk`` pin among other registers than sign-off's session does; sign-off's reading of the same layout meets setup by 30.5 ps at the least
+   * - flat timing of the top with its partitions, at the top's own outputs
+     - setup -17.6 ps on ``fab_rsp_data`` (slow corner), hold -13.9 ps on ``pc_req_data`` (fast corner, shift and capture) (run 033)
+     - the outputs' budgets count from the register nearest the mean arrival over every register of the flat design, a partition register 79 ps before the top's slice registers at the slow corner; sign-off counts them from the top's own registers and meets setup by 27.4 ps and hold by 1.9 ps at the least, and paths across the partition boundary pass in the flat timing
 
-An integrator whose timing takes the reference register as the flow's session does reads the same figure.
+An integrator whose timing takes the reference register from the flat design reads the same figures.
 The block is released only on a layout that passes sign-off.

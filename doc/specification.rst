@@ -1454,11 +1454,11 @@ Each row gives what answers it and the run that shows it; the slacks are the wor
      - The multiplexer stands ahead of the wrapper's input register and the read data is captured before header decode, so each step is a path between registers. At the slow corner the input registers keep +85.4 ps in the functional and BIST modes, the macro to its capture register +386.1 ps (an estimate, on the memories' typical Liberty), and the capture register to header decode +183.6 ps (+128.2 ps to the window). The partition's sign-off passes every mode.
      - 024 (paths), 021 (sign-off)
    * - Most idle power is in the clock trees, and the root gate enables of eight partitions are timed against an early clock.
-     - An idle channel closes the root gate at its partition's pin and both slice gates, so its partition tree and slice leaves stop. Idle standard-cell power is 16.5 mW, 6.2% of the workload's, against 15% (run 032); no run splits it between the top's trunk and the rest. Each enable register stands on its partition pin's own leaf: setup +26.9 ps at the slow corner and hold +94.5 ps at the fast one into ``clk_en``, and flat timing across the partition boundary passes in every mode.
-     - 032 (idle power, flat timing), 024 (enables)
+     - An idle channel closes the root gate at its partition's pin and both slice gates, so its partition tree and slice leaves stop. Idle standard-cell power is 16.8 mW, 6.3% of the workload's, against 15% (run 033); no run splits it between the top's trunk and the rest. Each enable register stands on its partition pin's own leaf: setup +26.9 ps at the slow corner and hold +94.5 ps at the fast one into ``clk_en``, and flat timing across the partition boundary passes in every mode.
+     - 033 (idle power, flat timing), 024 (enables)
    * - The running nibble offset and the carried previous value each close in one cycle.
      - At the slow corner the offset into ``u_decoder.s1_offset_q`` keeps +55.3 ps, the decoder's carried value ``carry_exponent_q`` +36.4 ps and the encoder's ``last_exponent`` +378.8 ps. The partition's sign-off passes every mode.
      - 024 (paths), 021 (sign-off)
    * - Shift at the fast corner stresses hold on the chains that placement reorders.
-     - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and sign-off's shift mode keeps +19.8 ps of hold on the top, its partitions timed by their views. The shift simulation returns the pattern on all 218 chains of the routed netlists exactly as the hand-off lists give them.
-     - 024 (partition paths), 032 (top sign-off, shift simulation)
+     - Shift hold is repaired after the tree and again at global routing. At the fast corner the partition's chains keep +12.7 ps between registers and +20.5 ps from ``scan_in``, and sign-off's shift mode keeps +21.0 ps of hold on the top, its partitions timed by their views. The shift simulation returns the pattern on all 218 chains of the routed netlists exactly as the hand-off lists give them.
+     - 024 (partition paths), 033 (top sign-off, shift simulation)
