@@ -906,7 +906,7 @@ Settings and status already share the one pipelined register bus, rather than a 
 The strip was set at 16 um when a partition had ten chains and about 260 wires crossed it, 60% of its M4 and M6 tracks.
 With 24 chains a partition the count exceeds the 437 tracks of a 16 um strip by 18 to 29%, and trial global routes overflowed by 3,197 tracks at 16 um and 314 to 401 at 24 um (run 008), so the strip is 24 um.
 The first routed top still left 66 gcell edges over at global route, mostly where the hold buffers of its long register clock tree crowd the strip (run 011).
-With no routing reserve on M2 and M3, where the via stacks under each M7 strap leave one to three M3 tracks a gcell, the global route of run 013 has no overflow (``doc/images/mce_top_congestion.png``).
+With no routing reserve on M2 and M3, where the via stacks under each M7 strap leave one to three M3 tracks a gcell, the global routes of run 013 and of run 033, which ``doc/images/mce_top_congestion.png`` shows, end with no overflow.
 
 The north strip's width is set by its cells.
 A channel's two fabric slices hold 1,120 flops, which as scan flops of about 0.36 um\ :sup:`2` take about 410 um\ :sup:`2`.
