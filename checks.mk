@@ -230,7 +230,7 @@ case-cut-write:
 	@rm -rf $(CUT_WRITE_CASE)/rtl && mkdir -p $(CUT_WRITE_CASE)/rtl
 	@cp rtl/mce_ahb_regs.sv $(CUT_WRITE_CASE)/rtl/
 	@patch -s -p1 -d $(CUT_WRITE_CASE) < tests/cases/cut_write/before_mend.patch
-	@$(EXPECT_FAIL) 'FAIL cut_write: 3432 trials, [1-9][0-9]* wrong registers' $(CUT_WRITE_CHECK) \
+	@$(EXPECT_FAIL) 'FAIL cut_write: 10296 trials, [1-9][0-9]* wrong registers' $(CUT_WRITE_CHECK) \
 	  --design $(filter-out rtl/mce_ahb_regs.sv,$(CHECK_RTL)) $(CUT_WRITE_CASE)/rtl/mce_ahb_regs.sv --out $(CUT_WRITE_CASE)/run
 
 # threshold mix

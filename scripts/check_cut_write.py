@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--design", nargs="+", required=True, help="RTL files")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--testbench", required=True)
-    parser.add_argument("--trials", type=int, default=3432, help="the sweep's size: phases, draws and writes")
+    parser.add_argument("--trials", type=int, default=10296, help="the sweep's size: phases, draws, writes and cut edges")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()

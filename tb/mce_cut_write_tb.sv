@@ -9,6 +9,7 @@ module mce_cut_write_tb;
   localparam int PHASES = int'($ceil(CLK_PS / PHASE_STEP_PS));
   localparam int DRAWS = 6;
   localparam int TARGETS = 4;
+  localparam int CUT_EDGES = 3;
   localparam int BITS = 44;
   localparam int SHOWN = 2;
   localparam int SETTLE_LIMIT = 400;
@@ -386,6 +387,9 @@ module mce_cut_write_tb;
   endtask
 
   int trials [TARGETS];
+  int cut_trials [CUT_EDGES];
+  int cut_took_effect [CUT_EDGES];
+  int cut_unchanged [CUT_EDGES];
   int wrong [TARGETS];
   int wrong_trials [TARGETS];
   int took_effect [TARGETS];
@@ -417,8 +421,9 @@ module mce_cut_write_tb;
       landed++;
   endtask
 
-  // hresetn is low at the two hclk edges after the one at which the request rises
-  task automatic cut_write(int phase, int draw, int index);
+  // hresetn is low at two hclk edges from the one at which the request rises (cut 0, so it never rises)
+  // or from the first (cut 1) or second (cut 2) edge after it
+  task automatic cut_write(int phase, int draw, int index, int cut);
     string name;
     logic [9:0] word;
     logic [31:0] data;
@@ -436,8 +441,8 @@ module mce_cut_write_tb;
     while (lead < 4.0 * HCLK_PS)
       lead += CLK_PS;
     target(index, name, word, data, old);
-    context_text = $sformatf("clk %0.1f ps after the request's hclk edge, draw %0d, %s = %03x", lead - 4.0 * HCLK_PS,
-                             draw, name, data);
+    context_text = $sformatf("clk %0.1f ps after the request's hclk edge, draw %0d, cut %0d, %s = %03x",
+                             lead - 4.0 * HCLK_PS, draw, cut, name, data);
     core_reset();
     uncut_write(word, data, context_text);
     uncut_write(word, old, context_text);
@@ -447,9 +452,12 @@ module mce_cut_write_tb;
     restart_clock(phase);
     address_phase(word, 1);
     data_phase(data);
-    @(negedge hclk);
-    if (access_request !== 1'b1)
-      bench_error($sformatf("%s: the request did not rise at the second hclk edge of the transfer", context_text));
+    if (cut > 0) begin
+      @(negedge hclk);
+      if (access_request !== 1'b1)
+        bench_error($sformatf("%s: the request did not rise at the second hclk edge of the transfer", context_text));
+      repeat (cut - 1) @(negedge hclk);
+    end
     hresetn = 0;
     hsel = 0;
     repeat (2) @(negedge hclk);
@@ -458,6 +466,11 @@ module mce_cut_write_tb;
     after = snapshot();
 
     trials[index]++;
+    cut_trials[cut]++;
+    if (same(after, expected))
+      cut_took_effect[cut]++;
+    else if (same(after, previous))
+      cut_unchanged[cut]++;
     if (settle_timeout)
       bench_error($sformatf("%s: the cut write did not settle", context_text));
     if (same(after, expected)) begin
@@ -500,7 +513,8 @@ module mce_cut_write_tb;
       for (int draw = 0; draw < DRAWS; draw++) begin
         draw_delays(draw);
         for (int step = 0; step < PHASES; step++)
-          cut_write(step * PHASE_STEP_PS, draw, index);
+          for (int cut = 0; cut < CUT_EDGES; cut++)
+            cut_write(step * PHASE_STEP_PS, draw, index, cut);
       end
 
       target(index, name, word, data, old);
@@ -513,11 +527,14 @@ module mce_cut_write_tb;
       total_elsewhere += elsewhere[index];
     end
 
+    for (int cut = 0; cut < CUT_EDGES; cut++)
+      $display("cut_write cut %0d: %0d trials, %0d took effect, %0d left every register unchanged", cut, cut_trials[cut],
+               cut_took_effect[cut], cut_unchanged[cut]);
     $display("cut_write: %0d trials of %0d, %0d wrong registers in %0d trials, %0d of them elsewhere, %0d took effect, %0d uncut writes landed, %0d bench errors",
-             total_trials, PHASES * DRAWS * TARGETS, total_wrong, total_wrong_trials, total_elsewhere, total_took_effect,
+             total_trials, PHASES * DRAWS * TARGETS * CUT_EDGES, total_wrong, total_wrong_trials, total_elsewhere, total_took_effect,
              landed, bench_errors);
-    if (total_trials != PHASES * DRAWS * TARGETS)
-      $error("cut_write: %0d trials run where the sweep has %0d", total_trials, PHASES * DRAWS * TARGETS);
+    if (total_trials != PHASES * DRAWS * TARGETS * CUT_EDGES)
+      $error("cut_write: %0d trials run where the sweep has %0d", total_trials, PHASES * DRAWS * TARGETS * CUT_EDGES);
     if (total_wrong > 0)
       $error("cut_write: %0d wrong registers", total_wrong);
     if (bench_errors > 0)
