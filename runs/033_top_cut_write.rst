@@ -19,13 +19,14 @@ The sweep
 with a delay on each of the 44 crossing bits (the request and the three words).
 Each trial resets the core, writes the target register to its new and then its old value without a
 cut, then starts ``clk`` at a chosen offset from ``hclk`` and cuts a write of the new value with
-``hresetn`` low at the two ``hclk`` edges after its request rises.
+``hresetn`` low for two ``hclk`` cycles from the edge at which its request would rise (cut 0, so the
+request never rises), from the edge after it (cut 1) or from the one after that (cut 2).
 It requires every register other than the target to be unchanged and the target to hold its old or
 its new value.
 The sweep takes 143 ``clk`` phases in 5 ps steps, six draws of the delays (three within 40 to 120 ps,
-three within 10 to 700 ps) and four targets (``META_BASE[1]`` and ``META_BASE[7]`` = 0x1ff, ``CTRL`` =
-0x0a5, ``IDLE`` = 0xf01).
-``make case-cut-write`` runs it on the register unit patched back to f73826d (both at commit 5cd8dde).
+three within 10 to 700 ps), four targets (``META_BASE[1]`` and ``META_BASE[7]`` = 0x1ff, ``CTRL`` =
+0x0a5, ``IDLE`` = 0xf01) and the three cut edges.
+``make case-cut-write`` runs it on the register unit patched back to f73826d (both at commit 672a9de).
 
 .. list-table::
    :header-rows: 1
@@ -34,30 +35,32 @@ three within 10 to 700 ps) and four targets (``META_BASE[1]`` and ``META_BASE[7]
      - trials
      - wrong trials
      - of them another register
-     - cut writes that took effect
+     - took effect at cut 0, 1, 2
+     - left unchanged at cut 0, 1, 2
    * - f73826d (words cleared by ``hresetn``)
-     - 3432
-     - 326
+     - 10296
+     - 326, all at cut 1
      - 75
-     - 1717
+     - 0, 1717, 3432
+     - 3432, 1389, 0
    * - 2e228dc
-     - 3432
+     - 10296
      - 0
      - 0
-     - 3432
+     - 0, 3432, 3432
+     - 3432, 0, 0
 
 ::
 
     WRONG clk 192.1 ps after the request's hclk edge, draw 0, CTRL = 0a5 (word 001): CTRL[0] 0->1 CTRL[1] 1->0 ...
-    FAIL cut_write: 3432 trials, 326 wrong registers in 326 trials, 75 of them elsewhere, 1717 took effect, ...
-    PASS cut_write: 3432 trials, 0 wrong registers in 0 trials, 0 of them elsewhere, 3432 took effect, ...
+    FAIL cut_write: 10296 trials, 326 wrong registers in 326 trials, 75 of them elsewhere, 5149 took effect, ...
+    PASS cut_write: 10296 trials, 0 wrong registers in 0 trials, 0 of them elsewhere, 6864 took effect, ...
 
-With every delay at zero the old unit passes the same sweep, as a zero-delay simulation of the top
-does.
+At commit 5cd8dde the sweep had cut 1 alone (3432 trials), and with every delay at zero the old unit
+passed it, as a zero-delay simulation of the top does.
 The sweep delays only the 44 crossing bits, not ``hresetn``, its synchronizer or the acknowledge, and
 models no metastability.
-At this cut every write takes effect on the mended unit, so the outcome in which a cut write has no
-effect is not reached, and a cut at other ``hclk`` edges of the handshake is not swept.
+Cuts later in the handshake, once the acknowledge is on its way, are not swept.
 The nine bits of ``META_BASE`` hold no old value outside the bits of 0x1ff, so a mix equal to the old
 value 0x0a5 would pass unseen there; ``CTRL`` and ``IDLE`` have old values outside their new ones.
 
